@@ -1,0 +1,380 @@
+Cochem-IEX interface
+====================
+
+Cochem-IEX takes complex samples from the AFE on a DDR link at its west edge and sends excised channel samples to
+the range processor on a DDR link at its east edge. A host reaches the registers over a four-phase
+request and acknowledge port on the north edge. core_clk, its reset and the scan pins enter at the south edge.
+This document gives what is seen at the pins and in the registers. The units behind them, their numerics and the
+reset rules are given in the Cochem-IEX specification.
+
+
+Ports
+-----
+
+Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 10 fF. Delays are given at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 7 7 20 8 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Timing
+   * - rx_clk
+     - in
+     - 1
+     - clock, 32.552 ns
+     - west
+     - forwarded by the AFE, asynchronous to core_clk and reg_clk
+   * - rx_rst_n
+     - in
+     - 1
+     - asynchronous, active low
+     - west
+     - minimum length in the specification, section Resets and stream restart
+   * - rx_data
+     - in
+     - 12
+     - rx_clk, both edges
+     - west
+     - valid from 4.0 ns before to 4.0 ns after each edge (input delay -min 4.0 ns, -max 12.276 ns)
+   * - rx_sweep
+     - in
+     - 1
+     - rx_clk, both edges
+     - west
+     - as rx_data
+   * - tx_clk
+     - out
+     - 1
+     - rx_clk, forwarded
+     - east
+     - one rising edge for every rising edge of rx_clk, through the same output stage as the data
+   * - tx_data
+     - out
+     - 16
+     - tx_clk, both edges
+     - east
+     - each lane switches within 0.6 ns of the tx_clk edge at every corner (output delay -max -0.6 ns,
+       -min 0.6 ns)
+   * - tx_frame
+     - out
+     - 1
+     - tx_clk, both edges
+     - east
+     - as tx_data
+   * - reg_clk
+     - in
+     - 1
+     - clock, 50 ns
+     - north
+     - asynchronous to rx_clk and core_clk
+   * - reg_rst_n
+     - in
+     - 1
+     - asynchronous, active low
+     - north
+     - minimum length in the specification
+   * - reg_req
+     - in
+     - 1
+     - reg_clk, rising
+     - north
+     - input delay 20 ns
+   * - reg_write
+     - in
+     - 1
+     - reg_clk, rising
+     - north
+     - input delay 20 ns
+   * - reg_addr
+     - in
+     - 8
+     - reg_clk, rising
+     - north
+     - input delay 20 ns
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk, rising
+     - north
+     - input delay 20 ns
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk, rising
+     - north
+     - output delay 22 ns
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk, rising
+     - north
+     - output delay 22 ns
+   * - core_clk
+     - in
+     - 1
+     - clock, 12.5 ns
+     - south
+     - from the SoC PLL
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous, active low
+     - south
+     - minimum length in the specification
+   * - scan_clk
+     - in
+     - 1
+     - clock, 40 ns
+     - south
+     - shift mode only
+   * - test_mode
+     - in
+     - 1
+     - static
+     - south
+     - 0 in func, 1 in shift
+   * - scan_en
+     - in
+     - 1
+     - static in each mode
+     - south
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 8
+     - scan_clk, rising
+     - south
+     - shift mode only
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - south
+     - shift mode only, 0 in the RTL before the chains are stitched
+
+
+West link
+---------
+
+Each rx_clk period carries one sample. I is the value on rx_data[11:0] at the rising edge and Q the value at the
+falling edge that follows, both 12-bit two's complement. rx_sweep is captured on both edges and marks the first
+sample of a sweep. A sample's sweep flag is set if rx_sweep is 1 at either edge of its period.
+
+The sample index counts rx_clk periods modulo 1,536. rx_rst_n must be released between a falling and a rising edge
+of rx_clk. Counting the rising edges after the release as 1, 2, 3 and so on, the sample whose I half is captured
+at rising edge 3 has index 0, the one at edge 4 has index 1, and so on. Every sample gets an index, whether the
+core accepts it or not. Samples that arrive while rx_rst_n is low, or before edge 3, are not taken.
+
+
+East link
+---------
+
+Each tx_clk period carries one word. tx_data carries the word's I in the high half of tx_clk and its Q in the low
+half, both 16-bit two's complement. tx_frame carries the first-word marker in the high half and the word's
+validity in the low half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Lane
+     - tx_clk high half
+     - tx_clk low half
+   * - tx_data[15:0]
+     - I[15:0]
+     - Q[15:0]
+   * - tx_frame
+     - 1 on the first word of a frame (channel 0), else 0
+     - 1 if this word is valid, else 0
+
+The words of a frame leave in channel order, channel 0 first. Word c of frame f carries channel c of the input
+frame f. An invalid word has tx_data = 0 in both halves and still carries its first-word marker. Validity is given
+for every word and can drop inside a frame after a core reset, so the receiver must discard a frame if any of its
+words is invalid. After an rx reset with the core out of reset, frames 0, 1 and 2 are invalid. The rules that
+decide validity are given in the specification, section Frame validity.
+
+Latency
+~~~~~~~
+
+Sample s enters at rx_clk rising edge k when its I half is the value on rx_data at that edge. tx_clk rises once for
+every rising edge of rx_clk. The word for slot s leaves on the tx_clk rising edge caused by rx_clk rising edge
+k + 1,408. tx_data shows I from that rising edge to the next falling edge of tx_clk, and Q from that falling edge
+to the next rising edge. The latency is exactly 1,408 rx_clk periods, 45.833 us at the nominal rate, at every
+phase of core_clk.
+
+
+Register port
+-------------
+
+The port is synchronous to reg_clk and follows a four-phase handshake.
+
+1. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four stable until it sees
+   reg_ack.
+2. The block raises reg_ack one or more cycles later. For a read, reg_rdata is valid while reg_ack is high.
+3. The host lowers reg_req after it has seen reg_ack.
+4. The block lowers reg_ack once it sees reg_req low. The host may start a new request once reg_ack is low.
+
+.. list-table:: A transfer at its shortest
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reg_clk edge
+     - Host
+     - Block
+   * - 0
+     - raises reg_req and drives reg_write, reg_addr and reg_wdata after the edge
+     -
+   * - 1
+     -
+     - samples reg_req high, takes a write, raises reg_ack and drives reg_rdata after the edge
+   * - 2
+     - samples reg_ack high and reg_rdata, lowers reg_req after the edge
+     -
+   * - 3
+     -
+     - samples reg_req low, lowers reg_ack and drives reg_rdata = 0 after the edge
+   * - 4
+     - samples reg_ack low and may raise the next reg_req after the edge
+     -
+
+A transfer takes at least four reg_clk cycles. A write takes effect at the edge at which the block raises reg_ack,
+so a read requested afterwards returns the new value. reg_rdata is 0 whenever reg_ack is low. Addresses are byte
+addresses of 32-bit words, and reg_addr[1:0] is ignored.
+
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 8 14 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x1EC5_01xx
+     - [31:16] 0x1EC5, [15:8] version 0x01, [7:0] CHANNELS (0x20 at 32 channels)
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x0000_0000
+     - [0] EXCISE_ENABLE
+   * - 0x08
+     - TONE_STEP
+     - RW
+     - 0x0000_0000
+     - [15:0] derotation phase step per sample, in units of 2π/65536
+   * - 0x0C
+     - THRESHOLD
+     - RW
+     - 0x0010_0000
+     - [31:0] activity threshold on the sum of the metric over one 8-sample bin
+   * - 0x10
+     - TRACK_START
+     - RW
+     - 0x0000_0000
+     - [15:0] track position at a sweep start, in units of fs/65536
+   * - 0x14
+     - TRACK_SLOPE
+     - RW
+     - 0x0000_0000
+     - [15:0] signed change of the track position per frame, in units of fs/65536
+   * - 0x18
+     - TRACK_WIDTH
+     - RW
+     - 0x0000_0000
+     - [15:0] half-width of the track, in units of fs/65536
+   * - 0x1C
+     - LOOP
+     - RW
+     - 0x0000_0403
+     - [2:0] DECAY, [11:8] LOCK_COUNT
+   * - 0x20
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] locked, [1] sweep_seen, [2] excision_active, [3] config_pending, [15:8] peak_bin, [31:16] active_count
+
+Bits outside the listed fields read 0. RW registers read back what was written. Reads of addresses 0x24 to 0xFC
+return 0. Writes to RO or unmapped addresses are acknowledged and ignored.
+
+DECAY is used as clamp(DECAY, 1, 4), and a LOCK_COUNT of 0 acts as 1. In STATUS, locked, sweep_seen, peak_bin and
+active_count are the timing loop's state, excision_active is the enabled flag of the frame that the excision
+engine is visiting, and config_pending is live in the reg_clk domain. The specification defines each of them.
+
+Configuration and status transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core runs on its own copy of the RW registers. A write to any RW register marks the configuration dirty, and
+so does the release of reg_rst_n or core_rst_n. When the configuration is dirty and no transfer is in progress,
+the register file copies every RW register into a snapshot, clears the dirty mark and sends the snapshot to the
+core with a four-phase handshake. config_pending reads 1 from a write until the core has loaded a snapshot taken
+after it and the handshake has completed. When config_pending reads 0, the core runs the values that the register
+file shows.
+
+STATUS is refreshed by back-to-back transfers from the core. Each transfer captures locked, sweep_seen,
+excision_active, peak_bin and active_count in one core_clk cycle, and the register file loads them in one reg_clk
+cycle. STATUS therefore always shows one consistent state of the core, a few cycles old.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Host write to a RW register while a configuration transfer is in progress
+     - The register file takes the write at once and readback shows it. The snapshot in flight is not changed.
+       The write marks the configuration dirty again, so the core receives the value in the next transfer, and
+       config_pending stays 1 until then.
+   * - Several writes before one transfer
+     - The core receives the values held when the snapshot is taken. Which writes share a transfer is free, and
+       an intermediate value may never reach the core.
+   * - STATUS read while a status snapshot is being loaded
+     - The read returns either the previous or the new snapshot, whole, never a mix of the two. Which one is free.
+   * - New configuration against the samples in flight
+     - The sample at which the core starts to use a new value is free. Configuration is meant to be changed with
+       EXCISE_ENABLE at 0 or before traffic.
+   * - Request during reg_rst_n or its release synchronizer
+     - reg_ack stays 0 and no request is taken. A request held high across the release is served after it.
+   * - Request in the first cycle after reg_rst_n is released
+     - Served normally once the release synchronizer has let go. Registers read their reset values, and
+       config_pending reads 1 until the reset values have been sent to the core.
+   * - Request during core_rst_n or rx_rst_n, or in the first cycle after either is released
+     - Served normally, because the register port is not affected. After core_rst_n a full configuration transfer
+       follows. rx_rst_n alone does not touch the core's configuration, so no transfer is needed.
+   * - Write while the core is in reset
+     - The register file takes it and readback shows it. config_pending reads 1, and the core receives the value
+       in the full transfer after core_rst_n is released.
+   * - STATUS read while the core is in reset
+     - STATUS reads 0 apart from config_pending, from the assertion of core_rst_n until the first status transfer
+       after its release.
+   * - Read of an unmapped address
+     - Acknowledged, reg_rdata = 0.
+   * - Write to an RO or unmapped address
+     - Acknowledged and ignored.
+   * - rx_sweep on both halves of one period
+     - One sweep flag for the sample.
+   * - West samples while rx_rst_n is low
+     - Not taken and not indexed.
+   * - West samples while core_rst_n is low, or with the sample FIFO full
+     - Indexed and lost. Their frames and the three frames after them are sent as invalid words.
+   * - East lanes while rx_rst_n is low
+     - Zero words with tx_frame at 0. tx_clk stops low after a complete high half, within three rising edges of
+       rx_clk, and resumes after the release without a runt pulse.
+   * - East lanes while core_rst_n is low
+     - tx_clk keeps running and the latency is unchanged. Every word not yet sent when the reset is seen, at most
+       four rx_clk periods after core_rst_n falls, is sent as an invalid zero word.

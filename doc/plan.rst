@@ -1,0 +1,897 @@
+Cochem-IEX specification
+========================
+
+Cochem-IEX removes 5G NR downlink interference from the dechirped IF of an FMCW radar altimeter. The AFE
+delivers complex 12-bit samples at 30.72 MS/s over a DDR link on the west edge. The block splits them into
+``CHANNELS`` channels, detects NR symbols by their cyclic prefix, predicts where the emission lies in time and
+frequency, and replaces the affected channel samples with clean samples from the same channel. The channel
+samples leave on a DDR link on the east edge exactly 1,408 rx_clk periods after the input sample with the same
+index entered. A host configures the block over a register port on the north edge. Ports, registers, word
+formats and the register protocol are specified in the Cochem-IEX interface.
+
+The block is built in sky130hd as one flat level, ``iex``, with the top module ``iex_top``. It holds about 38,000
+cells and eight SRAM macros, and its core clock runs at 80 MHz. The paths that shape the layout, the rx_clk tree
+across the die and the hold buffer at the east edge, would be top-level paths in any partitioning, so the block
+is not partitioned.
+
+In this document C stands for ``CHANNELS`` (16, 32 or 64, with 32 as the default) and L for log2 C. A frame is
+C consecutive samples, and a tile is one channel of one frame.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 36 16
+
+   * - Unit
+     - Instances (module)
+     - Clock
+     - Function
+     - Memories
+   * - Receiver
+     - u_rx (iex_rx), u_fifo (iex_sample_fifo)
+     - rx_clk west, core_clk
+     - DDR capture, sample index, 8-entry sample FIFO, frame validity, read slot
+     - none
+   * - Sequencer
+     - u_seq (iex_core_seq)
+     - core_clk
+     - pair phase, FIFO pop, clock-gate enables
+     - none
+   * - Polyphase filter
+     - u_polyphase (iex_polyphase)
+     - gated core_clk
+     - four taps per branch
+     - u_branch
+   * - FFT
+     - u_fft (iex_fft)
+     - gated core_clk
+     - streaming C-point FFT
+     - none
+   * - Detector
+     - u_detector (iex_cp_detector)
+     - gated core_clk
+     - lag-1,024 product, derotation, 72-sample moving sum, metric
+     - u_lag_lo, u_lag_hi, u_movsum
+   * - Timing loop
+     - u_timing (iex_timing_loop)
+     - gated core_clk
+     - fold of the metric in 8-sample bins, peak and lock, symbol decisions
+     - u_histogram
+   * - Excision
+     - u_excision (iex_excision)
+     - gated core_clk
+     - frame tables, track, excision engine, fill registers
+     - u_hold0 to u_hold2, port 0
+   * - Transmitter
+     - u_tx (iex_tx)
+     - rx_clk east
+     - read pipeline, zeroing of invalid words, 18 DDR output stages
+     - u_hold0 to u_hold2, port 1
+   * - Register file
+     - u_regs (iex_regs)
+     - reg_clk, core_clk
+     - registers, configuration and status transfers
+     - none
+
+Clock gates, clock muxes, synchronizers, SRAMs and DDR output stages are used only through their wrappers
+(iex_clock_gate, iex_clock_mux, iex_sync, iex_reset_sync, iex_sram_512x32, iex_sram_256x32 and iex_ddr_out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word
+     - Format
+   * - Input sample
+     - I and Q, 12-bit two's complement. I is rx_data at the rising edge and Q at the falling edge that follows.
+   * - FIFO word, 36 bits
+     - {sweep[35], index[34:24], I[23:12], Q[11:0]}
+   * - Branch history and lag line, 32 bits
+     - {8'b0, I[23:12], Q[11:0]}
+   * - Channel sample and hold word, 32 bits
+     - {I[31:16], Q[15:0]}, 16-bit two's complement
+   * - Moving-sum window, 32 bits
+     - {p.re[31:16], p.im[15:0]}
+   * - Histogram bin, 32 bits
+     - unsigned
+
+
+Core pacing
+-----------
+
+core_clk runs free. The sequencer keeps a phase bit that alternates between cycle A and cycle B. At the start of
+each pair, in cycle A, it pops one word from the sample FIFO if the FIFO is not empty and the stream is running.
+Such a pair is an active pair, and the popped word is held through both of its cycles. Every core unit has its
+own clock gate, which is enabled during exactly the active pairs, so a unit sees two rising edges per accepted
+sample and none otherwise. The macros inside a unit run on the unit's gated clock, and port 0 of the hold buffer
+runs on the excision unit's gated clock. Units count in accepted samples, so their latencies in samples do not
+depend on gaps in the stream.
+
+The core accepts at most one sample per two core_clk cycles, which is 40 MS/s against an arrival rate of
+30.72 MS/s. At the nominal periods about 23% of the pairs are idle (1 - 25.0/32.552). With rx_clk at 25.0 ns and
+core_clk at 12.5 ns the core has exactly two cycles per sample and must lose no sample. A sample that finds the
+FIFO full is lost and makes its frame invalid.
+
+
+Numerics
+--------
+
+The equations below are bit-exact, and the reference model implements them. All values are two's complement.
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity, and ``sat16(v)`` clamps v to
+[-32768, 32767]. No step rounds. n counts the samples accepted by the core since the last stream restart,
+starting at 0. ``round()`` rounds half to even.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+::
+
+    f = i >> L,   k = i & (C - 1)                  i = sample index, f = frame, k = branch
+    x_t = sample of branch k in frame f - t,        t = 0 .. 3
+    y.re = sat16((H[k]*x_0.I + H[C+k]*x_1.I + H[2C+k]*x_2.I + H[3C+k]*x_3.I) >>> 11)
+    y.im = sat16((H[k]*x_0.Q + H[C+k]*x_1.Q + H[2C+k]*x_2.Q + H[3C+k]*x_3.Q) >>> 11)
+
+H is a table of 4C signed 16-bit coefficients (Q1.15). It is a Hann-windowed sinc lowpass with its cutoff at
+fs/(2C), scaled so that the sum over t of \|H[tC + k]\| is at most 32767 for every k, which keeps the sum inside
+the shift from overflowing. model/gen_coefficients.py computes the table and writes the ROM module
+iex_pfb_coefficients for one value of C.
+
+The branch history in u_branch holds the sample of branch k of frame f at address (f mod 4)·C + k. In the pair of
+sample (f, k), port 0 reads frame f - 3 in cycle A and writes the new sample in cycle B, and port 1 reads frame
+f - 1 in cycle A and frame f - 2 in cycle B. The filter gives one output y_k per accepted sample, in branch
+order, with the sample's index. After a stream restart the first three frames are filtered with stale history.
+Those frames are invalid, and the model may give any value for them.
+
+FFT
+~~~
+
+The FFT is a C-point radix-2 decimation in frequency, streaming, with a shift by one bit in every stage.
+
+::
+
+    v = (y_0, ..., y_{C-1})                          one input frame
+    for s = 0 .. L-1, h = C >> (s+1), every block of 2h starting at base, j = 0 .. h-1:
+        a = v[base+j],  b = v[base+j+h]
+        v[base+j]   = ((a.re + b.re) >>> 1, (a.im + b.im) >>> 1)
+        d           = ((a.re - b.re) >>> 1, (a.im - b.im) >>> 1)
+        v[base+j+h] = cmul(d, W(j << s))
+    W(m) = (round(16384*cos(2*pi*m/C)), round(-16384*sin(2*pi*m/C)))
+    cmul(d, w) = (sat16((d.re*w.re - d.im*w.im) >>> 14), sat16((d.re*w.im + d.im*w.re) >>> 14))
+    X[c] = v[p],   c = bitreverse(p, L)
+
+The butterfly sums have 17 bits before the shift and never overflow. The FFT gives one output per accepted
+sample in any order. Each output carries its slot f·C + c, where f is the input frame, and its channel sample
+word is {X[c].re, X[c].im}.
+
+Detector
+~~~~~~~~
+
+::
+
+    x = x(n) = (I, Q),   y = x(n - 1024) from the lag line
+    pr = x.I*y.I + x.Q*y.Q,   pi = x.Q*y.I - x.I*y.Q           25 bits
+    pr = pi = 0 for n < 1024
+    q = (sat16(pr >>> 7), sat16(pi >>> 7))
+
+    phi = (n * TONE_STEP) mod 65536,   a = phi >> 6,   qd = a >> 8,   r = a & 255
+    T[i] = round(16384*sin(2*pi*i/1024)),   i = 0 .. 256
+    qd = 0:  cs =  T[256-r],  sn =  T[r]
+    qd = 1:  cs = -T[r],      sn =  T[256-r]
+    qd = 2:  cs = -T[256-r],  sn = -T[r]
+    qd = 3:  cs =  T[r],      sn = -T[256-r]
+    p = (sat16((q.re*cs + q.im*sn) >>> 14), sat16((q.im*cs - q.re*sn) >>> 14))
+
+    S(n) = S(n-1) + p(n) - p(n-72),   S(-1) = 0,   p(n-72) = 0 for n < 72      24 bits each, wrapping
+    m(n) = |S.re(n)| + |S.im(n)|                                              24 bits, unsigned
+
+The lag line keeps x(n) in u_lag_lo when n mod 1024 < 512 and in u_lag_hi otherwise, at address n mod 512. Its
+port 0 reads x(n - 1024) in cycle A and writes x(n) at the same address in cycle B. The moving-sum window keeps
+p(n) in u_movsum at address n mod 72, read in cycle A and written in cycle B in the same way. The three-input
+24-bit update of S closes in one core_clk cycle without a multicycle exception. The detector passes on m(n)
+with the sample's index and sweep flag.
+
+Timing loop
+~~~~~~~~~~~
+
+The loop processes m(n) in order of n. NR at 30 kHz has symbols of 1,096 samples and, once in every 14 symbols, a
+long cyclic prefix of 88 samples, which makes a symbol of 1,112 samples.
+
+::
+
+    c = n mod 1096,   b = c >> 3                     bin 0 .. 136
+    acc = sum of m over the 8 samples of bin b
+    d = clamp(DECAY, 1, 4)
+    H[b] = acc                                      in the first fold after a restart (n < 1096)
+    H[b] = H[b] - (H[b] >> d) + acc                 afterwards, 32 bits unsigned
+
+H is kept in u_histogram at address b, with one read-modify-write per bin when the eighth sample of the bin is
+processed. The first fold writes every bin, so no bin from before the restart is accumulated.
+
+Over each fold the loop keeps the largest new H[b]. A strictly greater value replaces it, and a tie keeps the
+lower bin. After bin 136 is written, peak_bin is the bin of that maximum. The fold is stable when the circular
+distance, modulo 137, between peak_bin and the previous fold's peak_bin is at most 2. The first fold after a
+restart is never stable. This tolerance follows the peak through the 2-bin step that the long prefix causes.
+
+::
+
+    lock_run = stable ? min(lock_run + 1, 15) : 0
+    locked   = lock_run >= max(LOCK_COUNT, 1)
+
+locked is evaluated at each fold end and is cleared by a stream restart. With LOCK_COUNT = 4 the loop locks at
+the earliest at the end of the fifth fold (n = 5,479).
+
+When the loop was locked at the previous fold end and the eighth sample of bin peak_bin is processed, a symbol
+decision is made at that sample's index i_d.
+
+::
+
+    active_raw = acc >= THRESHOLD                   acc zero-extended to 32 bits
+    active     = previous decision's active         if a sweep flag was processed in the last 1120 samples,
+                                                    i_d included (0 if no decision since the restart)
+    active     = active_raw                         otherwise
+    frames covered: frame((i_d - 1119) mod 1536) through frame(i_d), circularly
+
+active_count is a 16-bit count, wrapping, of the decisions with active = 1. The span of 1,120 samples is the
+longest symbol plus one bin. A decision must reach the excision unit's frame table at most 96 samples after the
+last sample of its symbol.
+
+For every processed sample the loop passes on its index, its sweep flag and
+``enabled = EXCISE_ENABLE and locked and sweep_seen``.
+
+Excision
+~~~~~~~~
+
+The frame tables have 1,536/C entries each, indexed by frame modulo 1,536/C. They are written from the timing
+loop's stream in order.
+
+* At the first sample (channel 0) of frame F, active[F] is set to 0 and sweep_in[F] and enabled[F] take the
+  sample's sweep flag and enabled value.
+* Every later sample of F ORs its sweep flag into sweep_in[F].
+* An active decision sets active[G] for every frame G in its range, one frame per cycle at most.
+
+In the pair in which the core accepts the sample with index i, the engine visits slot s, frame E and channel c.
+
+::
+
+    s = (i - 1280) mod 1536,   E = s >> L,   c = s & (C - 1)
+    at c = 0:   P = sweep_in[E] ? TRACK_START : (P + TRACK_SLOPE) mod 65536     TRACK_SLOPE signed
+    dist = ((c << (16 - L)) - P) mod 65536, taken as signed 16 bits, |-32768| = 32768
+    on_track(c) = |dist| < TRACK_WIDTH + (32768 >> L)                          compared in 18 bits
+    excise = enabled[E] and on_track(c) and (active[E] or active[E-1] or active[E-2] or active[E-3])
+
+P is the track position in units of fs/65536. TRACK_WIDTH is a half-width in the same units, so the band that is
+covered does not depend on C and can reach the whole band. Frames E - 1 to E - 3 are taken modulo the table
+size. The engine acts on the tile as follows.
+
+* An excised tile is overwritten with fill[c].
+* A tile that is not excised while enabled[E] = 1 is read, and fill[c] takes the word read.
+* A tile that is not excised while enabled[E] = 0 is left as it is, and fill[c] is set to 0.
+
+A tile is excised when its frame or any of the three frames before it overlaps an active symbol, because the
+polyphase filter spreads each input frame over the three output frames that follow it. Fill registers are 0 after
+a restart and stay 0 while excision is inactive, so a fill holds only a tile that was judged clean while
+excision was active. excision_active in STATUS is enabled[E] of the engine's current frame.
+
+In every active pair, port 0 of the hold buffer takes the channelizer's write in cycle A and the engine's access
+in cycle B. Slot s lies in u_hold(s >> 9) at address s & 511.
+
+
+Sweeps
+------
+
+rx_sweep marks the first sample of a sweep. It is captured on both edges, and a sample's sweep flag is the OR of
+the rising-edge and falling-edge captures of its period. The flag travels with the sample through the FIFO and
+the detector to the timing loop.
+
+* sweep_in[F] is set when any sample of frame F carries the flag, and the track position restarts at TRACK_START
+  at such a frame.
+* sweep_seen is set by the first flagged sample that the timing loop processes after a stream restart. Excision
+  stays inactive until then, so a sweep start lost in a reset never leaves a wrong track in valid frames.
+* A symbol whose prefix and end lie in different sweeps cannot correlate. A decision whose span of 1,120 samples
+  holds a flag therefore repeats the previous decision.
+
+
+Frame validity
+--------------
+
+The receiver keeps run, the number of consecutive samples accepted by the core, saturating at 4C. run returns to
+0 on a lost sample, on an rx reset and while core_reset_seen (core_rst_n synchronized into the west rx_clk
+branch) is asserted. At the last sample of frame F, valid[F] takes the value (run >= 4C), run counting that
+sample. Every valid bit is cleared by an rx reset and while core_reset_seen is asserted, which is at most four
+rx_clk periods after core_rst_n falls.
+
+A frame is therefore valid when it and the three frames before it were accepted in full since the last rx or core
+reset, and no core reset has occurred between its entry and the read of each of its words. Validity is judged
+for every word when the word is read, so a core reset can make the rest of a frame invalid after part of it has
+left. An invalid word is sent as zero with its validity bit at 0. After an rx reset with the core already running,
+frames 0, 1 and 2 are invalid and frame 3 is the first valid frame.
+
+
+Hold ring and latency
+---------------------
+
+The west rx_clk branch owns time. It counts samples modulo 1,536 from 0 after an rx reset, one per rx_clk period,
+whether the core accepts the sample or not, and every sample carries its index through the FIFO. The
+channelizer writes the channel samples of frame f to slots f·C to f·C + C - 1. Every period the west computes the
+slot to read, offset by the fixed depth of the east read pipeline, so that slot s leaves exactly 1,408 periods
+after sample s entered. It sends {slot, valid[frame(slot)], first} to the east, where first marks channel 0.
+
+.. list-table:: Events for slot s, in samples after sample s entered
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Event
+     - C = 16
+     - C = 32
+     - C = 64
+   * - Frames in the ring (1,536/C)
+     - 96
+     - 48
+     - 24
+   * - Channel sample written, at most
+     - 150
+     - 150
+     - 150
+   * - Every symbol that the frame overlaps decided, at most C - 1 + 1,112 + 96
+     - 1,223
+     - 1,239
+     - 1,271
+   * - Engine visits slot s, in accepted samples
+     - 1,280
+     - 1,280
+     - 1,280
+   * - Margin of the decision before the engine
+     - 57
+     - 41
+     - 9
+   * - East read of slot s, in rx_clk periods
+     - 1,408
+     - 1,408
+     - 1,408
+   * - Slot s written for sample s + 1,536, at least
+     - 1,536
+     - 1,536
+     - 1,536
+
+The decision bound follows from the frame's last sample, which lies at most C - 1 samples after slot s. A
+long-prefix symbol of 1,112 samples can start there, and its decision is ready 96 samples after its end. The
+four-frame rule adds frames E - 1 to E - 3, whose symbols are decided earlier. The 150 samples are a bound that
+the channelizer must meet at every size, so a frame's last tile is written long before the engine reaches it.
+
+The engine trails the input by 1,280 accepted samples plus the FIFO delay, which stays below ten periods even
+with the FIFO full and is about two in steady operation. The east read trails the engine by more than 118
+periods, and the channelizer reuses slot s at least 128 periods after the east read. The two ports of the hold
+buffer therefore never address the same word at the same time, and the order of accesses follows from the slot
+arithmetic alone.
+
+A frame table entry is rewritten 1,536/C frames after it was written. The engine needs it 1,280/C frames after it
+was written and, for the four-frame rule, three frames later still. 1,280/C + 3 < 1,536/C holds while C is below
+85, which covers every allowed size.
+
+1,280, 1,408 and 1,536 are multiples of 64 and therefore of every allowed frame size, so a frame never straddles
+the end of the ring and the engine meets channel 0 of a frame in the same pair as the input.
+
+
+Resets and stream restart
+-------------------------
+
+Each reset pin asserts asynchronously and is released in every domain that it clears through an iex_reset_sync
+(two flops with asynchronous clear). In test_mode each iex_reset_sync passes its pin through, so the tester
+controls the resets. The block leaves shift mode only through a reset of every domain, because shifting leaves
+every flop in an arbitrary state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Synchronized reset
+     - Clock
+     - Source
+     - Clears
+   * - rx_rst_west_n
+     - rx_clk west
+     - rx_rst_n
+     - u_rx
+   * - FIFO write reset
+     - rx_clk west
+     - rx_rst_n and core_rst_n
+     - write side of u_fifo
+   * - core_reset_seen (inverted)
+     - rx_clk west
+     - core_rst_n
+     - run and the valid bits, while asserted
+   * - rx_rst_east_n
+     - rx_clk east
+     - rx_rst_n
+     - east read pipeline
+   * - clear_n (iex_sync, a level)
+     - rx_clk east
+     - rx_rst_n
+     - DDR output stages, synchronously
+   * - stream_rst_n
+     - core_clk
+     - core_rst_n and rx_rst_n
+     - core units, u_seq, read side of u_fifo
+   * - core_cfg_rst_n
+     - core_clk
+     - core_rst_n and reg_rst_n
+     - core side of both handshakes
+   * - configuration reset
+     - core_clk
+     - core_rst_n
+     - the core's configuration registers
+   * - reg_rst_sync_n
+     - reg_clk
+     - reg_rst_n
+     - register file and register port
+   * - reg handshake reset
+     - reg_clk
+     - reg_rst_n and core_rst_n
+     - reg side of both handshakes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - rx_rst_n
+     - 4 rx_clk periods (130.2 ns)
+     - The DDR stages are cleared by a level through a two-flop synchronizer, which must see the reset on at least
+       one rising edge after it settles.
+   * - core_rst_n
+     - 4 reg_clk periods (200 ns)
+     - It clears state in all three domains, and reg_clk is the slowest of them.
+   * - reg_rst_n
+     - 4 reg_clk periods (200 ns)
+     - It clears the handshakes in the reg_clk and core_clk domains.
+
+A shorter pulse is not allowed. A reset of every domain at once, of any length at or above these, is allowed from
+any state.
+
+Stream restart
+~~~~~~~~~~~~~~
+
+The stream restarts when the later of rx_rst_n and core_rst_n is released. The FIFO's write side and read side
+leave reset together, so both pointers start at 0, and words written while the read side is still leaving reset
+are read afterwards. The macros keep their contents through a reset and start at random in gate-level simulation,
+so no stale word may reach a valid output. The following rules ensure this.
+
+* The lag product is 0 for n < 1,024.
+* p(n - 72) is taken as 0 for n < 72.
+* The first fold writes every histogram bin.
+* locked, sweep_seen, the frame tables and the fill registers are cleared.
+* The first three frames are invalid.
+
+Excision stays inactive until the loop has locked and a sweep start has been processed.
+
+rx_rst_n alone
+~~~~~~~~~~~~~~
+
+The west stops capturing, and the index restarts at 0 after the release as the Cochem-IEX interface defines.
+run and every valid bit are cleared. The FIFO and the core are reset, and the stream restarts after the release.
+The east read pipeline is reset at once, so the lanes carry zero words with tx_frame low. The DDR stages see
+clear_n within three rising edges, and tx_clk then stops low after a complete high half. After the release tx_clk
+resumes, and the east sends invalid words until the first valid frame of the new stream arrives, 1,408 + 3C
+periods after index 0 entered. The register file, the configuration in the core and both handshakes are not
+affected, so no configuration transfer is needed. STATUS shows the restarted timing loop from the next status
+transfer on.
+
+core_rst_n alone
+~~~~~~~~~~~~~~~~
+
+The core units, the FIFO and the sequencer are reset, and samples that arrive meanwhile are lost. The index keeps
+counting. Within four rx_clk periods run and every valid bit are cleared, so every frame not yet read leaves as
+zero words with validity 0, and tx_clk keeps running. The latency is unchanged. The core's configuration returns
+to the reset values, and both handshakes are cleared on both sides. The register file keeps its RW registers, and
+STATUS reads 0 apart from config_pending until the first status transfer after the release. After the release a
+full configuration transfer brings the register file's values to the core, and the stream restarts. Frames become
+valid again once four frames in a row have been accepted in full.
+
+reg_rst_n alone
+~~~~~~~~~~~~~~~
+
+The register file returns to its reset values, and the register port takes no request until the release
+synchronizer has let go. Both handshakes are cleared on both sides. The core keeps its configuration until the
+transfer after the release brings it the reset values, so EXCISE_ENABLE is then 0 and frames that enter
+afterwards are not excised. The stream, the frame validity and the latency are not affected.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 12 38
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Sinks
+   * - rx_clk
+     - AFE, west pin
+     - 32.552 ns, DDR
+     - 1.0 ns
+     - west capture, index and FIFO write, east read and DDR stages, hold-buffer port 1
+   * - tx_clk
+     - generated on the tx_clk port from rx_clk
+     - 32.552 ns
+     - 0.05 ns
+     - none, it is the timing reference of the east lanes
+   * - core_clk
+     - SoC PLL, south pin
+     - 12.5 ns
+     - 0.4 ns
+     - core units, port 0 of every macro, port 1 of u_branch
+   * - reg_clk
+     - host, north pin
+     - 50 ns
+     - 1.5 ns
+     - register file, reg side of both handshakes
+   * - scan_clk
+     - tester, south pin
+     - 40 ns, shift only
+     - 0.4 ns
+     - every tree in shift mode
+
+The hold uncertainty is 0.05 ns for every clock. rx_clk, core_clk and reg_clk are mutually asynchronous. tx_clk
+has no uncertainty beyond 0.05 ns, because its jitter is common to the east lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - rx_clk, tx_clk, core_clk, reg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk on every tree, through the four clock muxes
+
+Scan is full scan with clock gating. The clock gate of each core unit is sky130_fd_sc_hd__sdlclkp, whose scan
+enable is scan_en. There are eight chains, one each for the west rx_clk branch, the east rx_clk branch and
+reg_clk, and five balanced chains for core_clk. No chain crosses between trees, no chain ends on the first stage
+of a synchronizer, and negative-edge flops stand at the head of their chain. The chains are stitched in the flow,
+so scan_out is 0 and scan_in is unread in the RTL.
+
+
+Clock trees
+-----------
+
+An iex_clock_mux stands at the root of each tree and selects scan_clk in shift mode. The roots are those of
+core_clk and reg_clk, the west rx_clk branch at the west pin, and the east rx_clk branch at the east end of the
+trunk, so that the east branch takes scan_clk from the south pin rather than back along the trunk.
+
+core_clk enters at the middle of the south edge, so no sink is more than about 3 mm of route from the pin. Its
+upper levels are an H-tree of clkbuf_16 on met4, built by script down to the leaf clusters, and each unit's clock
+gate is cloned for every leaf cluster. The macro clock pins on core_clk are taken off the macro tree and hung on
+the register tree after clock tree synthesis. The target is 0.6 ns of skew and at most 3.5 ns of insertion at the
+slow corner.
+
+.. list-table:: core_clk insertion at the slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ns
+   * - Port buffer
+     - 0.33
+   * - Test mux
+     - 0.62
+   * - H-tree
+     - 1.50
+   * - Clock gate
+     - 0.46
+   * - Leaf
+     - 0.38
+   * - Total
+     - 3.29
+
+rx_clk splits after its test mux at the west pin. The west branch clocks the 26 capture flops, the index counter
+and the FIFO write side, with at most 0.5 ns of skew and 3.0 ns of insertion at the capture flops. A trunk of
+clock buffers along the middle band carries rx_clk to the east branch, which clocks the port 1 pins of the hold
+buffer, the read pipeline and the 18 DDR output stages. The two branches are not balanced against each other.
+The only paths between them are the slot, validity and first-word signals, which are launched on the rising edge
+in the west and captured on the falling edge in the east. The trunk delay therefore needs no hold repair and
+leaves half a period for setup. The east branch has its own reset synchronizer, fed from the rx_rst_n pin, so no
+reset path crosses the trunk on one edge. The west capture flops and the east launch flops are listed as
+registers clocked apart for pin timing, because both are timed against a clock at the pin and the trunk pulls the
+mean arrival between them.
+
+No clock is used as data. Each east lane leaves through a rising-edge flop and a falling-edge flop whose outputs
+are combined by one XOR cell and the output buffer.
+
+::
+
+    rise_q <= clear_n ? (d_rise ^ fall_q) : 0        rising edge
+    fall_q <= d_fall ^ rise_q                        falling edge
+    q = rise_q ^ fall_q
+
+The pin shows d_rise from the rising edge and d_fall from the falling edge. tx_clk leaves through the same stage
+with d_rise = 1 and d_fall = 0. The stages have no asynchronous reset. In clear every lane has d_rise = d_fall = 0
+and the rising flop is cleared synchronously, so the pins settle at 0 and tx_clk stops low after a complete high
+half, never with a runt pulse. All 18 stages hang on one east leaf net and sit in one cluster beside the tx pins.
+The tree down to that leaf is then a clock path for both tx_clk and the data, and common-path pessimism removal
+cancels it.
+
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 28
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - rx_clk west
+     - core_clk
+     - FIFO write pointer, Gray, 8 entries
+     - two-flop synchronizer
+   * - rx_clk west
+     - core_clk
+     - FIFO words, 36 bits
+     - qualified by the synchronized pointer
+   * - core_clk
+     - rx_clk west
+     - FIFO read pointer, Gray
+     - two-flop synchronizer
+   * - reg_clk
+     - core_clk
+     - configuration request, snapshot words
+     - request synchronized, words qualified
+   * - core_clk
+     - reg_clk
+     - configuration acknowledge
+     - two-flop synchronizer
+   * - reg_clk
+     - core_clk
+     - status request
+     - two-flop synchronizer
+   * - core_clk
+     - reg_clk
+     - status acknowledge, status snapshot
+     - acknowledge synchronized, words qualified
+   * - core_clk
+     - rx_clk east
+     - channel samples
+     - through the hold buffer, ordered by the slot arithmetic
+   * - pins
+     - every domain
+     - rx_rst_n, core_rst_n, reg_rst_n
+     - reset synchronizers, and one level synchronizer for clear_n
+
+Each crossing path has a set_max_delay -ignore_clock_latency bound and a set_false_path -hold, each with a written
+reason. A Gray pointer's bound is shorter than one period of the faster clock, so a synchronizer never sees two
+bits change. A qualified word's bound is shorter than the synchronization delay of its qualifier, two periods of
+the receiving clock. A word stays stable from the moment its qualifier is raised until it is acknowledged. There
+are no clock groups, and the only multicycle paths are the edge pairings of the east lanes.
+
+
+Timing budgets
+--------------
+
+Setup is checked at ss, 1.60 V, 100 C, and hold at ss and ff. Derates of 5% apply early and late to cells and
+nets, and 10% to the macros, which have only a typical view.
+
+core_clk stage
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at ss, 1.60 V, 100 C
+     - ns
+   * - Period
+     - 12.50
+   * - Setup uncertainty
+     - -0.40
+   * - Clock skew
+     - -0.60
+   * - 5% derate, late at launch and early at capture, on about 1 ns of unshared clock path each
+     - -0.10
+   * - Clock-to-output of sky130_fd_sc_hd__sdfrtp_1, about 0.70 ns, derated
+     - -0.74
+   * - Setup of the scan flop
+     - -0.75
+   * - Logic and wire, derated
+     - 9.91
+   * - Logic and wire at face value (9.91/1.05)
+     - 9.44
+
+A stage therefore has about 9.4 ns of logic and wire. A full adder of the kit takes about 0.9 to 1.15 ns on its
+carry and sum arcs at this corner, or about 1.2 ns with its wire, so a stage holds about eight full-adder delays.
+Multipliers of 12 by 12 bits and wider take two stages.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macros read at the rising edge and give data after the falling edge, 0.4 to 0.5 ns after it in their
+typical view. With the 10% derate and the clock arrival at the macro, read data is valid about 7 ns after the
+rising edge. That leaves about 3.7 ns for the wire to the first register and its setup after uncertainty and skew,
+so read data is registered at once in a flop beside the macro pins. These slacks rest on typical-only models and
+are estimates.
+
+West window
+~~~~~~~~~~~
+
+Each west bit is valid from 4.0 ns before to 4.0 ns after its rx_clk edge at the pins, an 8.0 ns window in a
+half period of 16.276 ns. The input delays are therefore -max 12.276 ns (16.276 - 4.0) and -min 4.0 ns against
+rx_clk at the pin, on both edges. With the clock insertion L at the capture flop and the data delay d from the
+pin, the slacks are:
+
+::
+
+    setup = 4.0 - 1.0 + (L - d - t_setup)          at least 3.0 ns while L >= d + t_setup
+    hold  = 4.0 - 0.05 - L + (d - t_hold)          at least 0.95 ns at L = 3.0 ns while d >= t_hold
+
+Setup thus has about 3 ns of slack at the smallest insertion and hold about 1 ns at the largest. The capture
+delays L - d of the 26 capture flops must agree within 0.8 ns at every corner, because the AFE trims one phase
+for all lanes. The rx_clk skew of 0.5 ns at the capture flops takes most of it, and the remaining 0.3 ns covers
+the data paths. These are kept equal by identical input buffers, capture flops within 30 um of their pins and
+one clock net for all 26 capture flops.
+
+East window
+~~~~~~~~~~~
+
+Each east lane must switch within 0.6 ns of the tx_clk edge at the pins at every corner, because the range
+processor has a single deskew trim. The output delays are -max -0.6 ns and -min 0.6 ns against tx_clk. Each
+lane's rising-edge launch is paired with tx_clk's rising edge and its falling-edge launch with tx_clk's falling
+edge, by multicycle 0 for setup and -1 for hold. The opposite-edge pairs are false paths, because a lane's flop
+changes only in its own half period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item, each side of the window
+     - ns
+   * - Window
+     - 0.60
+   * - Uncertainty
+     - -0.05
+   * - 5% derate on the unshared part of each stage (leaf net, flop, XOR and buffer, about 1.5 ns), early on one
+       stage and late on the other
+     - -0.15
+   * - Rise and fall difference of the flop, XOR and output buffer
+     - -0.15
+   * - Left for mismatch among the 18 stages (leaf arrival, placement, output wire)
+     - 0.25
+
+Register port
+~~~~~~~~~~~~~
+
+The register inputs arrive 20 ns after the reg_clk edge, which leaves 28.5 ns to the first register after 1.5 ns
+of uncertainty. The outputs must be valid 22 ns before the next edge, which leaves 26.5 ns from the clock edge.
+
+
+Memories
+--------
+
+All macros are sky130 OpenRAM dual-port memories with typical-only Liberty. Port 0 reads and writes, and port 1
+only reads. An unused port 1 has csb1 = 1, addr1 = 0 and clk1 tied to the port 0 clock, and wmask0 is always
+4'hF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 24 16 16
+
+   * - Instance
+     - Macro
+     - Port 0
+     - Port 1
+     - Use
+   * - u_lag_lo, u_lag_hi
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - core_clk, read x(n-1024) then write x(n)
+     - unused
+     - lag line, 1,024 samples
+   * - u_hold0 to u_hold2
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - core_clk, channelizer write and engine access
+     - rx_clk east, read
+     - hold buffer, 1,536 slots
+   * - u_branch
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - core_clk, read frame f-3 then write
+     - core_clk, read frames f-1 and f-2
+     - branch history, 4C words
+   * - u_movsum
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - core_clk, read p(n-72) then write p(n)
+     - unused
+     - moving-sum window, 72 words
+   * - u_histogram
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - core_clk, read-modify-write of one bin
+     - unused
+     - timing histogram, 137 bins
+
+The macro Liberty sets a 0.04 ns slew limit on the address and mask pins that no cell of the kit meets. Those
+pins are listed as macro pins and held to the slew limit of the constraints instead.
+
+
+Floorplan
+---------
+
+.. outline, from trial synthesis
+
+.. |core width| replace:: 3,630 um
+.. |core height| replace:: 1,455 um
+
+The outline is about 2.5 to 1, long from west to east, and sized so that cells and macros fill 46% of the core at
+the start. Five 512x32 macros of 683.1 by 416.5 um and three 256x32 macros of 479.8 by 397.5 um cover 1.99 mm2.
+The core area is (1.99 mm2 + cell area)/0.46. With the cell area from the trial synthesis the core is about
+|core width| by |core height|. Until the trial synthesis gives its cell area these figures rest on an estimate
+of 0.44 mm2 for about 38,000 cells, which gives 5.29 mm2.
+
+The hold column stacks three macros of 416.5 um, 1,250 um in all, with two 70 um channels between them and an
+edge channel of at least 40 um at each end, 1,470 um together. The aspect ratio may therefore move toward 2.4 to 1,
+which gives a core height of about 1,485 um and edge channels of about 47 um.
+
+The macros line the north and south edges, with port 0 facing a middle band that carries the data from west to
+east. North-row macros are placed R0 and south-row macros MX, because port 0 pins lie on the bottom and west sides
+of an unflipped macro. Only flips are used, because a rotated macro's met4 supply pins would run parallel to the
+met5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West strip, mid-height
+     - rx pins, capture flops within 30 um of their pins, FIFO write side
+   * - North row, west half
+     - u_lag_lo and u_lag_hi, R0, flush with the north edge
+   * - South row, west half
+     - u_branch (MX, over a 40 um channel for its port 1 read registers), u_movsum and u_histogram (MX), flush
+       with the south edge
+   * - Middle band
+     - FIFO read side, polyphase filter, FFT, detector, timing loop
+   * - North-east region
+     - register file under the reg pins, excision engine and track logic
+   * - East column
+     - u_hold0 (R0), u_hold1 (MX), u_hold2 (R0), stacked with 70 um channels
+   * - East strip, 80 um
+     - output registers, DDR output stages, tx pins
+   * - South edge, middle
+     - core_clk, core_rst_n, scan_clk, test_mode, scan_en and scan pins
+
+In the hold column the flips make each channel serve mainly one clock. The channel between u_hold0 and u_hold1
+holds both port 1 sides and is the rx_clk read channel, and the tx pins face its mouth. The channel between
+u_hold1 and u_hold2 holds both port 0 sides and opens west toward the excision engine. u_hold0's port 0 faces the
+south edge channel and u_hold2's port 1 the north edge channel. The read registers of each macro sit in the
+channel beside its dout1 pins. Channels between macros carry soft placement blockages so that the placer does not
+fill their mouths.
+
+Signals are routed on met1 to met4. The grid uses met1 rails, met4 straps running north to south and met5 straps
+running west to east. The met4 straps stop at the macro halos, and the met5 straps cross the macros and connect to
+their met4 supply pins.
+
+The block is fed from a ring at its edges, so the IR analysis takes its sources at the ends of the straps on all
+four edges. The static drop limit is 3% of 1.80 V, which is 54 mV on the supply rail and 54 mV on the ground rail.
+The block is one level, so the whole limit is its own. Each macro is taken at 8 mW, about 4.4 mA, as an estimate.
+
+
+Size parameter
+--------------
+
+CHANNELS sets the FFT size, the number of polyphase branches, the branch history depth (4C words, at most 256),
+the coefficient table, which is generated again for each value, the frame tables and the fill registers. The
+ring, the latency and the engine offset do not change with it. After the trial synthesis CHANNELS takes the value
+whose placed cell count comes nearest 38,000.
