@@ -1,0 +1,217 @@
+module iex_regs #(
+  parameter int CHANNELS = 32
+) (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_hs_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        core_clk,
+  input  logic        core_cfg_rst_n,
+  input  logic        core_hs_rst_n,
+  output logic        excise_enable,
+  output logic [15:0] tone_step,
+  output logic [31:0] threshold,
+  output logic [15:0] track_start,
+  output logic [15:0] track_slope,
+  output logic [15:0] track_width,
+  output logic [2:0]  decay,
+  output logic [3:0]  lock_count,
+  input  logic        locked,
+  input  logic        sweep_seen,
+  input  logic        excision_active,
+  input  logic [7:0]  peak_bin,
+  input  logic [15:0] active_count
+);
+
+  localparam logic [31:0] ID = {16'h1EC5, 8'h01, 8'(CHANNELS)};
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0010_0000;
+  localparam logic [2:0] DECAY_RESET = 3'd3;
+  localparam logic [3:0] LOCK_COUNT_RESET = 4'd4;
+  localparam int CONFIG_BITS = 104;
+  localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {1'b0, 16'd0, THRESHOLD_RESET, 16'd0, 16'd0, 16'd0, DECAY_RESET, LOCK_COUNT_RESET};
+
+  localparam logic [5:0] WORD_ID = 6'd0;
+  localparam logic [5:0] WORD_CONTROL = 6'd1;
+  localparam logic [5:0] WORD_TONE_STEP = 6'd2;
+  localparam logic [5:0] WORD_THRESHOLD = 6'd3;
+  localparam logic [5:0] WORD_TRACK_START = 6'd4;
+  localparam logic [5:0] WORD_TRACK_SLOPE = 6'd5;
+  localparam logic [5:0] WORD_TRACK_WIDTH = 6'd6;
+  localparam logic [5:0] WORD_LOOP = 6'd7;
+  localparam logic [5:0] WORD_STATUS = 6'd8;
+
+  logic        host_excise_enable;
+  logic [15:0] host_tone_step;
+  logic [31:0] host_threshold;
+  logic [15:0] host_track_start;
+  logic [15:0] host_track_slope;
+  logic [15:0] host_track_width;
+  logic [2:0]  host_decay;
+  logic [3:0]  host_lock_count;
+
+  logic [5:0]  word;
+  logic        take;
+  logic        write_take;
+  logic        config_write;
+  logic [31:0] read_word;
+
+  logic                   dirty;
+  logic                   cfg_req;
+  logic                   cfg_req_sync;
+  logic                   cfg_ack;
+  logic                   cfg_ack_sync;
+  logic                   cfg_start;
+  logic                   config_pending;
+  logic [CONFIG_BITS-1:0] snapshot;
+
+  logic        status_req;
+  logic        status_req_sync;
+  logic        status_ack;
+  logic        status_ack_sync;
+  logic [26:0] status_capture;
+  logic [26:0] status_word;
+
+  // host port
+  assign word = reg_addr[7:2];
+  assign take = reg_req && !reg_ack;
+  assign write_take = take && reg_write;
+  assign config_write = write_take && word >= WORD_CONTROL && word <= WORD_LOOP;
+
+  always_comb begin
+    case (word)
+      WORD_ID: read_word = ID;
+      WORD_CONTROL: read_word = {31'd0, host_excise_enable};
+      WORD_TONE_STEP: read_word = {16'd0, host_tone_step};
+      WORD_THRESHOLD: read_word = host_threshold;
+      WORD_TRACK_START: read_word = {16'd0, host_track_start};
+      WORD_TRACK_SLOPE: read_word = {16'd0, host_track_slope};
+      WORD_TRACK_WIDTH: read_word = {16'd0, host_track_width};
+      WORD_LOOP: read_word = {20'd0, host_lock_count, 5'd0, host_decay};
+      WORD_STATUS: read_word = {status_word[26:11], status_word[10:3], 4'd0, config_pending, status_word[2:0]};
+      default: read_word = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else if (take) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= reg_write ? 32'd0 : read_word;
+    end else if (!reg_req) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end
+  end
+
+  // register file
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      host_excise_enable <= 1'b0;
+      host_tone_step <= 16'd0;
+      host_threshold <= THRESHOLD_RESET;
+      host_track_start <= 16'd0;
+      host_track_slope <= 16'd0;
+      host_track_width <= 16'd0;
+      host_decay <= DECAY_RESET;
+      host_lock_count <= LOCK_COUNT_RESET;
+    end else if (write_take) begin
+      case (word)
+        WORD_CONTROL: host_excise_enable <= reg_wdata[0];
+        WORD_TONE_STEP: host_tone_step <= reg_wdata[15:0];
+        WORD_THRESHOLD: host_threshold <= reg_wdata;
+        WORD_TRACK_START: host_track_start <= reg_wdata[15:0];
+        WORD_TRACK_SLOPE: host_track_slope <= reg_wdata[15:0];
+        WORD_TRACK_WIDTH: host_track_width <= reg_wdata[15:0];
+        WORD_LOOP: begin
+          host_decay <= reg_wdata[2:0];
+          host_lock_count <= reg_wdata[11:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // configuration transfer, reg side
+  assign cfg_start = dirty && !cfg_req && !cfg_ack_sync;
+  assign config_pending = dirty || cfg_req || cfg_ack_sync;
+
+  always_ff @(posedge reg_clk or negedge reg_hs_rst_n) begin
+    if (!reg_hs_rst_n) begin
+      dirty <= 1'b1;
+      cfg_req <= 1'b0;
+    end else begin
+      dirty <= config_write || (dirty && !cfg_start);
+      if (cfg_start)
+        cfg_req <= 1'b1;
+      else if (cfg_ack_sync)
+        cfg_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (cfg_start)
+      snapshot <= {host_excise_enable, host_tone_step, host_threshold, host_track_start, host_track_slope, host_track_width, host_decay, host_lock_count};
+  end
+
+  // status transfer, reg side
+  always_ff @(posedge reg_clk or negedge reg_hs_rst_n) begin
+    if (!reg_hs_rst_n) begin
+      status_req <= 1'b0;
+      status_word <= 27'd0;
+    end else if (status_req && status_ack_sync) begin
+      status_req <= 1'b0;
+      status_word <= status_capture;
+    end else if (!status_req && !status_ack_sync) begin
+      status_req <= 1'b1;
+    end
+  end
+
+  iex_sync #(
+    .WIDTH(2)
+  ) u_reg_sync (
+    .clk(reg_clk),
+    .d({cfg_ack, status_ack}),
+    .q({cfg_ack_sync, status_ack_sync})
+  );
+
+  // core side of both transfers
+  iex_sync #(
+    .WIDTH(2)
+  ) u_core_sync (
+    .clk(core_clk),
+    .d({cfg_req, status_req}),
+    .q({cfg_req_sync, status_req_sync})
+  );
+
+  // Both acknowledges are held high in reset. The reg side then starts no transfer before the core side
+  // is out of reset, and a request still in the synchronizer when a reset arrives loads nothing.
+  always_ff @(posedge core_clk or negedge core_hs_rst_n) begin
+    if (!core_hs_rst_n) begin
+      cfg_ack <= 1'b1;
+      status_ack <= 1'b1;
+    end else begin
+      cfg_ack <= cfg_req_sync;
+      status_ack <= status_req_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_cfg_rst_n) begin
+    if (!core_cfg_rst_n)
+      {excise_enable, tone_step, threshold, track_start, track_slope, track_width, decay, lock_count} <= CONFIG_RESET;
+    else if (cfg_req_sync && !cfg_ack)
+      {excise_enable, tone_step, threshold, track_start, track_slope, track_width, decay, lock_count} <= snapshot;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_req_sync && !status_ack)
+      status_capture <= {active_count, peak_bin, excision_active, sweep_seen, locked};
+  end
+
+endmodule
