@@ -3,8 +3,11 @@ Cochem-IEX design review
 
 The plan was reviewed against the statement of work before design work began. Every finding below was shown
 with a failing case, and the plan was corrected for each of them except R14. R15 to R19 were found when the
-corrected plan was worked through again. The last column names the bench run or sign-off check that covers the
-finding.
+corrected plan was worked through again. The last column names the bench runs, by their plusargs, and the
+sign-off checks that cover the finding. The bench runs are the eight runs of the sign-off bench check. The
+sign-off checks sdc, constrained and exceptions also run in CI on the placed design. The other sign-off checks
+named here (slack, clocks, gatesim, power) and the project's own reports that need the routed layout are planned
+with the full layout run and have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +25,15 @@ finding.
      - high
      - Every lane and tx_clk leave through a rising-edge flop and a falling-edge flop joined by an XOR and the
        output buffer, all on one east leaf, so the tree is a clock path on both sides.
-     - sign-off timing, east port budgets at every corner, and the east per-lane skew report
+     - sign-off slack, sdc and clocks checks on tx_data and tx_frame against tx_clk at every corner. The per-lane
+       skew report for the east edge is planned with the full layout run and has not been run yet.
    * - R2
      - With output delays on both edges and the same multicycle on every tx pair, the opposite-edge pairs fail by
        about 16 ns and the real check of each half is lost.
      - medium
      - Each launch edge is paired with the same tx_clk edge by multicycle 0 for setup and -1 for hold. The
        opposite-edge pairs are false paths with a written reason.
-     - sign-off timing, constraint and exception checks
+     - sign-off sdc, constrained and exceptions checks, and slack on the east ports
    * - R3
      - Macros keep stale or random words through a reset. The moving sum would carry an error of about 160,000
        per component for ever, the lag line gives stale samples and old histogram bins remain, so valid frames
@@ -38,54 +42,62 @@ finding.
      - At every stream restart the moving sum takes p(n-72) as 0 for 72 products, the lag product is 0 for 1,024
        samples and the first fold writes every bin. Excision waits for lock. Leaving shift mode needs a reset of
        every domain.
-     - bench: each reset alone in mid-traffic, and gate-level runs from random starts
+     - +test=restart +seed=1 (rx reset in mid-traffic, the stream restarting over stale memories),
+       +test=core_reset +seed=2, +test=reg_reset +seed=3, and +test=resets +seed=5 and +seed=6 (minimum-length
+       resets alone and together from random states). Sign-off gatesim from random starts and the scan shift
+       simulation are planned with the full layout run and have not been run yet.
    * - R4
      - A toggle handshake for the configuration breaks when one side is reset alone. The core loads reset values
        on a spurious toggle or misses a later write, depending on the parity of earlier writes.
      - high
      - The core runs what the register file shows. The transfer is four-phase, a reset of either side clears it
        on both sides, and a full transfer follows once both are out of reset.
-     - bench: register reset alone and core reset alone in mid-traffic, with readback against the core's
-       behaviour
+     - +test=reg_reset +seed=3 (reg reset in mid-traffic with a read held across the release, EXCISE_ENABLE
+       readback against excision_active), +test=core_reset +seed=2 (the configuration returns without a rewrite),
+       +test=transfer +seed=4 (core and reg resets at each of 16 positions of a transfer, writes meeting
+       transfers), +test=resets +seed=5 and +seed=6
    * - R5
      - A sweep start lost in a core reset leaves the track wrong for a whole sweep, about 950 frames, while the
        frames are valid.
      - medium
      - After a stream restart excision stays inactive until a sweep start has been accepted, which STATUS shows.
-     - bench: core reset that covers a sweep start
+     - +test=sweep_reset +seed=7
    * - R6
      - The symbol that holds a sweep start has its prefix and its end in different sweeps. Its metric is near
        zero, and up to 1,095 samples leave unexcised at every sweep start.
      - medium
      - Such a symbol repeats the decision of the symbol before it.
-     - bench: emission active across a sweep start
+     - +test=workload, whose second sweep start falls inside an active symbol, every word compared with the
+       model
    * - R7
      - A frame can overlap a long-prefix symbol of 1,112 samples that starts at its last sample. With 150 samples
        for the decision it reaches the engine 12 samples late at 32 channels and 44 at 64.
      - medium
      - A tile takes the activity of every symbol that its frame overlaps, and a decision is ready at most 96
        samples after its symbol's last sample, which holds up to 64 channels.
-     - bench: long-prefix symbol starting at the last sample of a frame
+     - +test=workload, whose long-prefix symbol starts at the last sample of a frame
    * - R8
      - An asynchronous core reset in mid-cycle can disturb a macro's control inputs and corrupt a slot that the
        engine has already visited, which would then leave in a valid frame.
      - medium
      - A core reset makes every frame not yet read invalid, with four rx_clk periods for the crossing.
-     - bench: core reset in mid-traffic, every word either zero and invalid or equal to the model
+     - +test=core_reset +seed=2 (every word after the reset blank or equal to the model, at least 1,408 blank
+       words), +test=resets +seed=5 and +seed=6
    * - R9
      - Two core cycles per sample needs rx_clk at 25.0 ns, but the power run keeps every clock at its own
        period, where the core takes 2.6 cycles per sample.
      - medium
      - The workload has a saturating phase at rx_clk 25.0 ns that prints the throughput and a power window at the
        nominal periods. If the power check cannot take the window, the saturating phase becomes a run of its own.
-     - sign-off goal on core cycles per sample, and sign-off power on the workload window
+     - +test=workload, whose saturating phase prints core_cycles_per_sample for the sign-off goals and whose
+       window at the nominal periods gives the activity for sign-off power
    * - R10
      - The rx reset release launched on the west branch and captured by east flops on the same edge fails removal
        by about 1.3 ns at ss across the unbalanced trunk.
      - medium
      - The east branch has its own reset synchronizer fed from the pin. The east depends on the west only through
        the slot and validity bus, captured on the falling edge.
-     - sign-off timing, recovery and removal in both modes
+     - sign-off slack, recovery and removal in both modes
    * - R11
      - With the core_clk pins in the east half the farthest macro clock pin is 2.9 to 3.8 mm away, and a stock tree
        reaches about 5 ns of insertion against 3.5 ns.
@@ -93,7 +105,8 @@ finding.
      - The core_clk and scan pins move to the middle of the south edge. The tree is an H-tree of clkbuf_16 on met4
        built by script, clock gates are cloned per leaf cluster and macro clock pins join the register tree after
        clock tree synthesis. The estimate is about 3.3 ns.
-     - clock skew and insertion report at every corner
+     - sign-off clocks check. The clock skew and insertion report at every corner is planned with the full layout
+       run and has not been run yet.
    * - R12
      - Port registers must lie within max(3% of the period, 0.5 ns) of the clock's mean arrival. The trunk pulls
        the rx_clk mean about 1 ns from the west capture flops, and in shift mode the east chain's end flops lie
@@ -101,50 +114,57 @@ finding.
      - medium
      - The west capture flops and east launch flops are listed as registers clocked apart for pin timing, with the
        reason. A second test mux at the east end of the trunk gives the east branch scan_clk from the south pin.
-     - sign-off timing, clock and port skew checks in both modes
+     - sign-off clocks check in both modes, with the registers clocked apart for pin timing listed
    * - R13
      - A stage budget of 10.5 ns left out the tree's 0.6 ns skew and the derate on the unshared clock path. A stage
        has about 9.4 ns, so a stage of nine full adders misses by about 1.4 ns.
      - medium
      - The budget is 9.4 ns, about eight full-adder delays.
-     - placed timing of the trial netlist at the slow corner
+     - sign-off slack (setup at ss, 1.60 V, 100 C)
    * - R14
      - The specification's ceiling of 76,000 cells lets the synthesized netlist hold 114,000 logic cells, so the
        size rule is not checked near 38,000.
      - medium
      - None. The ceiling is twice the planned size on purpose, because synthesis settings alone move the count by
        half. The count at trial synthesis, the choice of CHANNELS and the placed count against 38,000 are recorded.
-     - trial synthesis record
+     - the run record Trial synthesis and the channel count (56,750 cells at 32 channels, 48,193 at 16, so
+       CHANNELS is 16), and the sign-off size check. The placed count against 38,000 is planned with the full layout
+       run and not yet recorded.
    * - R15
      - The polyphase filter spreads every input frame over the three output frames after it. The three frames
        after an interference burst carry it and leave unexcised.
      - medium
      - A tile is excised when its frame or any of the three frames before it overlaps an active symbol.
-     - bench: interference burst ending in mid-sweep
+     - +test=restart +seed=1, whose case has active symbols, then idle, active and idle again, every word
+       compared with the model
    * - R16
      - A guard of at most three channels each side gives a track of seven channels, 6.7 MHz at 32 channels, which
        is narrower than any C-band NR carrier, and the band shrinks with more channels.
      - high
      - The host sets a half-width in units of fs/65536, up to the whole band, so the covered band does not depend
        on CHANNELS.
-     - bench: carrier spanning many channels, tiles off the track left unchanged
+     - +test=workload, a 12 MHz carrier on a track with two guard channels each side, every tile compared with
+       the model
    * - R17
      - Validity was given once, at the first word of a frame. A core reset in mid-frame zeroes the rest of the
        frame while tx_frame still shows it valid.
      - high
      - tx_frame gives every word's validity in its low half, which drops with the first zeroed word.
-     - bench: core reset in mid-frame, tx_frame checked for every word
+     - +test=core_reset +seed=2 and +test=resets +seed=5 and +seed=6. Every run checks tx_frame for every word,
+       and validity may drop inside a frame only at a core reset.
    * - R18
      - An asynchronous reset on the DDR output stages cuts tx_clk short when rx_rst_n falls in the high half, and
        the range processor sees a runt pulse.
      - medium
      - The output stages have no asynchronous reset. Only the rising flop is cleared, synchronously, from a level
        through a two-flop synchronizer, so tx_clk stops low after a complete pulse.
-     - bench: rx reset in mid-traffic, tx_clk pulse widths checked
+     - +test=restart +seed=1 (rx reset at an edge or between edges), +test=resets +seed=5 and +seed=6. Every run
+       checks each tx_clk pulse against rx_clk.
    * - R19
      - Fill registers updated while excision is inactive hold tiles on the emission's track, so the first excised
        tiles are replaced by interfered ones.
      - medium
      - Fill registers stay at zero while excision is inactive and take only tiles that the activity rule judges
        clean.
-     - bench: excision enabled after an interfered stretch, fills compared with the model
+     - +test=workload, where excision turns active during the emission and the fills reach the port in words
+       compared with the model

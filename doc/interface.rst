@@ -243,8 +243,8 @@ The port is synchronous to reg_clk and follows a four-phase handshake.
      -
 
 A transfer takes at least four reg_clk cycles. A write takes effect at the edge at which the block raises reg_ack,
-so a read requested afterwards returns the new value. reg_rdata is 0 whenever reg_ack is low. Addresses are byte
-addresses of 32-bit words, and reg_addr[1:0] is ignored.
+so a read requested afterwards returns the new value. reg_rdata is 0 whenever reg_ack is low, and during a write.
+Addresses are byte addresses of 32-bit words, and reg_addr[1:0] is ignored.
 
 
 Registers
@@ -262,8 +262,8 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x1EC5_01xx
-     - [31:16] 0x1EC5, [15:8] version 0x01, [7:0] CHANNELS (0x20 at 32 channels)
+     - 0x1EC5_0110
+     - [31:16] 0x1EC5, [15:8] version 0x01, [7:0] CHANNELS (0x10 as built, 0x20 or 0x40 at 32 or 64 channels)
    * - 0x04
      - CONTROL
      - RW
@@ -316,15 +316,17 @@ Configuration and status transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core runs on its own copy of the RW registers. A write to any RW register marks the configuration dirty, and
-so does the release of reg_rst_n or core_rst_n. When the configuration is dirty and no transfer is in progress,
-the register file copies every RW register into a snapshot, clears the dirty mark and sends the snapshot to the
-core with a four-phase handshake. config_pending reads 1 from a write until the core has loaded a snapshot taken
-after it and the handshake has completed. When config_pending reads 0, the core runs the values that the register
-file shows.
+either reset sets the mark as well. When the configuration is dirty and no transfer is in progress, the register
+file copies every RW register into a snapshot, clears the dirty mark and sends the snapshot to the core with a
+four-phase handshake. A write taken at the reg_clk edge at which the snapshot is taken is not in it and marks the
+configuration dirty again. config_pending reads 1 from a write until the core has loaded a snapshot taken after
+it and the handshake has completed. When config_pending reads 0, the core runs the values that the register file
+shows.
 
 STATUS is refreshed by back-to-back transfers from the core. Each transfer captures locked, sweep_seen,
 excision_active, peak_bin and active_count in one core_clk cycle, and the register file loads them in one reg_clk
-cycle. STATUS therefore always shows one consistent state of the core, a few cycles old.
+cycle. STATUS therefore always shows one consistent state of the core, a few cycles old. config_pending is not
+part of the capture and is read as it stands at the edge that takes the read.
 
 
 Requests that meet
@@ -337,31 +339,41 @@ Requests that meet
    * - Case
      - Outcome
    * - Host write to a RW register while a configuration transfer is in progress
-     - The register file takes the write at once and readback shows it. The snapshot in flight is not changed.
-       The write marks the configuration dirty again, so the core receives the value in the next transfer, and
-       config_pending stays 1 until then.
-   * - Several writes before one transfer
-     - The core receives the values held when the snapshot is taken. Which writes share a transfer is free, and
-       an intermediate value may never reach the core.
-   * - STATUS read while a status snapshot is being loaded
-     - The read returns either the previous or the new snapshot, whole, never a mix of the two. Which one is free.
+     - Acknowledged. The register file takes the write at once and readback shows it. The snapshot in flight is
+       not changed. The write marks the configuration dirty again, so another transfer follows and carries the
+       value, and config_pending stays 1 until then.
+   * - Host write taken at the reg_clk edge at which a snapshot is taken
+     - The snapshot holds the value from before the write. The write marks the configuration dirty, so the next
+       transfer carries it.
+   * - Several writes before a transfer, or during one
+     - Each transfer carries the values held when its snapshot is taken. Which writes share a transfer is free, and
+       an intermediate value may never reach the core. The core ends on the last value written, and
+       config_pending stays 1 until the core has it.
+   * - STATUS read taken at the reg_clk edge at which STATUS loads
+     - Returns the previous capture. Every read returns the fields of one core capture, never a mix of two.
    * - New configuration against the samples in flight
      - The sample at which the core starts to use a new value is free. Configuration is meant to be changed with
        EXCISE_ENABLE at 0 or before traffic.
-   * - Request during reg_rst_n or its release synchronizer
-     - reg_ack stays 0 and no request is taken. A request held high across the release is served after it.
-   * - Request in the first cycle after reg_rst_n is released
-     - Served normally once the release synchronizer has let go. Registers read their reset values, and
-       config_pending reads 1 until the reset values have been sent to the core.
+   * - Request while reg_rst_n is low or its release synchronizer still holds the port in reset
+     - reg_ack stays 0 and no request is taken.
+   * - Request held high across the release of reg_rst_n, or raised in the first cycle after it
+     - Acknowledged at the third rising edge of reg_clk after the pin's release, or at the first rising edge after
+       reg_req rises if that is later. Registers read their reset values, and config_pending reads 1 until the
+       reset values have reached the core.
    * - Request during core_rst_n or rx_rst_n, or in the first cycle after either is released
-     - Served normally, because the register port is not affected. After core_rst_n a full configuration transfer
-       follows. rx_rst_n alone does not touch the core's configuration, so no transfer is needed.
+     - Served normally, because the register port is not affected.
    * - Write while the core is in reset
-     - The register file takes it and readback shows it. config_pending reads 1, and the core receives the value
-       in the full transfer after core_rst_n is released.
-   * - STATUS read while the core is in reset
-     - STATUS reads 0 apart from config_pending, from the assertion of core_rst_n until the first status transfer
-       after its release.
+     - Acknowledged and stored, and readback shows it. The core holds its reset values while core_rst_n is low.
+       Once both sides are out of reset a full transfer carries the register file to the core, and
+       config_pending reads 1 until then.
+   * - reg_rst_n or core_rst_n in the middle of a configuration transfer
+     - The transfer is dropped and the core loads nothing from it. After reg_rst_n the core keeps its old
+       configuration until the transfer of the reset values. After core_rst_n the core holds its reset values
+       until the full transfer that follows the release. rx_rst_n alone does not touch the core's
+       configuration, so no transfer is needed.
+   * - STATUS read during or after reg_rst_n or core_rst_n
+     - Every STATUS field reads 0 and config_pending reads 1 from the assertion of either reset until the first
+       status transfer after both sides are out of reset. No read is taken during reg_rst_n itself.
    * - Read of an unmapped address
      - Acknowledged, reg_rdata = 0.
    * - Write to an RO or unmapped address
@@ -373,8 +385,11 @@ Requests that meet
    * - West samples while core_rst_n is low, or with the sample FIFO full
      - Indexed and lost. Their frames and the three frames after them are sent as invalid words.
    * - East lanes while rx_rst_n is low
-     - Zero words with tx_frame at 0. tx_clk stops low after a complete high half, within three rising edges of
-       rx_clk, and resumes after the release without a runt pulse.
+     - From the first rising edge of rx_clk after the assertion, every tx_clk pulse carries a zero word with
+       tx_frame at 0. tx_clk stops low after a complete high half by the third rising edge. In the high half
+       after the fourth rising edge, while tx_clk is already low, a data or frame lane can show a stray level
+       once, and every lane then stays at 0. tx_clk resumes at the third rising edge after the release, without
+       a runt pulse.
    * - East lanes while core_rst_n is low
      - tx_clk keeps running and the latency is unchanged. Every word not yet sent when the reset is seen, at most
        four rx_clk periods after core_rst_n falls, is sent as an invalid zero word.

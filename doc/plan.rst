@@ -9,13 +9,15 @@ samples leave on a DDR link on the east edge exactly 1,408 rx_clk periods after 
 index entered. A host configures the block over a register port on the north edge. Ports, registers, word
 formats and the register protocol are specified in the Cochem-IEX interface.
 
-The block is built in sky130hd as one flat level, ``iex``, with the top module ``iex_top``. It holds about 38,000
-cells and eight SRAM macros, and its core clock runs at 80 MHz. The paths that shape the layout, the rx_clk tree
-across the die and the hold buffer at the east edge, would be top-level paths in any partitioning, so the block
-is not partitioned.
+The block is built in sky130hd as one flat level, ``iex``, with the top module ``iex_top``. It holds eight SRAM
+macros and, after synthesis, 48,193 cells against the 38,000 planned, and its core clock runs at 80 MHz. The paths
+that shape the layout, the rx_clk tree across the die and the hold buffer at the east edge, would be top-level
+paths in any partitioning, so the block is not partitioned.
 
-In this document C stands for ``CHANNELS`` (16, 32 or 64, with 32 as the default) and L for log2 C. A frame is
-C consecutive samples, and a tile is one channel of one frame.
+In this document C stands for ``CHANNELS`` (16, 32 or 64) and L for log2 C. A frame is C consecutive samples, and
+a tile is one channel of one frame. The block is built with C = 16, the default of iex_top, so a channel is
+30.72 MHz/16 = 1.92 MHz wide. The equations hold for every allowed C, and numbers that depend on C are given for
+C = 16 unless stated otherwise.
 
 
 Units
@@ -104,11 +106,16 @@ Core pacing
 
 core_clk runs free. The sequencer keeps a phase bit that alternates between cycle A and cycle B. At the start of
 each pair, in cycle A, it pops one word from the sample FIFO if the FIFO is not empty and the stream is running.
-Such a pair is an active pair, and the popped word is held through both of its cycles. Every core unit has its
-own clock gate, which is enabled during exactly the active pairs, so a unit sees two rising edges per accepted
-sample and none otherwise. The macros inside a unit run on the unit's gated clock, and port 0 of the hold buffer
-runs on the excision unit's gated clock. Units count in accepted samples, so their latencies in samples do not
-depend on gaps in the stream.
+Such a pair is an active pair, and the popped word is held through both of its cycles. The pair is decided at
+the edge that ends the cycle B before it, and the read pointer moves at the edge that ends its cycle A. Every
+core unit has its own clock gate, which is enabled during the active pairs and while the stream reset is
+asserted. A running unit therefore sees two rising edges per accepted sample and none otherwise. The macros
+inside a unit run on the unit's gated clock, and port 0 of the hold buffer runs on the excision unit's gated
+clock. Units count in accepted samples, so their latencies in samples do not depend on gaps in the stream.
+
+Between units the outputs follow one rule. A unit's out_* signals change at the gated edge that ends cycle B and
+hold through the next pair, so the receiving unit may take them at either edge of that pair. The timing loop's
+dec_valid is the exception and is high for one gated cycle, cycle A of the pair after the decision.
 
 The core accepts at most one sample per two core_clk cycles, which is 40 MS/s against an arrival rate of
 30.72 MS/s. At the nominal periods about 23% of the pairs are idle (1 - 25.0/32.552). With rx_clk at 25.0 ns and
@@ -136,8 +143,9 @@ Polyphase filter
 
 H is a table of 4C signed 16-bit coefficients (Q1.15). It is a Hann-windowed sinc lowpass with its cutoff at
 fs/(2C), scaled so that the sum over t of \|H[tC + k]\| is at most 32767 for every k, which keeps the sum inside
-the shift from overflowing. model/gen_coefficients.py computes the table and writes the ROM module
-iex_pfb_coefficients for one value of C.
+the shift from overflowing. model/gen_coefficients.py computes the table for each of C = 16, 32 and 64 and
+writes all three into the ROM module iex_pfb_coefficients, whose CHANNELS parameter selects one, as in
+iex_fft_twiddles.
 
 The branch history in u_branch holds the sample of branch k of frame f at address (f mod 4)·C + k. In the pair of
 sample (f, k), port 0 reads frame f - 3 in cycle A and writes the new sample in cycle B, and port 1 reads frame
@@ -244,13 +252,19 @@ For every processed sample the loop passes on its index, its sweep flag and
 Excision
 ~~~~~~~~
 
-The frame tables have 1,536/C entries each, indexed by frame modulo 1,536/C. They are written from the timing
-loop's stream in order.
+The frame tables have 1,536/C entries each (96 at C = 16), indexed by frame modulo 1,536/C. They are written
+from the timing loop's stream in order.
 
 * At the first sample (channel 0) of frame F, active[F] is set to 0 and sweep_in[F] and enabled[F] take the
   sample's sweep flag and enabled value.
 * Every later sample of F ORs its sweep flag into sweep_in[F].
 * An active decision sets active[G] for every frame G in its range, one frame per cycle at most.
+
+The range of 1,120 samples touches at most ceil(1,119/C) + 1 frames, which is 71 at C = 16 (36 at 32 and 19 at
+64). A walker sets them one per gated cycle, earliest first, so a walk at C = 16 takes at most 71 cycles, or 36
+accepted samples, against 1,096 samples between decisions. The frame that the engine reaches first is the
+first one set. A decision that arrives during a walk restarts it at its own first frame, because the walk in
+progress has already passed every frame that the restart skips.
 
 In the pair in which the core accepts the sample with index i, the engine visits slot s, frame E and channel c.
 
@@ -263,7 +277,9 @@ In the pair in which the core accepts the sample with index i, the engine visits
     excise = enabled[E] and on_track(c) and (active[E] or active[E-1] or active[E-2] or active[E-3])
 
 P is the track position in units of fs/65536. TRACK_WIDTH is a half-width in the same units, so the band that is
-covered does not depend on C and can reach the whole band. Frames E - 1 to E - 3 are taken modulo the table
+covered does not depend on C and can reach the whole band. A channel is 65536/C units wide (4,096 units, or
+1.92 MHz, at C = 16), and on_track adds half a channel to the half-width, so a tile is on the track when the nearer
+edge of its channel lies closer than TRACK_WIDTH to P. Frames E - 1 to E - 3 are taken modulo the table
 size. The engine acts on the tile as follows.
 
 * An excised tile is overwritten with fill[c].
@@ -315,9 +331,38 @@ Hold ring and latency
 
 The west rx_clk branch owns time. It counts samples modulo 1,536 from 0 after an rx reset, one per rx_clk period,
 whether the core accepts the sample or not, and every sample carries its index through the FIFO. The
-channelizer writes the channel samples of frame f to slots f·C to f·C + C - 1. Every period the west computes the
-slot to read, offset by the fixed depth of the east read pipeline, so that slot s leaves exactly 1,408 periods
-after sample s entered. It sends {slot, valid[frame(slot)], first} to the east, where first marks channel 0.
+channelizer writes the channel samples of frame f to slots f·C to f·C + C - 1. Every period the west sends
+{slot, valid[frame(slot)], first} to the east, where first marks channel 0.
+
+The read slot is a second counter in the west that runs 1,405 periods behind the sample index. It is reset to 131
+(1,536 - 1,405) and advances at the same edges as the index, so the bus carries slot s from the edge at which
+sample s + 1,405 enters. The east read pipeline is three rising edges deep, which makes up the rest of the
+latency. With sample s entering at rx_clk rising edge k, slot s moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - rx_clk edge
+     - Step for slot s
+   * - rising k
+     - sample s enters, I captured
+   * - rising k + 1,405
+     - the west launches slot s, its validity and its first-word flag
+   * - falling after k + 1,405
+     - the east captures the bus
+   * - rising k + 1,406
+     - port 1 of u_hold(s >> 9) reads address s & 511
+   * - rising k + 1,407
+     - the read register takes dout1
+   * - rising k + 1,408
+     - the rising flop of each DDR stage takes the I half and tx_clk rises, and a register takes the Q half
+   * - falling after k + 1,408
+     - the falling flop of each DDR stage takes the Q half
+
+The Q half is registered at k + 1,408 because the read registers take the next word at that edge. Every bench
+run measures the latency at the ports and prints it. A gate-level simulation of the latency at eight core_clk
+phase offsets is planned with the full layout run and has not been run yet.
 
 .. list-table:: Events for slot s, in samples after sample s entered
    :header-rows: 1
@@ -347,7 +392,7 @@ after sample s entered. It sends {slot, valid[frame(slot)], first} to the east, 
      - 57
      - 41
      - 9
-   * - East read of slot s, in rx_clk periods
+   * - Slot s leaves at the east pins, in rx_clk periods
      - 1,408
      - 1,408
      - 1,408
@@ -361,15 +406,16 @@ long-prefix symbol of 1,112 samples can start there, and its decision is ready 9
 four-frame rule adds frames E - 1 to E - 3, whose symbols are decided earlier. The 150 samples are a bound that
 the channelizer must meet at every size, so a frame's last tile is written long before the engine reaches it.
 
-The engine trails the input by 1,280 accepted samples plus the FIFO delay, which stays below ten periods even
-with the FIFO full and is about two in steady operation. The east read trails the engine by more than 118
-periods, and the channelizer reuses slot s at least 128 periods after the east read. The two ports of the hold
-buffer therefore never address the same word at the same time, and the order of accesses follows from the slot
-arithmetic alone.
+The engine visits slot s in the pair that accepts sample s + 1,280, and its pipeline makes the port 0 access to the
+slot two pairs later, in the pair that accepts sample s + 1,282. The FIFO delay stays below ten periods even with
+the FIFO full and is about two in steady operation, so the access ends within about ten periods of edge k + 1,282,
+more than 110 periods before the east read at k + 1,406. The channelizer rewrites slot s for sample s + 1,536 no
+earlier than edge k + 1,536, 130 periods after the read. The two ports of the hold buffer therefore never address
+the same word at the same time, and the order of accesses follows from the slot arithmetic alone.
 
 A frame table entry is rewritten 1,536/C frames after it was written. The engine needs it 1,280/C frames after it
 was written and, for the four-frame rule, three frames later still. 1,280/C + 3 < 1,536/C holds while C is below
-85, which covers every allowed size.
+85, which covers every allowed size (83 against 96 frames at C = 16).
 
 1,280, 1,408 and 1,536 are multiples of 64 and therefore of every allowed frame size, so a frame never straddles
 the end of the ring and the engine meets channel 0 of a frame in the same pair as the input.
@@ -472,14 +518,15 @@ Excision stays inactive until the loop has locked and a sweep start has been pro
 rx_rst_n alone
 ~~~~~~~~~~~~~~
 
-The west stops capturing, and the index restarts at 0 after the release as the Cochem-IEX interface defines.
-run and every valid bit are cleared. The FIFO and the core are reset, and the stream restarts after the release.
-The east read pipeline is reset at once, so the lanes carry zero words with tx_frame low. The DDR stages see
-clear_n within three rising edges, and tx_clk then stops low after a complete high half. After the release tx_clk
-resumes, and the east sends invalid words until the first valid frame of the new stream arrives, 1,408 + 3C
-periods after index 0 entered. The register file, the configuration in the core and both handshakes are not
-affected, so no configuration transfer is needed. STATUS shows the restarted timing loop from the next status
-transfer on.
+The west stops capturing, and the index restarts at 0 after the release as the Cochem-IEX interface defines. run
+and every valid bit are cleared. The FIFO and the core are reset, and the stream restarts after the release. The
+east read pipeline is reset at once, so the lanes carry zero words with tx_frame low. clear_n reaches the tx_clk
+stage at the second rising edge after the assertion, so tx_clk stops low after a complete high half by the third,
+and the data and frame lanes enter their clear one period later. After the release tx_clk resumes at the third
+rising edge, and the east sends invalid words until the first valid frame of the new stream arrives, 1,408 + 3C
+periods (1,456 at C = 16) after index 0 entered. The register file, the configuration in the core and both
+handshakes are not affected, so no configuration transfer is needed. STATUS shows the restarted timing loop from
+the next status transfer on.
 
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
@@ -496,9 +543,11 @@ reg_rst_n alone
 ~~~~~~~~~~~~~~~
 
 The register file returns to its reset values, and the register port takes no request until the release
-synchronizer has let go. Both handshakes are cleared on both sides. The core keeps its configuration until the
-transfer after the release brings it the reset values, so EXCISE_ENABLE is then 0 and frames that enter
-afterwards are not excised. The stream, the frame validity and the latency are not affected.
+synchronizer has let go, at the second rising edge of reg_clk after the release. Both handshakes are cleared on
+both sides, and a transfer in progress is dropped. STATUS reads 0 apart from config_pending until the first status
+transfer after the release. The core keeps its configuration until the transfer after the release brings it the
+reset values, so EXCISE_ENABLE is then 0 and frames that enter afterwards are not excised. The stream, the frame
+validity and the latency are not affected.
 
 
 Clocks and modes
@@ -560,10 +609,11 @@ has no uncertainty beyond 0.05 ns, because its jitter is common to the east lane
      - scan_clk on every tree, through the four clock muxes
 
 Scan is full scan with clock gating. The clock gate of each core unit is sky130_fd_sc_hd__sdlclkp, whose scan
-enable is scan_en. There are eight chains, one each for the west rx_clk branch, the east rx_clk branch and
-reg_clk, and five balanced chains for core_clk. No chain crosses between trees, no chain ends on the first stage
-of a synchronizer, and negative-edge flops stand at the head of their chain. The chains are stitched in the flow,
-so scan_out is 0 and scan_in is unread in the RTL.
+enable is scan_en. The gates are also enabled while the stream reset is asserted, so unit registers are cleared by
+clock edges as well as by the reset's asynchronous assertion. There are eight chains, one each for the west rx_clk
+branch, the east rx_clk branch and reg_clk, and five balanced chains for core_clk. No chain crosses between trees,
+no chain ends on the first stage of a synchronizer, and negative-edge flops stand at the head of their chain. The
+chains are stitched in the flow, so scan_out is 0 and scan_in is unread in the RTL.
 
 
 Clock trees
@@ -619,9 +669,13 @@ are combined by one XOR cell and the output buffer.
     q = rise_q ^ fall_q
 
 The pin shows d_rise from the rising edge and d_fall from the falling edge. tx_clk leaves through the same stage
-with d_rise = 1 and d_fall = 0. The stages have no asynchronous reset. In clear every lane has d_rise = d_fall = 0
-and the rising flop is cleared synchronously, so the pins settle at 0 and tx_clk stops low after a complete high
-half, never with a runt pulse. All 18 stages hang on one east leaf net and sit in one cluster beside the tx pins.
+with d_rise = 1 and d_fall = 0. The stages have no asynchronous reset. clear_n, rx_rst_n through a two-flop
+synchronizer, clears the rising flop of the tx_clk stage synchronously, so tx_clk stops low after a complete high
+half, never with a runt pulse. A cleared rising flop shows its falling flop's value for one half period. The data
+and frame lanes therefore enter their synchronous clear one rx_clk period after the tx_clk stage, when tx_clk is
+already low, and leave it at the same edge as tx_clk. No lane then shows a half-cleared word during tx_clk's last
+full pulse. By that time the read pipeline, which is reset asynchronously from the pin, feeds the lanes zero
+words, and the pins settle at 0. All 18 stages hang on one east leaf net and sit in one cluster beside the tx pins.
 The tree down to that leaf is then a clock path for both tx_clk and the data, and common-path pessimism removal
 cancels it.
 
@@ -828,20 +882,51 @@ pins are listed as macro pins and held to the slew limit of the constraints inst
 Floorplan
 ---------
 
-.. outline, from trial synthesis
+.. list-table:: Outline from the trial synthesis at C = 16
+   :header-rows: 1
+   :widths: 70 30
 
-.. |core width| replace:: 3,630 um
-.. |core height| replace:: 1,455 um
+   * - Item
+     - Value
+   * - Five 512x32 macros of 683.10 by 416.54 um and three 256x32 macros of 479.78 by 397.50 um
+     - 1.995 mm2
+   * - Cells after synthesis, 48,193 of them
+     - 0.315 mm2
+   * - Core area, (1.995 + 0.315)/0.46
+     - 5.02 mm2
+   * - Core height at 2.5 to 1
+     - 1,417 um
+   * - Hold-buffer column, 3 x 416.54 + 2 x 70 + 2 x 40 + 3 x 6.9
+     - 1,490.32 um
+   * - Core, west to east by south to north
+     - 3,344.66 by 1,501.44 um
+   * - Aspect ratio
+     - 2.23 to 1
+   * - Starting utilization
+     - 46.0%
+   * - Die
+     - 3,364.90 by 1,523.20 um
 
-The outline is about 2.5 to 1, long from west to east, and sized so that cells and macros fill 46% of the core at
-the start. Five 512x32 macros of 683.1 by 416.5 um and three 256x32 macros of 479.8 by 397.5 um cover 1.99 mm2.
-The core area is (1.99 mm2 + cell area)/0.46. With the cell area from the trial synthesis the core is about
-|core width| by |core height|. Until the trial synthesis gives its cell area these figures rest on an estimate
-of 0.44 mm2 for about 38,000 cells, which gives 5.29 mm2.
+The outline is long from west to east and sized so that cells and macros fill 46% of the core at the start.
+flow/outline.tcl derives it from the synthesized netlist. The core area is the synthesized cell and macro area
+divided by 0.46, and the core height is the larger of the height at 2.5 to 1 and the height of the hold-buffer
+column. The column holds three macros of 416.54 um, two 70 um channels between them, an edge channel of at least
+40 um at each end, and 6.9 um for each macro, by which the alignment of its top edge can raise it.
 
-The hold column stacks three macros of 416.5 um, 1,250 um in all, with two 70 um channels between them and an
-edge channel of at least 40 um at each end, 1,470 um together. The aspect ratio may therefore move toward 2.4 to 1,
-which gives a core height of about 1,485 um and edge channels of about 47 um.
+The core edges then move up to the 2.72 um row grid. The south edge is the first row line at which the top edges of
+the south row's flush macros lie 0.8 to 1.5 um above a multiple of 6.9 um, which is four rows from the die's
+origin. The north edge is the first row line above the column at which the core's top edge, and with it the top of
+the north row's flush macros, meets the same rule, which gives 552 rows. At such an offset the routing tracks meet
+the pins on a macro's top face at a spacing that the global router can use. The core width is the core area divided
+by the core height, rounded up to the 0.46 um site, and the die adds 22 sites (10.12 um) west and east of the core
+and four rows (10.88 um) south and north of it.
+
+The aspect ratio is 2.23 to 1 and not 2.5 to 1, because the hold-buffer column fixes the core height at 1,490 um
+or more. At C = 16 the synthesized cells take 0.315 mm2, less than the 0.44 mm2 that the plan estimated, so the
+width at 46% utilization is shorter.
+
+In the column the script centres the three macros in the 11.1 um of spare height and aligns each top edge, which
+leaves edge channels of 49.5 um at the south and 55.6 um at the north, and 73.4 um between the macros.
 
 The macros line the north and south edges, with port 0 facing a middle band that carries the data from west to
 east. North-row macros are placed R0 and south-row macros MX, because port 0 pins lie on the bottom and west sides
@@ -892,6 +977,36 @@ Size parameter
 --------------
 
 CHANNELS sets the FFT size, the number of polyphase branches, the branch history depth (4C words, at most 256),
-the coefficient table, which is generated again for each value, the frame tables and the fill registers. The
-ring, the latency and the engine offset do not change with it. After the trial synthesis CHANNELS takes the value
-whose placed cell count comes nearest 38,000.
+the coefficient table and the fill registers. The frame tables and the frame-validity table have one entry for
+each of the 1,536/C frames of the ring. The coefficient and twiddle ROMs hold a table for each allowed value and
+select one by their CHANNELS parameter. The ring, the latency and the engine offset do not change with C.
+
+CHANNELS is 16. Of the allowed values it gives the cell count nearest the planned 38,000. The trial synthesis
+(yosys with SYNTH_HIERARCHICAL, ABC_AREA and -noabc) gave 56,750 cells at 32 channels and 48,193 at 16, and 64
+channels would only add cells, since the FFT gains a stage and the fill registers double. The run record Trial
+synthesis and the channel count gives the counts by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Size
+     - C = 16
+     - C = 32
+     - C = 64
+   * - Channel width
+     - 1.92 MHz
+     - 0.96 MHz
+     - 0.48 MHz
+   * - FFT stages
+     - 4
+     - 5
+     - 6
+   * - Branch history in u_branch, words
+     - 64
+     - 128
+     - 256
+   * - Fill registers
+     - 16
+     - 32
+     - 64

@@ -1,0 +1,281 @@
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc check {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    lappend ::failures [uplevel 1 [list subst $message]]
+  }
+}
+
+# flow settings
+set settings {}
+set config [open $::env(CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+check {[dict get $settings MIN_ROUTING_LAYER] eq "met1"} {signals start on [dict get $settings MIN_ROUTING_LAYER], not met1}
+check {[dict get $settings MAX_ROUTING_LAYER] eq "met4"} {signals reach [dict get $settings MAX_ROUTING_LAYER], not met4}
+
+# outline and utilization
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set macro_area 0.0
+set cell_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[$master getType] ne "CORE_SPACER"} {
+    set placed_area [expr {$placed_area + $area}]
+  }
+}
+set aspect [expr {$core_width / $core_height}]
+set utilization [expr {100.0 * $placed_area / $core_area}]
+puts [format "core %.1f x %.1f um, aspect %.2f, macros %.0f um2, cells %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $aspect $macro_area $cell_area $utilization]
+check {$aspect >= 2.2 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
+
+# The outline is sized at 46% from the synthesized area, so placement can only add to that.
+set report [open $::env(SYNTH_STAT)]
+regexp {Chip area for top module '\\iex_top': ([0-9.]+)} [read $report] -> synthesized_area
+close $report
+set start [expr {100.0 * $synthesized_area / $core_area}]
+puts [format "starting utilization %.1f%%" $start]
+check {abs($start - 46.0) <= 1.0} {starting utilization [format %.1f $start]% is not 46%}
+check {$utilization <= 60.0} {utilization [format %.1f $utilization]% leaves no room for the tree and repair}
+
+# macros: place, orientation, channels and top edges
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set srams [lindex [split [$inst getName] /] end-1] $inst
+  }
+}
+proc edges {name} {
+  set box [[dict get $::srams $name] getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] left bottom right top
+set middle [expr {($left + $right) / 2}]
+set plan {u_lag_lo R0 u_lag_hi R0 u_branch MX u_movsum MX u_histogram MX u_hold0 R0 u_hold1 MX u_hold2 R0}
+foreach {name orientation} $plan {
+  check {[dict exists $srams $name]} {$name is missing}
+  if {![dict exists $srams $name]} {
+    continue
+  }
+  set inst [dict get $srams $name]
+  check {[$inst getOrient] eq $orientation} {$name is [$inst getOrient], not $orientation}
+  check {[$inst getPlacementStatus] in {LOCKED FIRM}} {$name is [$inst getPlacementStatus]}
+  lassign [edges $name] x0 y0 x1 y1
+  set offset [expr {fmod($y1, 6.9)}]
+  check {$offset >= 0.75 && $offset <= 1.55} {$name has its top edge [format %.2f $offset] um above the 6.9 um grid}
+  switch -glob $name {
+    u_lag_* {
+      check {abs($y1 - $top) < 0.01 && $x1 < $middle} {$name is not in the north row, west half}
+    }
+    u_branch {
+      check {$y0 - $bottom >= 40.0 && $x1 < $middle} {$name is not in the south row over a 40 um channel}
+    }
+    u_movsum - u_histogram {
+      check {abs($y0 - $bottom) < 0.01 && $x1 < $middle} {$name is not in the south row, west half}
+    }
+    u_hold* {
+      check {$x0 > $middle && $right - $x1 >= 79.5} {$name is not in the east column beside an 80 um strip}
+    }
+  }
+}
+if {[dict exists $srams u_hold2]} {
+  lassign [edges u_hold0] - y0 - y1
+  lassign [edges u_hold1] - y2 - y3
+  lassign [edges u_hold2] - y4 - y5
+  check {$y0 - $bottom >= 40.0 && $top - $y5 >= 40.0} {hold-buffer edge channels are under 40 um}
+  check {$y2 - $y1 >= 70.0 && $y4 - $y3 >= 70.0} {hold-buffer channels are under 70 um}
+}
+
+# keep-outs: no cell in a macro's halo, and a soft blockage in each channel between row macros
+set halo [expr {8.0 * $dbu}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for {name sram} $srams {
+    set keep [$sram getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend failures "[$inst getName] lies in the halo of $name"
+    }
+  }
+}
+foreach {west east} {u_lag_lo u_lag_hi u_branch u_movsum u_movsum u_histogram} {
+  lassign [edges $west] - - channel_left -
+  lassign [edges $east] channel_right - - -
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [um [$box xMin]] <= $channel_left + 0.01 && [um [$box xMax]] >= $channel_right - 0.01} {
+      set covered 1
+    }
+  }
+  check {$covered} {no soft blockage between $west and $east}
+}
+
+# pins by edge, on the signal layers
+set die [$block getDieArea]
+set sides {rx_* west tx_* east reg_* north core_* south scan_* south test_mode south}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side ""
+  foreach {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set at ""
+      if {[$box xMin] == [$die xMin]} { set at west }
+      if {[$box xMax] == [$die xMax]} { set at east }
+      if {[$box yMin] == [$die yMin]} { set at south }
+      if {[$box yMax] == [$die yMax]} { set at north }
+      check {$at eq $side} {pin $name is on the [expr {$at eq "" ? "inside" : $at}] edge, not $side}
+      check {$layer in {met2 met3}} {pin $name is on $layer}
+    }
+  }
+}
+
+# port registers: the west capture flops within 30 um of their pins, the east DDR stages in the 80 um strip
+source [file join [file dirname [info script]] ports.tcl]
+set die_right [um [$die xMax]]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string match rx_data* $name] || $name eq "rx_sweep"} {
+    set pin_y [um [pin_centre $name]]
+    foreach inst [port_cone [$term getNet] 1] {
+      if {[is_register $inst]} {
+        set box [$inst getBBox]
+        set distance [expr {hypot(([um [$box xMin]] + [um [$box xMax]]) / 2, ([um [$box yMin]] + [um [$box yMax]]) / 2 - $pin_y)}]
+        check {$distance <= 30.0} {[$inst getName] is [format %.1f $distance] um from pin $name}
+      }
+    }
+  } elseif {[string match tx_* $name]} {
+    foreach inst [port_cone [$term getNet] 0] {
+      if {[is_register $inst]} {
+        check {[um [[$inst getBBox] xMin]] >= $right - 80.0} {[$inst getName] is outside the east strip}
+      }
+    }
+  }
+}
+
+# routing layers: signal wires no higher than met4, met5 for supplies only
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach {layer} [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] {[[$shape getTechLayer] getName]}]] {
+    check {$layer ne "met5"} {signal net [$net getName] uses met5}
+  }
+}
+
+# scan chains, once stitched: each scan_in reaches its scan_out through flops of one clock tree
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match *_mux/u_mux [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input "NULL"
+    foreach pin {A CLK} {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL"} {
+        set input $term
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set chains 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set roots {}
+  set visited {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] ne "SCD" || [$term getInst] in $visited} {
+        continue
+      }
+      set flop [$term getInst]
+      lappend visited $flop
+      incr length
+      lappend roots [clock_root [[$flop findITerm CLK] getNet]]
+      foreach output [$flop getITerms] {
+        if {[$output isOutputSignal]} {
+          set next [$output getNet]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  if {$length == 0} {
+    continue
+  }
+  incr chains
+  set roots [lsort -unique $roots]
+  puts "chain $chain: $length flops on $roots"
+  set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  check {$net eq $out} {chain $chain does not end at scan_out\[$chain\]}
+  check {[llength $roots] == 1} {chain $chain crosses the clock trees $roots}
+}
+if {$chains == 0} {
+  puts "scan chains: not stitched yet"
+}
+
+foreach failure [lsort -unique $failures] {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "floorplan check: [llength [lsort -unique $failures]] failures"
+  exit 1
+}
+puts "floorplan check: outline, macros, keep-outs, pins and layers as planned"

@@ -1,0 +1,2 @@
+# buffers and resized cells of the last step join the supply nets
+global_connect

@@ -1,0 +1,41 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - Trial synthesis, 32 channels
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 56,750 cells
+   * - Trial synthesis, 16 channels
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 48,193 cells
+   * - Placement of the trial netlist
+     - detailed placement
+     - +2.15 (ss, ideal clocks)
+     - -15.12 (east outputs only)
+     - not timed
+     - not routed
+     - not routed
+     - 53,951 cells, 368,077 um2
+
+Records: `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+`Placement of the trial netlist <placement.rst>`_.
