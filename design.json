@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -82,7 +82,10 @@
       "+test=transfer +seed=4",
       "+test=resets +seed=5",
       "+test=resets +seed=6",
-      "+test=sweep_reset +seed=7"
+      "+test=sweep_reset +seed=7",
+      "+test=cases +case=threshold,sweeps,wideband,fullscale",
+      "+test=restart +case=workload,silence +seed=8",
+      "+test=shift +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,7 @@ Cochem-IEX design review
 The plan was reviewed against the statement of work before design work began. Every finding below was shown
 with a failing case, and the plan was corrected for each of them except R14. R15 to R19 were found when the
 corrected plan was worked through again. The last column names the bench runs, by their plusargs, and the
-sign-off checks that cover the finding. The bench runs are the eight runs of the sign-off bench check. The
+sign-off checks that cover the finding. The bench runs are the runs of the sign-off bench check. The
 sign-off checks sdc, constrained and exceptions also run in CI on the placed design. The other sign-off checks
 named here (slack, clocks, gatesim, power) and the project's own reports that need the routed layout are planned
 with the full layout run and have not been run yet.

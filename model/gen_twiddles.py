@@ -47,7 +47,6 @@ def write_table(path):
                 f"          {bits}'d{index}: begin cosine = {literal(cosine)}; sine = {literal(sine)}; end"
             )
         lines += [
-            "          default: begin cosine = 16'sd0; sine = 16'sd0; end",
             "        endcase",
             "      end",
         ]

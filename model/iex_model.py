@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from gen_coefficients import coefficients  # noqa: E402
 from gen_sine import sine_table as sine_entries  # noqa: E402
 
+CHANNELS = 16
 RING = 1536
 LATENCY = 1408
 ENGINE_OFFSET = 1280
@@ -445,7 +446,7 @@ class Result:
         return self.status_trace[-1] if self.status_trace else 0
 
 
-def run(config, samples_i, samples_q, sweep, channels=32, start_index=0):
+def run(config, samples_i, samples_q, sweep, channels=CHANNELS, start_index=0):
     """One stream from a restart, every sample accepted, the first with index start_index."""
     log2c = log2_channels(channels)
     samples_i = np.asarray(samples_i, dtype=np.int64)
@@ -541,7 +542,7 @@ def compare_words(expected, actual):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", help="path of a case without extension, e.g. tests/cases/workload")
-    parser.add_argument("--channels", type=int, default=32)
+    parser.add_argument("--channels", type=int, default=CHANNELS)
     arguments = parser.parse_args()
 
     config, samples_i, samples_q, sweep = read_case(arguments.case)

@@ -82,7 +82,8 @@ def describe(scenario, result, seconds):
     lines = [
         f"{scenario.name}: {scenario.description}",
         f"  input {len(scenario.samples_i)} samples, output {len(result.words)} words, model {seconds:.2f} s",
-        f"  sweep starts {scenario.sweep_starts}",
+        f"  sweep starts {scenario.sweep_starts[:8]}" + (f" and {len(scenario.sweep_starts) - 8} more"
+                                                         if len(scenario.sweep_starts) > 8 else ""),
         f"  locked from sample {result.lock_sample}, excision enabled from sample {result.enable_sample}",
         f"  decisions {len(decisions)}, active {len(active)}, held {sum(d.held for d in decisions)}",
         f"  excised tiles {excised}",
@@ -98,7 +99,7 @@ def describe(scenario, result, seconds):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(scenarios.SCENARIOS))
-    parser.add_argument("--channels", type=int, default=32)
+    parser.add_argument("--channels", type=int, default=iex_model.CHANNELS)
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     arguments = parser.parse_args()

@@ -3,7 +3,8 @@ import math
 
 import numpy as np
 
-from iex_model import Config
+import iex_model
+from iex_model import CHANNELS, LAG, RING, Config
 
 FFT_SIZE = 1024
 PREFIX = 72
@@ -17,6 +18,7 @@ class Symbol:
     start: int
     prefix: int
     active: bool
+    scale: float = 1.0
 
     @property
     def end(self):
@@ -55,7 +57,7 @@ def ofdm(length, symbols, subcarriers, rms, rng):
         spectrum = np.zeros(FFT_SIZE, dtype=complex)
         spectrum[bins] = (rng.choice([-1.0, 1.0], subcarriers) + 1j * rng.choice([-1.0, 1.0], subcarriers))
         body = np.fft.ifft(spectrum)
-        waveform = np.concatenate([body[-symbol.prefix:], body])
+        waveform = np.concatenate([body[-symbol.prefix:], body]) * symbol.scale
         low = max(symbol.start, 0)
         high = min(symbol.start + len(waveform), length)
         if low < high:
@@ -105,13 +107,15 @@ def track_config(channels, tone_step, start_frequency, subcarriers, guard_channe
 
 
 def build(name, description, length, seed, channels, config, sweep_starts, sweep_period,
-          symbols, subcarriers, emission_rms, start_frequency, tones, noise):
+          symbols, subcarriers, emission_rms, start_frequency, tones, noise, phase_starts=None):
+    """phase_starts, where the emission and the radar returns restart their phase, defaults to sweep_starts."""
+    restarts = sweep_starts if phase_starts is None else phase_starts
     chirp_rate = config.tone_step / 2 ** 26
     emission = ofdm(length, symbols, subcarriers, emission_rms, np.random.default_rng([seed, 1]))
     if emission_rms:
-        phase = sweep_phase(length, sweep_starts, sweep_period, start_frequency, chirp_rate)
+        phase = sweep_phase(length, restarts, sweep_period, start_frequency, chirp_rate)
         emission = emission * np.exp(2j * math.pi * phase)
-    radar = radar_returns(length, sweep_starts, tones, noise, np.random.default_rng([seed, 2]))
+    radar = radar_returns(length, restarts, tones, noise, np.random.default_rng([seed, 2]))
     samples_i, samples_q = quantize(emission + radar)
     sweep = np.zeros(length, dtype=bool)
     for start in sweep_starts:
@@ -130,7 +134,7 @@ THRESHOLD = 0x0003_0000
 SWEEP_PERIOD = 6144
 
 
-def workload(seed=1, channels=32):
+def workload(seed=1, channels=CHANNELS):
     length = 13600
     # symbol 7 carries the long prefix and starts at the last sample of a frame, after the idle symbol 6;
     # the second sweep start falls inside the active symbol 5
@@ -146,7 +150,7 @@ def workload(seed=1, channels=32):
                  EMISSION_RMS, START_FREQUENCY, RADAR_TONES, 6.0)
 
 
-def quiet(seed=2, channels=32):
+def quiet(seed=2, channels=CHANNELS):
     length = 4608
     sweep_starts = [700]
     start, slope, width = track_config(channels, TONE_STEP, START_FREQUENCY, SUBCARRIERS, 2)
@@ -157,7 +161,7 @@ def quiet(seed=2, channels=32):
                  0.0, START_FREQUENCY, RADAR_TONES, 6.0)
 
 
-def bursts(seed=3, channels=32):
+def bursts(seed=3, channels=CHANNELS):
     length = 12192
     sweep_starts = [613]
     long_position = 13
@@ -172,4 +176,111 @@ def bursts(seed=3, channels=32):
                  EMISSION_RMS, START_FREQUENCY, RADAR_TONES, 6.0)
 
 
-SCENARIOS = {"workload": workload, "quiet": quiet, "bursts": bursts}
+def sweeps(seed=4, channels=CHANNELS):
+    length = 8944
+    frames = RING // channels
+    # A sweep start in every frame of two whole rings, first on other channels and then on channel 0, while
+    # every frame is excised. The track restarts in each frame, so a start that the frame table misses
+    # moves the excised channels by the slope. The emission keeps its phase, so the loop stays locked.
+    first_frame = -(-4096 // channels)
+    dense = [(first_frame + k) * channels + (1 + k % (channels - 1) if k < frames else 0) for k in range(2 * frames)]
+    symbols = symbol_plan(-400, 10, 7, lambda k: True)
+    step = 65536 // channels
+    config = Config(excise_enable=1, tone_step=TONE_STEP, threshold=THRESHOLD, track_start=3 * step,
+                    track_slope=5 * step, track_width=step, decay=2, lock_count=1)
+    return build("sweeps", "a sweep start in every frame of the ring, on channel 0 and on others, while excising",
+                 length, seed, channels, config, [613] + dense, SWEEP_PERIOD, symbols, SUBCARRIERS,
+                 EMISSION_RMS, START_FREQUENCY, RADAR_TONES, 6.0, phase_starts=[613])
+
+
+THRESHOLD_TONE_STEP = 0x4E9B
+
+
+def threshold(seed=5, channels=CHANNELS):
+    length = 8600
+    sweep_starts = [613]
+    symbols = symbol_plan(-400, 10, 9, lambda k: True)
+    # an odd step walks the derotation phase through every entry of the sine table
+    tone_step = THRESHOLD_TONE_STEP
+    start, slope, width = track_config(channels, tone_step, START_FREQUENCY, SUBCARRIERS, 2)
+    config = Config(excise_enable=1, tone_step=tone_step, threshold=0xFFFF_FFFF, track_start=start,
+                    track_slope=slope, track_width=width, decay=2, lock_count=1)
+
+    def attempt():
+        scenario = build("threshold", "decisions within a fraction of a percent of THRESHOLD", length, seed,
+                         channels, config, sweep_starts, SWEEP_PERIOD, symbols, SUBCARRIERS, EMISSION_RMS,
+                         START_FREQUENCY, RADAR_TONES, 6.0)
+        return scenario, iex_model.run(config, scenario.samples_i, scenario.samples_q, scenario.sweep,
+                                       channels).decisions
+
+    # Each symbol's level is trimmed until its bin sum lies a little above or below a common value, alternately,
+    # and THRESHOLD is then set to the smallest sum above it. A metric that is wrong by a fraction of a
+    # percent changes a decision.
+    scenario, decisions = attempt()
+    target = sorted(d.accumulator for d in decisions)[len(decisions) // 2]
+    for _ in range(5):
+        for number, decision in enumerate(decisions):
+            symbol = min(symbols, key=lambda s: abs(s.start + s.prefix + FFT_SIZE - decision.sample))
+            goal = target * (1.0015 if number % 2 == 0 else 0.9985)
+            symbol.scale *= math.sqrt(goal / decision.accumulator)
+        scenario, decisions = attempt()
+    config.threshold = min(d.accumulator for d in decisions if d.accumulator >= target)
+    return scenario
+
+
+def silence(seed=6, channels=CHANNELS):
+    length = 2944
+    # Radar returns end before the lag is reached, so the only nonzero lag product is the one planted at sample
+    # 1024. It puts 1 into the moving sum for the 72 samples of bins 128 to 136 of the first fold, which stay the
+    # histogram's maximum, so the loop locks on bin 128 with every bin from 0 to 127 empty.
+    config = Config(excise_enable=1, tone_step=0, threshold=THRESHOLD, track_start=0,
+                    track_slope=0, track_width=0, decay=4, lock_count=1)
+    scenario = build("silence", "returns for 1000 samples, then one small lag product and silence",
+                     length, seed, channels, config, [500], SWEEP_PERIOD, [], SUBCARRIERS, 0.0,
+                     START_FREQUENCY, RADAR_TONES, 6.0)
+    scenario.samples_i[1000:] = 0
+    scenario.samples_q[1000:] = 0
+    scenario.samples_i[0], scenario.samples_q[0] = 16, 0
+    scenario.samples_i[LAG], scenario.samples_q[LAG] = 8, 0
+    return scenario
+
+
+def fullscale(seed=7, channels=CHANNELS):
+    length = 4800
+    # Every branch holds one code for four frames at a time, so the polyphase outputs come near full scale with
+    # either sign and the butterflies saturate both ways. Some zero codes leave lag products with both parts
+    # large, which saturate the derotation as well.
+    rng = np.random.default_rng([seed, 3])
+    block = 4 * channels
+    pattern = rng.choice(3, (-(-length // block), 2, channels), p=[0.4, 0.2, 0.4])
+    codes = np.array([-2048, 0, 2047])
+    samples_i = codes[np.repeat(pattern[:, 0, :], 4, axis=0).reshape(-1)[:length]]
+    samples_q = codes[np.repeat(pattern[:, 1, :], 4, axis=0).reshape(-1)[:length]]
+    sweep = np.zeros(length, dtype=bool)
+    sweep[700] = True
+    # every bit of TONE_STEP is set here or in the threshold case, which judges the metric finely
+    config = Config(excise_enable=1, tone_step=THRESHOLD_TONE_STEP ^ 0xFFFF, threshold=0xFFFF_FFFF, decay=1,
+                    lock_count=1)
+
+    # THRESHOLD is the bin sum of the only decision, so a metric that is one lower in that bin changes it
+    decisions = iex_model.run(config, samples_i, samples_q, sweep, channels).decisions
+    config.threshold = decisions[0].accumulator
+    return Scenario("fullscale", config, samples_i.astype(np.int64), samples_q.astype(np.int64), sweep, [], [700],
+                    "full-scale codes of both signs; the FFT and the lag product saturate")
+
+
+def wideband(seed=8, channels=CHANNELS):
+    length = 9000
+    sweep_starts = [613]
+    pattern = [1, 1, 1, 0, 1, 1, 1, 0, 0, 0]
+    symbols = symbol_plan(-400, 10, 5, lambda k: pattern[k])
+    start, slope, _ = track_config(channels, TONE_STEP, START_FREQUENCY, SUBCARRIERS, 2)
+    config = Config(excise_enable=1, tone_step=TONE_STEP, threshold=THRESHOLD, track_start=start,
+                    track_slope=slope, track_width=0xFFFF, decay=2, lock_count=1)
+    return build("wideband", "a track over the whole band; every tile of an active frame takes its channel's fill",
+                 length, seed, channels, config, sweep_starts, SWEEP_PERIOD, symbols, SUBCARRIERS,
+                 EMISSION_RMS, START_FREQUENCY, RADAR_TONES, 6.0)
+
+
+SCENARIOS = {"workload": workload, "quiet": quiet, "bursts": bursts, "sweeps": sweeps, "threshold": threshold,
+             "silence": silence, "fullscale": fullscale, "wideband": wideband}

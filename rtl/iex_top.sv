@@ -1,5 +1,5 @@
 module iex_top #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 16
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

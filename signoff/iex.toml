@@ -2,6 +2,10 @@ include = ["signoff/iex.limits.toml", "signoff/iex.sources.toml"]
 design = "design.json"
 # about 60,000 cells and eight SRAMs, flat
 patience = 4
+# power on the workload's window at the clock periods of the SDC, fed at the points in signoff/iex.sources.toml
+power.mode = "func"
+power.from_ns = "power_window_start_ns"
+power.to_ns = "power_window_end_ns"
 
 # stage = "3_place" judges the logic of the placed database while the layout is unfinished
 [vars]
@@ -145,9 +149,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow"
-
-# the workload's window at the SDC periods; its saturating phase runs rx_clk at 25.0 ns and is left out
-[power]
-workload = "test=workload"
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"

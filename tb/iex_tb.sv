@@ -15,6 +15,9 @@ module iex_tb;
   localparam int RX_MIN_PERIODS = 4;
   localparam real RESET_MIN_NS = 200.0;
   localparam real SDC_RX_PERIOD = 32.552;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam int SCAN_CHECKED_PERIODS = 96;
+  localparam int SCAN_SHIFT_PERIODS = 64;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h04;
@@ -672,13 +675,11 @@ module iex_tb;
     wait (!rx_release_pending);
   endtask
 
-  // asserted at once, released at a low-phase midpoint after the given number of rising edges
-  task automatic rx_reset_pulse(input int periods);
+  // asserted at once, wherever rx_clk is
+  task automatic rx_reset_assert_now();
     rx_rst_n = 1'b0;
     rx_in_reset = 1'b1;
     rx_assert_edge = rx_edge;
-    wait_rx_edge(rx_assert_edge + periods);
-    rx_reset_release();
   endtask
 
   task automatic core_reset_assert();
@@ -886,18 +887,42 @@ module iex_tb;
     finish_run();
   endtask
 
-  // rx reset in mid-traffic, the stream restarting from index 0 over stale memories
+  // case names from +case=NAME[,NAME]
+  task automatic split_names(input string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.substr(i, i) == ",") begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  // rx reset in mid-traffic, the stream restarting from index 0 over stale memories and pipelines, with the
+  // same case or with the second of +case=FIRST,SECOND
   task automatic test_restart();
-    int stop_at;
-    setup_case(case_name == "" ? "bursts" : case_name);
+    string names [$];
+    int    stop_at;
+    split_names(case_name == "" ? "bursts" : case_name, names);
+    setup_case(names[0]);
     start_stream();
     stop_at = stream_edge0 + LATENCY + 256 + random_below(in_count - LATENCY - 512);
     wait_rx_edge(stop_at);
     wait_ns(random_real(0.0, rx_period));
     if (random_below(2) == 0) begin
-      rx_reset_pulse(RX_MIN_PERIODS);
-      note("rx reset asserted between edges, released after four edges");
-    end else rx_reset_min();
+      rx_reset_assert_now();
+      note("rx reset asserted between edges");
+    end else rx_reset_assert();
+    if (names.size() > 1) begin
+      load_case(names[1]);
+      restore_reset_values();
+      apply_config();
+      wait_config_idle();
+      check_all_registers();
+    end
+    wait_rx_edge(rx_assert_edge + RX_MIN_PERIODS);
+    rx_reset_release();
+    note($sformatf("rx reset released, index 0 now at rx edge %0d", stream_edge0));
     first_cycle_access();
     latency_after_start();
     finish_stream();
@@ -1083,11 +1108,7 @@ module iex_tb;
 
       // asserted together at a random moment, each released after its own minimum length
       wait_ns(random_real(0.0, reg_period));
-      if (rx_too) begin
-        rx_rst_n = 1'b0;
-        rx_in_reset = 1'b1;
-        rx_assert_edge = rx_edge;
-      end
+      if (rx_too) rx_reset_assert_now();
       if (core_too) core_reset_assert();
       if (reg_too) reg_rst_n = 1'b0;
       core_release = $realtime + RESET_MIN_NS;
@@ -1187,13 +1208,7 @@ module iex_tb;
   // the named cases one after another, each from an rx reset
   task automatic test_cases();
     string names [$];
-    int    start;
-    start = 0;
-    for (int i = 0; i <= case_name.len(); i++)
-      if (i == case_name.len() || case_name.substr(i, i) == ",") begin
-        if (i > start) names.push_back(case_name.substr(start, i - 1));
-        start = i + 1;
-      end
+    split_names(case_name, names);
     if (names.size() == 0) fail("+case=NAME[,NAME] required");
     for (int n = 0; n < names.size(); n++) begin
       if (n == 0) setup_case(names[n]);
@@ -1209,6 +1224,99 @@ module iex_tb;
       latency_after_start();
       finish_stream();
     end
+    finish_run();
+  endtask
+
+  // one scan_clk period from the low level, with the lanes sampled in the middle of each half
+  task automatic scan_period(input logic [7:0] chain_data, output logic [17:0] high_half, output logic [17:0] low_half);
+    scan_in = chain_data;
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 4.0);
+    high_half = {tx_clk, tx_frame, tx_data};
+    #(SCAN_PERIOD / 4.0);
+    scan_clk = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    low_half = {tx_clk, tx_frame, tx_data};
+    #(SCAN_PERIOD / 4.0);
+  endtask
+
+  // test mode and shift mode, left through a reset of every domain
+  task automatic test_shift();
+    logic [17:0] high_half;
+    logic [17:0] low_half;
+    bit          first;
+    setup_case(case_name == "" ? "quiet" : case_name);
+    start_stream();
+
+    // rx_clk stops low while valid words leave, so the east pipeline holds a valid slot
+    wait_rx_edge(stream_edge0 + LATENCY + 3 * channels + 64 + random_below(512));
+    rx_running = 1'b0;
+    wait (rx_paused);
+    if (!history[rx_edge % HISTORY][32]) fail("no valid word left before test mode");
+    monitor_on = 1'b0;
+
+    // With scan_en low the logic runs on scan_clk as in func mode, and every reset comes straight from its
+    // pin. An rx reset while every tree is still must clear the east pipeline by itself.
+    wait_ns(random_real(1.0, SCAN_PERIOD));
+    test_mode = 1'b1;
+    wait_ns(SCAN_PERIOD);
+    rx_rst_n = 1'b0;
+    wait_ns(SCAN_PERIOD);
+    rx_rst_n = 1'b1;
+    wait_ns(SCAN_PERIOD / 2.0);
+    note("test mode, rx reset without a clock edge");
+
+    // No synchronizer delays the release, so index 0 is the sample at the first rising edge and slot s leaves
+    // at rising edge s + 1 + 1408. Every word is invalid, because the core on scan_clk takes one sample in two
+    // periods and the FIFO overflows.
+    for (int edge_number = 1; edge_number <= SCAN_CHECKED_PERIODS; edge_number++) begin
+      scan_period(8'h00, high_half, low_half);
+      first = slot_channel(edge_number - 1 - LATENCY) == 0;
+      if (high_half[17] !== 1'b1 || low_half[17] !== 1'b0)
+        fail($sformatf("tx_clk %0d%0d in scan_clk period %0d", high_half[17], low_half[17], edge_number));
+      if (high_half[15:0] !== 16'h0 || low_half[15:0] !== 16'h0)
+        fail($sformatf("tx_data %04h %04h in scan_clk period %0d", high_half[15:0], low_half[15:0], edge_number));
+      if (low_half[16] !== 1'b0) fail($sformatf("valid word in scan_clk period %0d", edge_number));
+      if (edge_number >= FIRST_GRACE && high_half[16] !== first)
+        fail($sformatf("first marker %0d in scan_clk period %0d", high_half[16], edge_number));
+    end
+
+    // Shift mode. Once the chains are stitched the lanes carry chain data, so they are not checked here.
+    scan_en = 1'b1;
+    for (int i = 0; i < SCAN_SHIFT_PERIODS; i++) scan_period(8'(random_word()), high_half, low_half);
+    note("shift mode left through a reset of every domain");
+
+    // every domain in reset before test_mode falls
+    rx_reset_assert_now();
+    core_reset_assert();
+    reg_rst_n = 1'b0;
+    wait_ns(SCAN_PERIOD);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    wait_ns(SCAN_PERIOD);
+    tx_fall_time = -1.0;
+    rx_running = 1'b1;
+    monitor_on = 1'b1;
+    wait_ns(RESET_MIN_NS);
+    if (random_below(2) == 0) begin
+      core_reset_release();
+      wait_ns(random_real(1.0, 90.0));
+      reg_rst_n = 1'b1;
+    end else begin
+      reg_rst_n = 1'b1;
+      wait_ns(random_real(1.0, 90.0));
+      core_reset_release();
+    end
+    shadow_reset();
+    check_all_registers();
+    apply_config();
+    wait_config_idle();
+    check_all_registers();
+    wait_rx_edge(rx_assert_edge + RX_MIN_PERIODS);
+    rx_reset_release();
+    latency_after_start();
+    finish_stream();
     finish_run();
   endtask
 
@@ -1250,6 +1358,7 @@ module iex_tb;
       "resets": test_resets();
       "sweep_reset": test_sweep_reset();
       "cases": test_cases();
+      "shift": test_shift();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -13,12 +13,25 @@ import scenarios  # noqa: E402
 from gen_coefficients import coefficients  # noqa: E402
 import gen_twiddles  # noqa: E402
 
+CHANNELS = model.CHANNELS
+LOG2C = CHANNELS.bit_length() - 1
+
 
 def clamp16(value):
     return max(-32768, min(32767, value))
 
 
-def scalar_fft(frame_re, frame_im):
+def clamp_noted(value, part, clipped):
+    if value > 32767:
+        clipped.add((part, 1))
+    elif value < -32768:
+        clipped.add((part, -1))
+    return clamp16(value)
+
+
+def scalar_fft(frame_re, frame_im, clipped=None):
+    """The butterfly definition; clipped, if given, collects the saturations as (part, sign)."""
+    clipped = set() if clipped is None else clipped
     channels = len(frame_re)
     log2c = channels.bit_length() - 1
     w_re, w_im = model.twiddles(channels)
@@ -31,7 +44,8 @@ def scalar_fft(frame_re, frame_im):
                 v[base + j] = ((a[0] + b[0]) >> 1, (a[1] + b[1]) >> 1)
                 d = ((a[0] - b[0]) >> 1, (a[1] - b[1]) >> 1)
                 wr, wi = int(w_re[j << stage]), int(w_im[j << stage])
-                v[base + j + half] = (clamp16((d[0] * wr - d[1] * wi) >> 14), clamp16((d[0] * wi + d[1] * wr) >> 14))
+                v[base + j + half] = (clamp_noted((d[0] * wr - d[1] * wi) >> 14, "re", clipped),
+                                      clamp_noted((d[0] * wi + d[1] * wr) >> 14, "im", clipped))
     out = [None] * channels
     for position in range(channels):
         out[model.bit_reverse(position, log2c)] = v[position]
@@ -66,6 +80,24 @@ def scalar_detector(samples_i, samples_q, tone_step):
         signed_im = s_im - (1 << 24) if s_im & 0x800000 else s_im
         metric.append((abs(signed_re) + abs(signed_im)) & 0xFFFFFF)
     return metric
+
+
+def detector_saturations(samples_i, samples_q, tone_step):
+    """Saturations of the scaled lag product and of the derotated product, as (part, sign)."""
+    x_i = np.asarray(samples_i, dtype=np.int64)[model.LAG:]
+    x_q = np.asarray(samples_q, dtype=np.int64)[model.LAG:]
+    y_i = np.asarray(samples_i, dtype=np.int64)[:-model.LAG]
+    y_q = np.asarray(samples_q, dtype=np.int64)[:-model.LAG]
+    lag = set()
+    derotated = set()
+    cosine, sine = model.derotation(len(samples_i), tone_step)
+    for n in range(len(x_i)):
+        q_re = clamp_noted((int(x_i[n] * y_i[n] + x_q[n] * y_q[n])) >> 7, "re", lag)
+        q_im = clamp_noted((int(x_q[n] * y_i[n] - x_i[n] * y_q[n])) >> 7, "im", lag)
+        cs, sn = int(cosine[n + model.LAG]), int(sine[n + model.LAG])
+        clamp_noted((q_re * cs + q_im * sn) >> 14, "re", derotated)
+        clamp_noted((q_im * cs - q_re * sn) >> 14, "im", derotated)
+    return lag, derotated
 
 
 def synthetic_loop(config, peaks, samples=None, channels=32):
@@ -322,16 +354,16 @@ class StreamTest(unittest.TestCase):
         words = np.array(result.words)
         valid = (words >> 32) & 1
         first = (words >> 33) & 1
-        self.assertFalse(valid[:96].any())
-        self.assertTrue(valid[96:].all())
-        self.assertFalse((words[:96] & 0xFFFF_FFFF).any())
-        self.assertEqual(list(np.nonzero(first)[0]), list(range(0, 128, 32)))
+        self.assertFalse(valid[:3 * CHANNELS].any())
+        self.assertTrue(valid[3 * CHANNELS:].all())
+        self.assertFalse((words[:3 * CHANNELS] & 0xFFFF_FFFF).any())
+        self.assertEqual(list(np.nonzero(first)[0]), list(range(0, len(words), CHANNELS)))
 
     def test_quiet_output_is_the_plain_channelizer(self):
         scenario = scenarios.quiet()
         result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
         words = np.array(result.words) & 0xFFFF_FFFF
-        self.assertTrue((words[96:] == result.channel_words[96:len(words)]).all())
+        self.assertTrue((words[3 * CHANNELS:] == result.channel_words[3 * CHANNELS:len(words)]).all())
 
     def test_restart_inside_a_frame(self):
         scenario = scenarios.quiet()
@@ -341,7 +373,7 @@ class StreamTest(unittest.TestCase):
                          scenario.sweep[restart:], start_index=restart)
         words = np.array(part.words)
         valid = (words >> 32) & 1
-        first_valid = (restart + 31) // 32 * 32 + 96 - restart
+        first_valid = (restart + CHANNELS - 1) // CHANNELS * CHANNELS + 3 * CHANNELS - restart
         self.assertFalse(valid[:first_valid].any())
         self.assertTrue(valid[first_valid:].all())
         self.assertEqual(part.words[first_valid:], whole.words[restart + first_valid:])
@@ -358,7 +390,7 @@ class StreamTest(unittest.TestCase):
 class CaseTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         for name, build in scenarios.SCENARIOS.items():
-            files, _ = make_cases.case_files(build(), 32)
+            files, _ = make_cases.case_files(build(), CHANNELS)
             for suffix, text in files.items():
                 path = make_cases.CASES / (name + suffix)
                 self.assertTrue(path.exists(), str(path))
@@ -384,23 +416,88 @@ class CaseTest(unittest.TestCase):
         self.assertTrue(any(d.active for d in result.decisions if d.sample < held[0].sample))
 
         long_symbol = next(s for s in scenario.symbols if s.prefix == scenarios.LONG_PREFIX and s.start > 0)
-        self.assertEqual(long_symbol.start % 32, 31)
+        self.assertEqual(long_symbol.start % CHANNELS, CHANNELS - 1)
         before = next(s for s in scenario.symbols if s.end == long_symbol.start - 1)
         self.assertFalse(before.active)
-        frame = long_symbol.start >> 5
-        self.assertLess(frame * 32 + 31, len(result.words))
-        self.assertTrue(result.excised[frame * 32:frame * 32 + 32].any())
-        self.assertFalse(result.excised[(frame - 4) * 32:(frame - 1) * 32].any())
+        frame = long_symbol.start >> LOG2C
+        self.assertLess(frame * CHANNELS + CHANNELS - 1, len(result.words))
+        self.assertTrue(result.excised[frame * CHANNELS:(frame + 1) * CHANNELS].any())
+        self.assertFalse(result.excised[(frame - 4) * CHANNELS:(frame - 1) * CHANNELS].any())
 
     def test_bursts_keep_excising_for_three_frames(self):
         scenario = scenarios.bursts()
         result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
-        frames = result.excised[:len(result.words) // 32 * 32].reshape(-1, 32).any(axis=1)
+        frames = result.excised[:len(result.words) // CHANNELS * CHANNELS].reshape(-1, CHANNELS).any(axis=1)
         ends = [(a, b) for a, b in zip(result.decisions, result.decisions[1:]) if a.active and not b.active]
         self.assertTrue(ends)
         for last, _ in ends:
-            frame = last.sample >> 5
+            frame = last.sample >> LOG2C
             self.assertEqual(list(frames[frame:frame + 5]), [True, True, True, True, False])
+
+    def test_sweeps_start_in_every_frame_of_the_ring_while_excising(self):
+        scenario = scenarios.sweeps()
+        result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
+        frames = model.RING // CHANNELS
+        dense = scenario.sweep_starts[1:]
+        self.assertEqual(sorted((s >> LOG2C) % frames for s in dense if s % CHANNELS), list(range(frames)))
+        self.assertEqual(sorted((s >> LOG2C) % frames for s in dense if s % CHANNELS == 0), list(range(frames)))
+        self.assertLess(dense[-1], len(result.words))
+        for start in dense:
+            frame = start >> LOG2C
+            self.assertTrue(result.excised[frame * CHANNELS:(frame + 1) * CHANNELS].any(), str(start))
+
+        # a start that the frame table misses moves the excised channels of its frame
+        missed = scenario.sweep.copy()
+        missed[dense[5]] = False
+        other = model.run(scenario.config, scenario.samples_i, scenario.samples_q, missed)
+        frame = dense[5] >> LOG2C
+        self.assertNotEqual(list(other.excised[frame * CHANNELS:(frame + 1) * CHANNELS]),
+                            list(result.excised[frame * CHANNELS:(frame + 1) * CHANNELS]))
+
+    def test_threshold_decisions_lie_at_the_threshold(self):
+        scenario = scenarios.threshold()
+        result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
+        threshold = scenario.config.threshold
+        sums = [d.accumulator for d in result.decisions]
+        self.assertGreaterEqual(len(sums), 4)
+        self.assertIn(threshold, sums)
+        self.assertEqual([d.active for d in result.decisions], [s >= threshold for s in sums])
+        self.assertEqual(sorted(set(d.active for d in result.decisions)), [False, True])
+        self.assertLess(max(abs(s - threshold) for s in sums), threshold // 200)
+
+    def test_silence_leaves_one_lag_product(self):
+        scenario = scenarios.silence()
+        result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
+        expected = np.zeros(len(result.metric), dtype=np.int64)
+        expected[model.LAG:model.FOLD] = 1
+        self.assertEqual(list(result.metric), list(expected))
+        self.assertEqual((result.status["locked"], result.status["peak_bin"]), (1, model.LAG >> 3))
+
+    def test_fullscale_saturates_both_ways(self):
+        scenario = scenarios.fullscale()
+        y_re, y_im = model.polyphase(scenario.samples_i, scenario.samples_q, CHANNELS)
+        clipped = set()
+        for frame in range(len(y_re) // CHANNELS):
+            span = slice(frame * CHANNELS, (frame + 1) * CHANNELS)
+            scalar_fft(y_re[span], y_im[span], clipped)
+        self.assertEqual(clipped, {("re", 1), ("re", -1), ("im", 1), ("im", -1)})
+        lag, derotated = detector_saturations(scenario.samples_i, scenario.samples_q, scenario.config.tone_step)
+        self.assertEqual(lag, {("re", 1), ("re", -1), ("im", 1), ("im", -1)})
+        self.assertEqual(derotated, {("re", 1), ("re", -1), ("im", 1), ("im", -1)})
+        result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
+        self.assertEqual([(d.accumulator, d.active) for d in result.decisions], [(scenario.config.threshold, True)])
+        self.assertTrue(result.excised[:len(result.words)].any())
+
+    def test_wideband_excises_whole_frames_with_fill(self):
+        scenario = scenarios.wideband()
+        result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
+        count = len(result.words) // CHANNELS * CHANNELS
+        frames = result.excised[:count].reshape(-1, CHANNELS)
+        touched = frames.any(axis=1)
+        self.assertGreater(touched.sum(), 100)
+        self.assertTrue(frames[touched].all())
+        words = np.array(result.words[:count]) & 0xFFFF_FFFF
+        self.assertTrue(words[result.excised[:count]].any())
 
     def test_status_that_moves_near_the_end_is_refused(self):
         scenario = scenarios.workload()
@@ -409,7 +506,7 @@ class CaseTest(unittest.TestCase):
         scenario.samples_q = scenario.samples_q[:cut]
         scenario.sweep = scenario.sweep[:cut]
         with self.assertRaises(SystemExit):
-            make_cases.case_files(scenario, 32)
+            make_cases.case_files(scenario, CHANNELS)
 
 
 if __name__ == "__main__":
