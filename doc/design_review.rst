@@ -43,6 +43,8 @@ with the full layout run and have not been run yet.
        samples and the first fold writes every bin. Excision waits for lock. Leaving shift mode needs a reset of
        every domain.
      - +test=restart +seed=1 (rx reset in mid-traffic, the stream restarting over stale memories),
+       +test=restart +case=workload,silence +seed=8 (a restart into silence after the emission, which shows a
+       stale moving-sum window), +test=shift +seed=9 (leaving shift mode through a reset of every domain),
        +test=core_reset +seed=2, +test=reg_reset +seed=3, and +test=resets +seed=5 and +seed=6 (minimum-length
        resets alone and together from random states). Sign-off gatesim from random starts and the scan shift
        simulation are planned with the full layout run and have not been run yet.
@@ -144,7 +146,7 @@ with the full layout run and have not been run yet.
      - The host sets a half-width in units of fs/65536, up to the whole band, so the covered band does not depend
        on CHANNELS.
      - +test=workload, a 12 MHz carrier on a track with two guard channels each side, every tile compared with
-       the model
+       the model, and +test=cases with the wideband case, whose half-width covers the whole band
    * - R17
      - Validity was given once, at the first word of a frame. A core reset in mid-frame zeroes the rest of the
        frame while tx_frame still shows it valid.

@@ -49,7 +49,6 @@ set aspect [expr {$core_width / $core_height}]
 set utilization [expr {100.0 * $placed_area / $core_area}]
 puts [format "core %.1f x %.1f um, aspect %.2f, macros %.0f um2, cells %.0f um2, utilization %.1f%%" \
   $core_width $core_height $aspect $macro_area $cell_area $utilization]
-check {$aspect >= 2.2 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
 
 # The outline is sized at 46% from the synthesized area, so placement can only add to that.
 set report [open $::env(SYNTH_STAT)]
@@ -58,6 +57,20 @@ close $report
 set start [expr {100.0 * $synthesized_area / $core_area}]
 puts [format "starting utilization %.1f%%" $start]
 check {abs($start - 46.0) <= 1.0} {starting utilization [format %.1f $start]% is not 46%}
+
+# The core is 2.5 to 1 unless the hold-buffer column needs more height: three macros, 70 um channels between
+# them, 40 um at the edges and up to 6.9 um of alignment each. Aligning the top edge adds at most 30 um.
+set hold_height 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_hold0/* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set hold_height [um [[$inst getMaster] getHeight]]
+  }
+}
+set column_height [expr {3 * $hold_height + 2 * 70.0 + 2 * 40.0 + 3 * 6.9}]
+set planned_height [expr {max(sqrt($synthesized_area / 0.46 / 2.5), $column_height)}]
+check {$core_height >= $planned_height && $core_height <= $planned_height + 30.0} \
+  {core height [format %.1f $core_height] um is not the planned [format %.1f $planned_height] um}
+check {$aspect >= 2.0 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
 check {$utilization <= 60.0} {utilization [format %.1f $utilization]% leaves no room for the tree and repair}
 
 # macros: place, orientation, channels and top edges
