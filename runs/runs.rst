@@ -30,12 +30,12 @@ Runs
      - 48,193 cells
    * - Placement of the trial netlist
      - detailed placement
-     - +2.15 (ss, ideal clocks)
-     - -15.12 (east outputs only)
+     - +2.27 (ss, ideal clocks)
+     - -15.21 (east outputs only)
      - not timed
      - not routed
      - not routed
-     - 53,951 cells, 368,077 um2
+     - 53,906 cells, 367,778 um2
 
 Records: `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_.

@@ -52,5 +52,5 @@ The receiver grows at 16 channels because the frame-validity table has one bit p
 
 The specification's cell ceiling (1.5 times 76,000 for the synthesized netlist) is far from both counts.
 
-After placement and repair (run "Placement of the trial netlist"), the block at 16 channels holds 53,951 cells,
+After placement and repair (run "Placement of the trial netlist"), the block at 16 channels holds 53,906 cells,
 not counting 39,356 tap cells and the eight macros. That is the figure that the channel count is judged by.
