@@ -37,5 +37,15 @@ Runs
      - not routed
      - 53,906 cells, 367,778 um2
 
+   * - Clock tree trial, stock tree builder
+     - clock tree
+     - -5.24 (ss, propagated)
+     - -84.89
+     - -2.81 (rx_data into the west capture flops)
+     - not routed
+     - not routed
+     - not recorded
+
 Records: `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
-`Placement of the trial netlist <placement.rst>`_.
+`Placement of the trial netlist <placement.rst>`_ and
+`Clock tree trial with the stock tree builder <cts_trial.rst>`_.

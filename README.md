@@ -22,7 +22,9 @@ and the core logic in the middle band.
 ## Status
 
 The block is **not signed off**. The full RTL, the testbench, the constraints of both modes and the flow through
-placement are in place. Clock trees, scan stitching, routing, GDS and the full sign-off run are the next work.
+placement are in place. Clock trees, scan stitching, routing, GDS and the full sign-off run are the next work; a
+trial with the stock tree builder ([runs/cts_trial.rst](runs/cts_trial.rst)) shows why the planned clock
+structure is needed.
 Open items, each with its figure, are listed in [signoff/pending](signoff/pending) and in the table below.
 
 | Target (the specification's) | Measured | Run | Commit |
