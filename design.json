@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/iex_func.sdc",
-      "constraints/iex_shift.sdc"
+      "constraints/iex_func.sdc"
     ]
   },
   "goal": {
