@@ -99,7 +99,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/iex_func.sdc"
+      "constraints/iex_flow.sdc"
     ]
   },
   "goal": {

@@ -10,7 +10,8 @@ CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/iex_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iex_flow.sdc
+export IEX_CONSTRAINTS = $(PROJECT_ROOT)/constraints
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
@@ -50,4 +51,5 @@ export IEX_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antenna.tcl

@@ -1,0 +1,5 @@
+# antenna repair on the global routes
+# The ratio margin keeps nets that detailed routing lengthens under the rule.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
