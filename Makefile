@@ -3,21 +3,23 @@ PDK_ROOT ?= /opt/pdk
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 WORK := build/flow
-RESULTS := $(WORK)/results/sky130hd/iex/base
-LOGS := $(WORK)/logs/sky130hd/iex/base
-REPORTS := $(WORK)/reports/sky130hd/iex/base
+VARIANT ?= base
+RESULTS := $(WORK)/results/sky130hd/iex/$(VARIANT)
+LOGS := $(WORK)/logs/sky130hd/iex/$(VARIANT)
+REPORTS := $(WORK)/reports/sky130hd/iex/$(VARIANT)
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(foreach macro,$(SRAMS),$(WORK)/views/$(macro).lef $(WORK)/views/$(macro).lib $(WORK)/views/$(macro)_fast.lib)
 
 # Yosys's abc hangs where TERM is unset and TMPDIR is long.
 ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=base NUM_CORES=8 \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	OPENSTA_EXE=$(shell command -v sta)
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture bench views synth floorplan place cts route gds sources timing early check-place check-floorplan \
-	check-faults signoff clean-flow
+	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff checks clock-report lane-skew \
+	utilization scan-shift reset-fourstate gate-latency clean-flow
 
 all: place
 
@@ -88,7 +90,49 @@ check-faults: place
 		$(OPENROAD) flow/check_place.tcl > $(WORK)/faults/check_place.log
 	grep -q "FAIL macro u_hold1/u_macro is R90" $(WORK)/faults/check_place.log
 	grep -q "FAIL get_pins u_fifo/u_level_sync/meta\*/D matches nothing" $(WORK)/faults/check_place.log
-	@echo "planted faults: both checks fail as they must"
+	DATABASE=$(RESULTS)/3_place.odb FAULT_DATABASE=$(WORK)/faults/scan.odb \
+		$(OPENROAD) tests/cases/scan_fault.tcl > $(WORK)/faults/build_scan.log
+	! DATABASE=$(WORK)/faults/scan.odb $(OPENROAD) flow/check_scan.tcl > $(WORK)/faults/check_scan.log
+	grep -q "FAIL chain 0 crosses from u_core_clk_mux to u_rx_west_mux" $(WORK)/faults/check_scan.log
+	grep -q "FAIL chain 1 has falling-edge" $(WORK)/faults/check_scan.log
+	grep -q "FAIL chain 2 ends on the synchronizer stage .*/meta" $(WORK)/faults/check_scan.log
+	grep -q "FAIL core_clk chains of" $(WORK)/faults/check_scan.log
+	grep -q "FAIL SCE of .* is not on scan_en" $(WORK)/faults/check_scan.log
+	DATABASE=$(RESULTS)/3_place.odb FAULT_DATABASE=$(WORK)/faults/utilization.odb \
+		$(OPENROAD) tests/cases/utilization_fault.tcl > $(WORK)/faults/build_utilization.log
+	! DATABASE=$(WORK)/faults/utilization.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+		$(OPENROAD) flow/utilization.tcl > $(WORK)/faults/utilization.log
+	grep -q "FAIL final utilization" $(WORK)/faults/utilization.log
+	@echo "planted faults: the floorplan, constraint, scan and utilization checks fail as they must"
+
+# Both project reports on the clock tree must fail on a database with planted delays.
+check-tree-faults: cts
+	DATABASE=$(RESULTS)/4_cts.odb FAULT_DATABASE=$(WORK)/faults/lanes.odb \
+		$(OPENROAD) tests/cases/lane_fault.tcl > $(WORK)/faults/build_lanes.log
+	! DATABASE=$(WORK)/faults/lanes.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views \
+		$(OPENROAD) flow/lane_skew.tcl > $(WORK)/faults/lane_skew.log
+	grep -q "FAIL west slow rising late spread" $(WORK)/faults/lane_skew.log
+	grep -q "FAIL east slow rising tx_data\[7\] switches" $(WORK)/faults/lane_skew.log
+	@echo "planted faults: the lane skew report fails as it must"
+
+check-scan: place
+	DATABASE=$(RESULTS)/3_place.odb $(OPENROAD) flow/check_scan.tcl
+
+# proof of the east lanes' edge pairing, which the timing exceptions rest on
+FORMAL := build/formal
+check-formal:
+	sby -f --prefix $(FORMAL)/east_pairing tests/formal/east_pairing.sby
+
+# The proof must fail with the falling-edge flop on the rising edge.
+check-formal-fault:
+	mkdir -p $(FORMAL)/fault
+	sed 's/\.CLK_N   (clk),/.CLK_N   (!clk),/' rtl/iex_ddr_out.sv > $(FORMAL)/fault/iex_ddr_out.sv
+	grep -q 'CLK_N   (!clk)' $(FORMAL)/fault/iex_ddr_out.sv
+	sed 's#^rtl/iex_ddr_out.sv#iex_ddr_out.sv $(FORMAL)/fault/iex_ddr_out.sv#' tests/formal/east_pairing.sby \
+		> $(FORMAL)/fault/east_pairing.sby
+	! sby -f --prefix $(FORMAL)/fault/east_pairing $(FORMAL)/fault/east_pairing.sby prove > $(FORMAL)/fault/sby.log
+	grep -q "DONE (FAIL" $(FORMAL)/fault/sby.log
+	@echo "planted fault: the east pairing proof fails as it must"
 
 # setup at the slow corner, with placement parasitics
 timing: place
@@ -102,21 +146,60 @@ early: place
 bench:
 	signoff run signoff/iex.toml --only lock,design,bench --out build/signoff/bench
 
-# testbench, coverage of the reference model's own tests, and the mutants
+# the reference model's own tests, the testbench, its coverage and the mutants
 ci-function:
 	python3 -m unittest discover -s model/tests
 	python3 model/make_cases.py --check
-	signoff run signoff/iex.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: ci-function check-place early check-floorplan check-faults
+ci: ci-function check-formal check-formal-fault check-place early check-floorplan check-scan check-faults
 
 # placement view for the README
 picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/runs/layout_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
+# sign-off, then the project's own checks on the final database with sign-off's parasitics
+# Both run to the end, and the target fails if either does.
+PARASITICS := build/signoff/iex/parasitics
+CHECKS := build/checks
+CORNER_SPEFS := SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef SPEF_TYPICAL=$(PARASITICS)/typical.spef
+
 signoff: gds
-	signoff run signoff/iex.toml
+	status=0; signoff run signoff/iex.toml || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+checks:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for check in clock-report lane-skew utilization scan-shift reset-fourstate gate-latency; do \
+		$(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
+
+clock-report:
+	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views $(CORNER_SPEFS) \
+		$(OPENROAD) flow/clock_report.tcl
+
+lane-skew:
+	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views $(CORNER_SPEFS) \
+		$(OPENROAD) flow/lane_skew.tcl
+
+utilization:
+	DATABASE=$(RESULTS)/6_final.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt $(OPENROAD) flow/utilization.tcl
+
+scan-shift:
+	python3 tests/scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt --out $(CHECKS)/scan_shift
+
+# latency at eight core_clk phases, with delays from sign-off's parasitics at the slow and fast corners
+gate-latency:
+	mkdir -p $(CHECKS)/gate_latency
+	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views \
+		SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef \
+		SDF_SLOW=$(CHECKS)/gate_latency/slow.sdf SDF_FAST=$(CHECKS)/gate_latency/fast.sdf $(OPENROAD) flow/write_sdf.tcl
+	python3 tests/gate_latency.py $(RESULTS)/6_final.v --sdf-slow $(CHECKS)/gate_latency/slow.sdf \
+		--sdf-fast $(CHECKS)/gate_latency/fast.sdf --out $(CHECKS)/gate_latency --jobs 8
+
+reset-fourstate:
+	python3 tests/reset_fourstate.py $(RESULTS)/6_final.v --out $(CHECKS)/reset_fourstate
 
 clean-flow:
 	rm -rf $(WORK)

@@ -155,7 +155,7 @@ Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 10 fF. D
      - 8
      - scan_clk
      - south
-     - shift mode only, 0 in the RTL before the chains are stitched
+     - shift mode only; chain lengths in the plan
 
 
 West link

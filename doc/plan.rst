@@ -615,6 +615,43 @@ branch, the east rx_clk branch and reg_clk, and five balanced chains for core_cl
 no chain ends on the first stage of a synchronizer, and negative-edge flops stand at the head of their chain. The
 chains are stitched in the flow, so scan_out is 0 and scan_in is unread in the RTL.
 
+The flow swaps every flop for its scan twin after the floorplan (flow/scan_replace.tcl) and stitches the chains by
+location after a rough placement (flow/scan_stitch.tcl). Each chain ends on a flop that reset clears, so scan_out is
+known once reset has acted in func mode.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 12 38 16 16 18
+
+   * - Chain
+     - Tree
+     - Flops
+     - Falling-edge flops at the head
+     - Shift clocks to fill
+   * - 0
+     - west rx_clk branch
+     - 500
+     - 13
+     - 499
+   * - 1
+     - east rx_clk branch
+     - 177
+     - 31
+     - 176
+   * - 2
+     - reg_clk
+     - 279
+     - 0
+     - 279
+   * - 3 to 7
+     - core_clk, one region each from west to east
+     - 746 each
+     - 0
+     - 746
+
+A falling-edge flop at the head of a chain takes its bit half a period after scan_in changes, so chains 0 and 1
+fill in one scan_clk period fewer than their flop count. No chain inverts.
+
 
 Clock trees
 -----------

@@ -96,8 +96,11 @@ foreach {name orientation} $plan {
   check {[$inst getOrient] eq $orientation} {$name is [$inst getOrient], not $orientation}
   check {[$inst getPlacementStatus] in {LOCKED FIRM}} {$name is [$inst getPlacementStatus]}
   lassign [edges $name] x0 y0 x1 y1
-  set offset [expr {fmod($y1, 6.9)}]
-  check {$offset >= 0.75 && $offset <= 1.55} {$name has its top edge [format %.2f $offset] um above the 6.9 um grid}
+  # Macros clear of the core's edges have their top edge on the routing tile grid.
+  if {[string match u_hold* $name] || $name eq "u_branch"} {
+    set offset [expr {fmod($y1 + 0.005, 6.9) - 0.005}]
+    check {abs($offset) < 0.01} {$name has its top edge [format %.2f $offset] um above the 6.9 um grid}
+  }
   switch -glob $name {
     u_lag_* {
       check {abs($y1 - $top) < 0.01 && $x1 < $middle} {$name is not in the north row, west half}
@@ -214,74 +217,6 @@ foreach net [$block getNets] {
   foreach {layer} [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] {[[$shape getTechLayer] getName]}]] {
     check {$layer ne "met5"} {signal net [$net getName] uses met5}
   }
-}
-
-# scan chains, once stitched: each scan_in reaches its scan_out through flops of one clock tree
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match *_mux/u_mux [$inst getName]]} {
-      return [$inst getName]
-    }
-    set input "NULL"
-    foreach pin {A CLK} {
-      set term [$inst findITerm $pin]
-      if {$term ne "NULL"} {
-        set input $term
-        break
-      }
-    }
-    if {$input eq "NULL"} {
-      return [$inst getName]
-    }
-    set net [$input getNet]
-  }
-  return none
-}
-
-set chains 0
-for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set roots {}
-  set visited {}
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] ne "SCD" || [$term getInst] in $visited} {
-        continue
-      }
-      set flop [$term getInst]
-      lappend visited $flop
-      incr length
-      lappend roots [clock_root [[$flop findITerm CLK] getNet]]
-      foreach output [$flop getITerms] {
-        if {[$output isOutputSignal]} {
-          set next [$output getNet]
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      break
-    }
-    set net $next
-  }
-  if {$length == 0} {
-    continue
-  }
-  incr chains
-  set roots [lsort -unique $roots]
-  puts "chain $chain: $length flops on $roots"
-  set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  check {$net eq $out} {chain $chain does not end at scan_out\[$chain\]}
-  check {[llength $roots] == 1} {chain $chain crosses the clock trees $roots}
-}
-if {$chains == 0} {
-  puts "scan chains: not stitched yet"
 }
 
 foreach failure [lsort -unique $failures] {

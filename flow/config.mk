@@ -34,6 +34,10 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# scan: scan twins after the floorplan, chains stitched by location after the rough placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
@@ -44,7 +48,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export IEX_SDC = $(SDC_FILE)

@@ -27,10 +27,11 @@ proc size_of {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Raises a macro's bottom edge by less than 6.9 um, so that its top edge lies 0.8 um above a multiple of
-# 6.9 um. Tracks then meet the pins on the top face at a spacing that global routing can use.
+# Raises a macro's bottom edge by less than 6.9 um, so that its top edge lies on a multiple of 6.9 um, the global
+# router's tile pitch. A tile row that the macro covers in part has almost no vertical capacity, and with the top
+# edge 0.8 or 1.5 um above a tile edge every dout1 net of u_hold0 overflowed there by one track.
 proc aligned_bottom {bottom height} {
-  set offset [expr {fmod(fmod($bottom + $height - 0.8, 6.9) + 6.9, 6.9)}]
+  set offset [expr {fmod(fmod($bottom + $height, 6.9) + 6.9, 6.9)}]
   if {$offset > 0.005} {
     set bottom [expr {$bottom + 6.9 - $offset}]
   }

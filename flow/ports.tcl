@@ -1,5 +1,5 @@
 proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL"}]
+  return [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"}]
 }
 
 # The cells between a port and the registers that it meets first, those registers included. Forward from an

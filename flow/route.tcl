@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] east_stages.tcl]
 
 # routing capacity
 # met1 holds the rails and most pin access, so the router keeps spare tracks there. The SRAM pins leave on

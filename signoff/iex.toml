@@ -7,14 +7,16 @@ power.mode = "func"
 power.from_ns = "power_window_start_ns"
 power.to_ns = "power_window_end_ns"
 
-# stage = "3_place" judges the logic of the placed database while the layout is unfinished
+# stage = "3_place" judges the logic of the placed database while the layout is unfinished, and variant
+# names a flow variant of the same design (FLOW_VARIANT)
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/sky130hd/iex/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/iex/base/$stage.odb"
-gds = "build/flow/results/sky130hd/iex/base/6_final.gds"
+synth = "build/flow/results/sky130hd/iex/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/iex/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/iex/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -132,16 +134,6 @@ reason = "held by the tester for the whole of each mode"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are word aligned, so the byte address's two low bits are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan chains are stitched in the layout flow"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan chains are stitched in the layout flow; the RTL ties their outputs low"
 
 # scan
 [[inserted]]
