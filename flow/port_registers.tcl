@@ -10,15 +10,16 @@ proc move_to {inst x y} {
 }
 
 # west capture flops and their input buffers beside the rx pins
-# Each lane then has the same short path from its pin, which keeps the capture delays of the lanes alike.
+# Each lane then has the same short path from its pin, which keeps the capture delays of the lanes alike. The flops
+# go to the core's edge with their buffers, since the buffers that repair adds later push them east, and a scan
+# flop 6 um in ended 30.7 um from its pin.
 foreach term [$block getBTerms] {
   if {![string match rx_data* [$term getName]] && [$term getName] ne "rx_sweep"} {
     continue
   }
   set y [pin_centre [$term getName]]
   foreach inst [port_cone [$term getNet] 1] {
-    set x [expr {[$core xMin] + ([is_register $inst] ? 6 : 0) * $dbu}]
-    move_to $inst $x $y
+    move_to $inst [$core xMin] $y
   }
 }
 
