@@ -17,7 +17,7 @@ ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 	OPENSTA_EXE=$(shell command -v sta)
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: all ci ci-function picture bench views synth floorplan place cts route gds sources timing early check-place check-floorplan \
+.PHONY: all ci ci-function picture bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow
 
@@ -57,7 +57,20 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-route: cts
+# hold repair at the fast corner alone, on the clock tree stage's database
+# The flow's repair runs with both corners loaded, which mixes their clock latencies at the reference pins of the
+# port budgets. The repaired database takes the place of 4_cts.odb.
+$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/hold.tcl constraints/iex_func.sdc constraints/iex_flow.sdc
+	DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_cts.odb SDC=constraints/iex_flow.sdc \
+		IEX_CONSTRAINTS=$(CURDIR)/constraints VIEWS=$(WORK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+		$(OPENROAD) flow/hold.tcl > $(LOGS)/4_2_hold.log
+	grep "worst slack" $(LOGS)/4_2_hold.log
+	touch $@
+
+hold: cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_2_hold.stamp
+
+route: hold
 	$(ORFS) route
 
 gds: route

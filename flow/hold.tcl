@@ -1,0 +1,24 @@
+# hold repair at the fast corner alone
+# With both corners in one session the flow's repair mixes the corners' clock latencies at the reference pins of
+# the register port's budgets, and it left the reg_clk inputs 0.57 ns short of hold at the fast corner.
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [glob $::env(VIEWS)/sky130_sram_*_8_fast.lib] {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] padding.tcl]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_bleeder_1}
+estimate_parasitics -placement
+report_worst_slack -min
+
+repair_timing -hold -hold_margin 0.1 -verbose
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min
+write_db $::env(OUTPUT)
