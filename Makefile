@@ -18,7 +18,7 @@ ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
-	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff checks clock-report lane-skew \
+	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow
 
 all: place
@@ -171,6 +171,19 @@ ci: ci-function check-formal check-formal-fault check-place early check-floorpla
 picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/runs/layout_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the constraints of both modes
+# Each timing model is written in a session of its own, since with both corners loaded the fast model takes the
+# slow corner's delays.
+HANDOFF := build/handoff
+handoff: gds
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(RESULTS)/iex_top_$$corner.lib $(HANDOFF)/iex_top_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/iex_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/iex_func.sdc constraints/iex_shift.sdc $(HANDOFF)/
 
 # sign-off, then the project's own checks on the final database with sign-off's parasitics
 # Both run to the end, and the target fails if either does.

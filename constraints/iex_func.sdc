@@ -79,6 +79,18 @@ set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
 set_output_delay {*}$reg_outside -max 22.0 $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
+# scan ports
+# The tester holds scan_in low outside shift mode. scan_out shows the last flop of each chain, which nobody reads in
+# this mode, so each gets half a period of its chain's clock: chains 0 and 1 on rx_clk, chain 2 on reg_clk, chains
+# 3 to 7 on core_clk.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay -clock rx_clk -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay -clock rx_clk -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay -clock reg_clk -max 25.0 [get_ports {scan_out[2]}]
+set_output_delay -clock reg_clk -min 0.0 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -max 6.0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
 # resets
 # The resets are asynchronous. Each one asserts at once and is released through a synchronizer in every domain
 # that it clears, so its paths are bounded, not timed against a clock. The input delays only give them a launch.
