@@ -18,7 +18,7 @@ ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
-	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
+	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff names checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow
 
 all: place
@@ -172,7 +172,8 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/runs/layout_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the constraints of both modes
+# hand-off views: GDS, abstract LEF, a timing model per corner, netlist, sign-off's SPEFs and the constraints of both
+# modes
 # Each timing model is written in a session of its own, since with both corners loaded the fast model takes the
 # slow corner's delays.
 HANDOFF := build/handoff
@@ -182,14 +183,22 @@ handoff: gds
 		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 		cp $(RESULTS)/iex_top_$$corner.lib $(HANDOFF)/iex_top_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/iex_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(RESULTS)/iex_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/
+	cp $(PARASITICS)/*.spef $(HANDOFF)/
 	cp constraints/iex_func.sdc constraints/iex_shift.sdc $(HANDOFF)/
+
+# A database whose nets share names with cells gets the nets renamed, and its netlist written again. The database of
+# the first full pass needed this; the clock-tree script now avoids such names.
+names:
+	DATABASE=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v $(OPENROAD) flow/names.tcl
 
 # sign-off, then the project's own checks on the final database with sign-off's parasitics
 # Both run to the end, and the target fails if either does.
 PARASITICS := build/signoff/iex/parasitics
 CHECKS := build/checks
-CORNER_SPEFS := SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef SPEF_TYPICAL=$(PARASITICS)/typical.spef
+JOBS ?= 8
+CORNER_SPEFS := SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef \
+	SPEF_TYPICAL=$(PARASITICS)/tt_025C_1v80.spef
 
 signoff: gds
 	status=0; signoff run signoff/iex.toml || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
@@ -219,10 +228,10 @@ scan-shift:
 gate-latency:
 	mkdir -p $(CHECKS)/gate_latency
 	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views \
-		SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef \
+		SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef \
 		SDF_SLOW=$(CHECKS)/gate_latency/slow.sdf SDF_FAST=$(CHECKS)/gate_latency/fast.sdf $(OPENROAD) flow/write_sdf.tcl
 	python3 tests/gate_latency.py $(RESULTS)/6_final.v --sdf-slow $(CHECKS)/gate_latency/slow.sdf \
-		--sdf-fast $(CHECKS)/gate_latency/fast.sdf --out $(CHECKS)/gate_latency --jobs 8
+		--sdf-fast $(CHECKS)/gate_latency/fast.sdf --out $(CHECKS)/gate_latency --jobs $(JOBS)
 
 reset-fourstate:
 	python3 tests/reset_fourstate.py $(RESULTS)/6_final.v --out $(CHECKS)/reset_fourstate

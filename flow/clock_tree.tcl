@@ -98,7 +98,7 @@ proc new_net {name} {
   set block [ord::get_db_block]
   set base $name
   set n 1
-  while {[$block findNet $name] != "NULL"} {
+  while {[$block findNet $name] != "NULL" || [$block findInst $name] != "NULL"} {
     set name ${base}_$n
     incr n
   }
@@ -109,7 +109,8 @@ proc new_inst {master name} {
   set block [ord::get_db_block]
   set base $name
   set n 1
-  while {[$block findInst $name] != "NULL"} {
+  # A net and a cell of one name can't both stand in the netlist.
+  while {[$block findInst $name] != "NULL" || [$block findNet $name] != "NULL"} {
     set name ${base}_$n
     incr n
   }

@@ -37,6 +37,12 @@ name = ["scan_out*", "tx_clk", "tx_data*", "tx_frame", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# scan_out in functional mode, which shows each chain's last flop and is not read; half a core_clk period at least
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # SRAMs, with gate areas on their input pins for the antenna rule
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
