@@ -81,17 +81,17 @@ set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # scan ports
 # The tester holds scan_in low outside shift mode. scan_out shows the last flop of each chain, which nobody reads in
-# this mode, so each gets half a period of its chain's clock from the mean arrival: chains 0 and 1 on rx_clk, chain 2 on reg_clk, chains
-# 3 to 7 on core_clk.
+# this mode, so each gets a quarter of its chain's clock period from the mean arrival, as in shift mode. Chains 0 and
+# 1 are on rx_clk, chain 2 on reg_clk and chains 3 to 7 on core_clk.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set scan_rx_outside [at_mean_arrival rx_clk]
 set scan_reg_outside [at_mean_arrival reg_clk]
 set scan_core_outside [at_mean_arrival core_clk]
-set_output_delay {*}$scan_rx_outside -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$scan_rx_outside -max 8.0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$scan_rx_outside -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay {*}$scan_reg_outside -max 25.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$scan_reg_outside -max 12.5 [get_ports {scan_out[2]}]
 set_output_delay {*}$scan_reg_outside -min 0.0 [get_ports {scan_out[2]}]
-set_output_delay {*}$scan_core_outside -max 6.0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$scan_core_outside -max 3.0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$scan_core_outside -min 0.0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # resets

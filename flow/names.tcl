@@ -18,17 +18,18 @@ foreach net [$block getNets] {
 }
 puts "names: $renamed nets renamed"
 write_db $::env(DATABASE)
-# the final netlist as the flow writes it, without cells that drive nothing (fill, taps, decaps, diodes)
+# the final netlist without cells that have no signal pin (fill, taps, decaps)
+# Antenna diodes stay, since the delays of the sign-off parasitics reach their pins.
 set passive {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set drives 0
+    set signals 0
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-        set drives 1
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        incr signals
       }
     }
-    if {!$drives && ![$master isBlock]} {
+    if {!$signals && ![$master isBlock]} {
       lappend passive [$master getName]
     }
   }

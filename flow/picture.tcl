@@ -1,4 +1,4 @@
-# placement view: macros, cells and keep-outs, no wires
+# placement view: macros, cells and keep-outs, and the signal wires where PICTURE_ROUTING is set
 # The first pass loads the database and runs this file again inside the viewer.
 if {![gui::enabled]} {
   read_db $::env(PICTURE_DB)
@@ -12,6 +12,11 @@ if {![gui::enabled]} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
+  if {[info exists ::env(PICTURE_ROUTING)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Detailed view" visible true

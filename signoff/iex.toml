@@ -37,11 +37,11 @@ name = ["scan_out*", "tx_clk", "tx_data*", "tx_frame", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# scan_out in functional mode, which shows each chain's last flop and is not read; half a core_clk period at least
+# scan_out in functional mode, which shows each chain's last flop and is not read; a quarter of the core_clk period
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 3.0]
 
 # SRAMs, with gate areas on their input pins for the antenna rule
 [[macro]]
@@ -68,11 +68,11 @@ name = [
 reason = "the SRAM views limit these pins to 0.04 ns, which no cell drives; the SDC holds them to the 0.5 ns of the other macro inputs"
 
 [[timing.offset]]
-name = ["u_rx/rise_data", "u_rx/rise_sweep", "u_rx/fall_data", "u_rx/fall_sweep"]
+name = ["u_rx/rise_data*", "u_rx/rise_sweep*", "u_rx/fall_data*", "u_rx/fall_sweep*"]
 reason = "west capture flops, timed against rx_clk at the pin; the trunk to the east branch pulls the mean arrival of rx_clk about 1 ns away from them"
 
 [[timing.offset]]
-name = ["u_tx/*u_data_out/rise_q", "u_tx/*u_data_out/fall_q", "u_tx/u_frame_out/rise_q", "u_tx/u_frame_out/fall_q"]
+name = ["u_tx/*u_data_out/rise_q*", "u_tx/*u_data_out/u_fall_flop", "u_tx/u_frame_out/rise_q*", "u_tx/u_frame_out/u_fall_flop"]
 reason = "east launch flops, timed against tx_clk at the pin; they hang on the east leaf, about 1 ns away from the mean arrival of rx_clk"
 
 # crossings
