@@ -46,6 +46,31 @@ Runs
      - not routed
      - not recorded
 
-Records: `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+   * - Routing trial, stock tree (variant trial)
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 35 (all at u_hold0's top face)
+     - not routed
+     - 53,906 cells
+   * - Scan and designed trees, macro tops 1.5 um above the tile grid (variant base)
+     - global route, stopped
+     - +1.63 after the tree (ss, placement parasitics)
+     - not recorded
+     - -0.57 at ff (reg_clk inputs)
+     - 16 (all at u_hold0's top face)
+     - not routed
+     - not recorded
+   * - First full pass (variant aligned)
+     - GDS, full sign-off
+     - +0.842 registers; east outputs -0.408 (ss, extracted)
+     - not recorded
+     - +0.138 registers at ff; east -0.598 at ss; shift -0.336 at ss
+     - 0
+     - 0 router violations; sign-off DRC and LVS clean
+     - 58,185 instances, 48.4% of the core
+
+Records: `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

@@ -13,33 +13,39 @@ macros, five clocks (rx_clk, tx_clk, core_clk, reg_clk, scan_clk) and two modes 
 in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed trial netlist](runs/layout_place.png)
+![Routed block](runs/layout_final.png)
 
-The picture shows the placed trial netlist (commit caad6f5, `make picture`): the lag line in the north row and the polyphase history, moving-sum
-window and timing histogram in the south row of the west half, the three hold-buffer macros in the east column,
-and the core logic in the middle band.
+The picture shows the routed block of the first full pass (`make picture` with PICTURE_ROUTING set): the lag line in
+the north row and the polyphase history, moving-sum window and timing histogram in the south row of the west half,
+the three hold-buffer macros in the east column, and the core logic in the middle band.
 
 ## Status
 
-The block is **not signed off**. The full RTL, the testbench, the constraints of both modes and the flow through
-placement are in place. Clock trees, scan stitching, routing, GDS and the full sign-off run are the next work; a
-trial with the stock tree builder ([runs/cts_trial.rst](runs/cts_trial.rst)) shows why the planned clock
-structure is needed.
-Open items, each with its figure, are listed in [signoff/pending](signoff/pending) and in the table below.
+The block is **not signed off**. The first full pass has taken it through scan insertion, the planned clock trees,
+routing and GDS, and the full sign-off has run on the routed database in both modes
+([runs/first_pass.rst](runs/first_pass.rst)). Sign-off reports SIGNOFF FAIL. The open items are east-lane timing
+under the timer's view of the forwarded clock, hold of functional paths between trees in shift mode, slew on the
+test_mode net and SRAM output loads, and one gate-level bench run that leaves shift mode. Each is listed with its
+figure in [signoff/pending](signoff/pending) and below. The RTL is frozen at commit 5149cf7.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | WNS +2.27 ns after placement (ideal clocks, 0.4 ns uncertainty, 5% derate) | [placement](runs/placement.rst) | caad6f5 |
-| rx_clk 32.552 ns, reg_clk 50 ns | rx_clk +2.28 ns, reg_clk +23.99 ns after placement (ideal clocks) | [placement](runs/placement.rst) | caad6f5 |
-| East lanes within 0.6 ns of tx_clk | -1.19 ns after placement with ideal clocks; the tree is not built yet, open | [placement](runs/placement.rst) | caad6f5 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | caad6f5 |
-| Latency 1,408 rx_clk periods, every run | 1,408 (min and max over all runs) | sign-off bench | caad6f5 |
-| About 38,000 placed cells | 53,906 placed at 16 channels (48,193 after synthesis; 56,750 after synthesis at 32) | [trial synthesis](runs/trial_synthesis.rst), [placement](runs/placement.rst) | caad6f5 |
-| Outline about 2.5:1 at 46% starting utilization | 3,364.9 x 1,523.2 um die at 46.0%; 2.2:1, since the hold-buffer column sets the height | [placement](runs/placement.rst) | caad6f5 |
-| Skew and insertion of core_clk (0.6 ns, 3.5 ns) and rx_clk at the capture flops (0.5 ns, 3.0 ns) | not measured yet | | open |
-| West capture spread 0.8 ns, per-lane skew report | not measured yet | | open |
-| Static IR drop 3% per rail | not measured yet | | open |
-| Signals on met1 to met4, grid on met4 and met5 | set in the flow (MAX_ROUTING_LAYER met4), held by the floorplan check | `make check-floorplan` | open until routed |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | registers +0.842 ns at ss with extracted parasitics (0.4 ns uncertainty, 5% derate); the east ports miss, -0.408 ns, see pending | [first pass](runs/first_pass.rst) | b84042f |
+| Hold at ss and ff, 50 ps uncertainty | registers +0.601 ns at ss and +0.138 ns at ff in func; east ports -0.598 ns at ss and shift-mode paths between trees -0.336 ns at ss, see pending | [first pass](runs/first_pass.rst) | b84042f |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.402 ns and 3.449 ns at ss, with sign-off's parasitics (`make clock-report`) | [first pass](runs/first_pass.rst) | b84042f |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.312 ns and 1.279 ns at ss | [first pass](runs/first_pass.rst) | b84042f |
+| West capture delays within 0.8 ns across lanes | 0.306 ns (late) and 0.330 ns (early) over both edges at ss; 0.007 ns within one edge (`make lane-skew`) | [first pass](runs/first_pass.rst) | b84042f |
+| East lanes within 0.6 ns of tx_clk | -0.411 to +0.288 ns at ss, -0.129 to +0.064 ns at ff, each lane against the tx_clk stage on its own edge (`make lane-skew`); sign-off's timing of the same ports misses, see pending | [first pass](runs/first_pass.rst) | b84042f |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases, at ss and ff, with SDF from sign-off's parasitics (`make gate-latency`); Icarus runs no timing checks | [first pass](runs/first_pass.rst) | b84042f |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | b84042f |
+| Static IR drop 3% per rail, 8 mW per SRAM | VDD 0.30% (5.34 mV), VSS 0.27% (4.77 mV), fed at the strap ends on all four edges | [first pass](runs/first_pass.rst) | b84042f |
+| Signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4; sign-off's routing check passes | [first pass](runs/first_pass.rst) | b84042f |
+| About 38,000 placed cells | 58,185 instances in the final netlist (1,358 of them antenna diodes, eight macros) and 48,027 after synthesis, at 16 channels, the fewest the specification allows | [first pass](runs/first_pass.rst) | b84042f |
+| Outline about 2.5:1 at 46% starting utilization | 3,354.3 x 1,523.2 um die (2.2:1, since the hold-buffer column sets the height) at 46.0%; 48.4% at the end (`make utilization`) | [first pass](runs/first_pass.rst) | b84042f |
+
+The routed database of the first pass was placed before commit 5e5b1df moved the west capture flops to the core's
+edge (one capture flop stood 30.7 um from its pin against the plan's 30 um), and its net names were corrected by
+flow/names.tcl after the flow. A rebuild from the current files differs from it in those two points.
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -59,13 +65,20 @@ The test command is
     make ci
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
-lock,design,bench,mutants` (eleven bench runs of about 10 s together; 28 of 30 mutants caught over all modules
-and 17 of 20 in control logic), the flow through placement (which
-stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and the floorplan and scan target check, which is also run on planted faults
-(tests/cases/floorplan_fault.tcl, tests/cases/constraint_fault.sdc) and must fail there. CI runs it through
-`.ci/run` on a clean checkout; it takes about 30 minutes, most of it in global placement. `make place` builds the placed database, and `make bench` runs the testbench under
-sign-off alone. Build results go to `build/`, which is not part of the repository.
+lock,design,bench,coverage,mutants` (eleven bench runs of about 11 s together; 99.9% of lines and 99.6% of branches;
+28 of 30 mutants caught over all modules and 17 of 20 in control logic), the proof of the east lanes' edge pairing
+(tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement with scan (which stops on
+an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and the floorplan, scan and utilization checks, each also run on planted faults
+(tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took CI_MINUTES minutes on
+this machine, most of it in global placement.
+
+`make signoff` builds everything to GDS, runs `signoff run signoff/iex.toml`, and then the project's own checks
+(`make checks`): the clock skew and insertion report, the per-lane skew report, utilization against the
+floorplan, the scan shift simulation through all eight chains, the four-state reset simulation in Icarus and the
+gate-level latency at eight core_clk phases with delays from sign-off's parasitics. `make handoff` writes the
+hand-off views (GDS, abstract LEF, one timing model per corner, netlist, SPEF and both SDCs) to build/handoff.
+Build results go to `build/`, which is not part of the repository.
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
