@@ -714,7 +714,21 @@ already low, and leave it at the same edge as tx_clk. No lane then shows a half-
 full pulse. By that time the read pipeline, which is reset asynchronously from the pin, feeds the lanes zero
 words, and the pins settle at 0. All 18 stages hang on one east leaf net and sit in one cluster beside the tx pins.
 The tree down to that leaf is then a clock path for both tx_clk and the data, and common-path pessimism removal
-cancels it.
+cancels it. The stages are kit cells in the RTL, and before routing the flow gives every stage the same xor and
+output buffer and keeps them from repair (flow/east_stages.tcl).
+
+The xor makes tx_clk a non-unate forwarded clock, and the timer also traces its rise through the falling-edge flop
+of the tx_clk stage, which only ever makes it fall. That path sets the capture edge of sign-off's east checks. The
+per-lane skew report (flow/lane_skew.tcl) times each lane against the tx_clk stage on its own edge instead, and is
+the project's measure of the 0.6 ns window.
+
+The trees are built by flow/clock_tree.tcl before the stock builder runs. It places the core_clk mux at the centre of
+the H-tree, clones each clock gate for every cluster of up to 36 sinks and puts a buffer of the gate's delay ahead of
+each ungated cluster, so that gated and ungated registers hang at the same depth. The core_clk macro clock pins
+hang on leaves of the register tree like any sink, and the three east clk1 pins are taken off before the stock
+builder runs and hung beside the nearest east leaf after it (flow/cts.tcl). The stock builder grows only the rest
+of the west branch, the rest of the east branch and reg_clk. The trunk nets get double width and spacing. met4 runs
+north to south in this kit, so the horizontal trunk wires cannot keep to it.
 
 
 Clock-domain crossings
@@ -936,13 +950,13 @@ Floorplan
    * - Hold-buffer column, 3 x 416.54 + 2 x 70 + 2 x 40 + 3 x 6.9
      - 1,490.32 um
    * - Core, west to east by south to north
-     - 3,344.66 by 1,501.44 um
+     - 3,344.20 by 1,501.44 um
    * - Aspect ratio
      - 2.23 to 1
    * - Starting utilization
      - 46.0%
    * - Die
-     - 3,364.90 by 1,523.20 um
+     - 3,354.32 by 1,523.20 um
 
 The outline is long from west to east and sized so that cells and macros fill 46% of the core at the start.
 flow/outline.tcl derives it from the synthesized netlist. The core area is the synthesized cell and macro area
@@ -953,10 +967,14 @@ column. The column holds three macros of 416.54 um, two 70 um channels between t
 The core edges then move up to the 2.72 um row grid. The south edge is the first row line at which the top edges of
 the south row's flush macros lie 0.8 to 1.5 um above a multiple of 6.9 um, which is four rows from the die's
 origin. The north edge is the first row line above the column at which the core's top edge, and with it the top of
-the north row's flush macros, meets the same rule, which gives 552 rows. At such an offset the routing tracks meet
-the pins on a macro's top face at a spacing that the global router can use. The core width is the core area divided
-by the core height, rounded up to the 0.46 um site, and the die adds 22 sites (10.12 um) west and east of the core
+the north row's flush macros, meets the same rule, which gives 552 rows. The core width is the core area divided
+by the core height, rounded up to the 0.46 um site, and the die adds 11 sites (5.06 um) west and east of the core
 and four rows (10.88 um) south and north of it.
+
+Macros clear of the core's edges (u_branch and the hold buffer) are raised so that their top edge lies on a
+multiple of 6.9 um, the global router's tile pitch. A tile row that a macro covers only in part has almost no
+vertical capacity, and with the top edge 0.8 or 1.5 um above a tile edge the dout1 nets of u_hold0 overflowed
+there.
 
 The aspect ratio is 2.23 to 1 and not 2.5 to 1, because the hold-buffer column fixes the core height at 1,490 um
 or more. At C = 16 the synthesized cells take 0.315 mm2, less than the 0.44 mm2 that the plan estimated, so the
