@@ -168,9 +168,11 @@ Sign-off
    * - electrical
      - 7 of 19: slew on the test_mode net, SRAM output loads
    * - clocks
-     - not judged: a [[timing.offset]] name matched no register
+     - not judged: a [[timing.offset]] name matched no register. Rerun with the names as patterns (``--only
+       clocks,sdc,slack``): 13 of 16, port skew of u_rx_east_rst_sync/release_n 1.567 ns from the rx_clk mean, and
+       clock-pin slew of 193 ps at typical on 34 east-branch pins
    * - sdc
-     - 22 of 23: no functional-mode budget for scan_out
+     - 22 of 23: no functional-mode budget for scan_out. Passes in the rerun
    * - drc
      - pass; failed only on its stale pending row, since removed (density not checked)
 
@@ -232,9 +234,12 @@ Project checks
        tx_clk leaves 4.83 to 4.94 ns after rx_clk at ss. Icarus runs none of the models' timing checks, and the
        SRAMs take their delays from tb/models, which have no specify block
 
-Not done in this pass: the ECO that repairs the test_mode slew, the SRAM output loads and the shift-mode hold on the
-routed database; a rerun of clocks and sdc with the corrected configuration; and a rebuild from the current files,
-which place the west capture flops at the core's edge.
+In the rerun the scan_out paths met their quarter-period budget, and the slack misses were the east ports and
+shift-mode hold alone. The east reset synchronizer is now listed under [[timing.offset]], and that is not rerun.
+
+Not done in this pass: the ECO that repairs the test_mode slew, the SRAM output loads, the east-branch clock slew
+and the shift-mode hold on the routed database; the diagnosis of the gate-level shift run; and a rebuild from the
+current files, which place the west capture flops at the core's edge.
 
 RTL freeze
 ----------

@@ -75,6 +75,10 @@ reason = "west capture flops, timed against rx_clk at the pin; the trunk to the 
 name = ["u_tx/*u_data_out/rise_q*", "u_tx/*u_data_out/u_fall_flop", "u_tx/u_frame_out/rise_q*", "u_tx/u_frame_out/u_fall_flop"]
 reason = "east launch flops, timed against tx_clk at the pin; they hang on the east leaf, about 1 ns away from the mean arrival of rx_clk"
 
+[[timing.offset]]
+name = ["u_rx_east_rst_sync/*"]
+reason = "the east branch's reset synchronizer, fed from the rx_rst_n pin and clocked on the east branch, about 1.5 ns after the mean arrival of rx_clk, which the west capture flops pull toward the pin"
+
 # crossings
 # The top bit of a Gray count equals that of its binary count, and synthesis keeps one register for both.
 [[crossing]]
