@@ -70,7 +70,7 @@ lock,design,bench,coverage,mutants` (eleven bench runs of about 11 s together; 9
 (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement with scan (which stops on
 an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan, scan and utilization checks, each also run on planted faults
-(tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took CI_MINUTES minutes on
+(tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took 33 minutes on
 this machine, most of it in global placement.
 
 `make signoff` builds everything to GDS, runs `signoff run signoff/iex.toml`, and then the project's own checks
