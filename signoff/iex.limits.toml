@@ -88,3 +88,9 @@ min = 1408
 [[goal]]
 figure = "bench_max_latency_rx_periods"
 max = 1408
+
+# outline at 46% starting utilization: the synthesized cell and macro area over 0.46 gives a core of about
+# 5.02e6 um2 at 16 channels; the die adds the row-aligned margin of at most 2.5%
+[[goal]]
+figure = "die_area_um2"
+max = 5150000
