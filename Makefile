@@ -57,14 +57,20 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# hold repair at the fast corner alone, on the clock tree stage's database
-# The flow's repair runs with both corners loaded, which mixes their clock latencies at the reference pins of the
-# port budgets. The repaired database takes the place of 4_cts.odb.
-$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/hold.tcl constraints/iex_func.sdc constraints/iex_flow.sdc
-	DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_cts.odb SDC=constraints/iex_flow.sdc \
-		IEX_CONSTRAINTS=$(CURDIR)/constraints VIEWS=$(WORK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-		$(OPENROAD) flow/hold.tcl > $(LOGS)/4_2_hold.log
-	grep "worst slack" $(LOGS)/4_2_hold.log
+# hold repair in each mode, on the clock tree stage's database
+# Functional mode is repaired at the fast corner alone, because the flow's repair runs with both corners loaded,
+# which mixes their clock latencies at the reference pins of the port budgets. Shift mode follows at both corners.
+# The repaired database takes the place of 4_cts.odb.
+HOLD_SETUP := IEX_CONSTRAINTS=$(CURDIR)/constraints VIEWS=$(WORK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	PDK_ROOT=$(PDK_ROOT)
+$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/hold.tcl constraints/iex_func.sdc constraints/iex_flow.sdc \
+		constraints/iex_shift.sdc
+	MODE=func DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_2_hold_func.odb SDC=constraints/iex_flow.sdc \
+		$(HOLD_SETUP) $(OPENROAD) flow/hold.tcl > $(LOGS)/4_2_hold_func.log
+	grep "worst slack" $(LOGS)/4_2_hold_func.log
+	MODE=shift DATABASE=$(RESULTS)/4_2_hold_func.odb OUTPUT=$(RESULTS)/4_cts.odb SDC=constraints/iex_shift.sdc \
+		$(HOLD_SETUP) $(OPENROAD) flow/hold.tcl > $(LOGS)/4_2_hold_shift.log
+	grep "worst slack" $(LOGS)/4_2_hold_shift.log
 	touch $@
 
 hold: cts
@@ -116,16 +122,28 @@ check-faults: place
 	! DATABASE=$(WORK)/faults/utilization.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 		$(OPENROAD) flow/utilization.tcl > $(WORK)/faults/utilization.log
 	grep -q "FAIL final utilization" $(WORK)/faults/utilization.log
-	@echo "planted faults: the floorplan, constraint, scan and utilization checks fail as they must"
+	DATABASE=$(RESULTS)/3_place.odb FAULT_DATABASE=$(WORK)/faults/outline.odb \
+		$(OPENROAD) tests/cases/outline_fault.tcl > $(WORK)/faults/build_outline.log
+	! DATABASE=$(WORK)/faults/outline.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+		$(OPENROAD) flow/utilization.tcl > $(WORK)/faults/outline.log
+	grep -q "FAIL core aspect ratio 3.00 to 1 is outside 2.4 to 2.6" $(WORK)/faults/outline.log
+	@echo "planted faults: the floorplan, constraint, scan, utilization and outline checks fail as they must"
 
 # Both project reports on the clock tree must fail on a database with planted delays.
 check-tree-faults: cts
+	mkdir -p $(WORK)/faults
 	DATABASE=$(RESULTS)/4_cts.odb FAULT_DATABASE=$(WORK)/faults/lanes.odb \
 		$(OPENROAD) tests/cases/lane_fault.tcl > $(WORK)/faults/build_lanes.log
-	! DATABASE=$(WORK)/faults/lanes.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views \
+	! DATABASE=$(WORK)/faults/lanes.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views CORNER=ss_100C_1v60 \
 		$(OPENROAD) flow/lane_skew.tcl > $(WORK)/faults/lane_skew.log
-	grep -q "FAIL west slow rising late spread" $(WORK)/faults/lane_skew.log
-	grep -q "FAIL east slow rising tx_data\[7\] switches" $(WORK)/faults/lane_skew.log
+	grep -q "FAIL west ss_100C_1v60 rising late spread" $(WORK)/faults/lane_skew.log
+	grep -q "FAIL east ss_100C_1v60 rising tx_data\[7\] switches" $(WORK)/faults/lane_skew.log
+	DATABASE=$(RESULTS)/4_cts.odb FAULT_DATABASE=$(WORK)/faults/tx_clk.odb \
+		$(OPENROAD) tests/cases/tx_clk_fault.tcl > $(WORK)/faults/build_tx_clk.log
+	! DATABASE=$(WORK)/faults/tx_clk.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views CORNER=ss_100C_1v60 \
+		$(OPENROAD) flow/lane_skew.tcl > $(WORK)/faults/lane_skew_tx_clk.log
+	grep -q "tx_clk rise .* through .*fault_tx_clk_delay" $(WORK)/faults/lane_skew_tx_clk.log
+	grep -q "FAIL east ss_100C_1v60 rising tx_data\[0\] switches .* before tx_clk" $(WORK)/faults/lane_skew_tx_clk.log
 	@echo "planted faults: the lane skew report fails as it must"
 
 check-scan: place
@@ -136,16 +154,23 @@ FORMAL := build/formal
 check-formal:
 	sby -f --prefix $(FORMAL)/east_pairing tests/formal/east_pairing.sby
 
-# The proof must fail with the falling-edge flop on the rising edge.
+# The proof must fail with the falling-edge flop on the rising edge, and with tx_clk inverted.
 check-formal-fault:
-	mkdir -p $(FORMAL)/fault
+	mkdir -p $(FORMAL)/fault $(FORMAL)/clock_fault
 	sed 's/\.CLK_N   (clk),/.CLK_N   (!clk),/' rtl/iex_ddr_out.sv > $(FORMAL)/fault/iex_ddr_out.sv
 	grep -q 'CLK_N   (!clk)' $(FORMAL)/fault/iex_ddr_out.sv
 	sed 's#^rtl/iex_ddr_out.sv#iex_ddr_out.sv $(FORMAL)/fault/iex_ddr_out.sv#' tests/formal/east_pairing.sby \
 		> $(FORMAL)/fault/east_pairing.sby
 	! sby -f --prefix $(FORMAL)/fault/east_pairing $(FORMAL)/fault/east_pairing.sby prove > $(FORMAL)/fault/sby.log
 	grep -q "DONE (FAIL" $(FORMAL)/fault/sby.log
-	@echo "planted fault: the east pairing proof fails as it must"
+	sed "s/\.B (1'b0)/.B (1'b1)/" rtl/iex_clock_forward.sv > $(FORMAL)/clock_fault/iex_clock_forward.sv
+	grep -q "\.B (1'b1)" $(FORMAL)/clock_fault/iex_clock_forward.sv
+	sed 's#^rtl/iex_clock_forward.sv#iex_clock_forward.sv $(FORMAL)/clock_fault/iex_clock_forward.sv#' \
+		tests/formal/east_pairing.sby > $(FORMAL)/clock_fault/east_pairing.sby
+	! sby -f --prefix $(FORMAL)/clock_fault/east_pairing $(FORMAL)/clock_fault/east_pairing.sby prove \
+		> $(FORMAL)/clock_fault/sby.log
+	grep -q "DONE (FAIL" $(FORMAL)/clock_fault/sby.log
+	@echo "planted faults: the east pairing proof fails as it must"
 
 # setup at the slow corner, with placement parasitics
 timing: place
@@ -214,9 +239,19 @@ clock-report:
 	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views $(CORNER_SPEFS) \
 		$(OPENROAD) flow/clock_report.tcl
 
+# one corner per session with its own parasitics, and the corners' tables together in one file for the run record
+LANE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 lane-skew:
-	DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views $(CORNER_SPEFS) \
-		$(OPENROAD) flow/lane_skew.tcl
+	rm -rf $(CHECKS)/lane_skew $(CHECKS)/lane_skew.txt
+	mkdir -p $(CHECKS)/lane_skew
+	status=0; \
+	for corner in $(LANE_CORNERS); do \
+		DATABASE=$(RESULTS)/6_final.odb SDC=constraints/iex_func.sdc VIEWS=$(WORK)/views CORNER=$$corner \
+			SPEF=$(PARASITICS)/$$corner.spef TABLE=$(CHECKS)/lane_skew/$$corner.txt \
+			$(OPENROAD) flow/lane_skew.tcl || status=1; \
+	done; \
+	cat $(foreach corner,$(LANE_CORNERS),$(CHECKS)/lane_skew/$(corner).txt) > $(CHECKS)/lane_skew.txt || status=1; \
+	exit $$status
 
 utilization:
 	DATABASE=$(RESULTS)/6_final.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt $(OPENROAD) flow/utilization.tcl

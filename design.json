@@ -8,6 +8,7 @@
     "rtl/iex_sram_512x32.sv",
     "rtl/iex_sram_256x32.sv",
     "rtl/iex_ddr_out.sv",
+    "rtl/iex_clock_forward.sv",
     "rtl/iex_rx.sv",
     "rtl/iex_sample_fifo.sv",
     "rtl/iex_core_seq.sv",

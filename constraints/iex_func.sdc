@@ -8,7 +8,7 @@ create_clock -name rx_clk -period 32.552 [get_ports rx_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
-# tx_clk, forwarded through the east DDR stage
+# tx_clk, the east branch of rx_clk forwarded through a delay cell, an xor and the output buffer
 create_generated_clock -name tx_clk -source [get_ports rx_clk] -divide_by 1 [get_ports tx_clk]
 set_clock_uncertainty -setup 0.05 [get_clocks tx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]

@@ -2,12 +2,13 @@ Cochem-IEX design review
 ========================
 
 The plan was reviewed against the statement of work before design work began. Every finding below was shown
-with a failing case, and the plan was corrected for each of them except R14. R15 to R19 were found when the
-corrected plan was worked through again. The last column names the bench runs, by their plusargs, and the
-sign-off checks that cover the finding. The bench runs are the runs of the sign-off bench check. The
-sign-off checks sdc, constrained and exceptions also run in CI on the placed design. The other sign-off checks
-named here (slack, clocks, gatesim, power) and the project's own reports that need the routed layout are planned
-with the full layout run and have not been run yet.
+with a failing case, and the plan was corrected for each of them except R14, R22 and R25. R15 to R19 were found when the
+corrected plan was worked through again, and R20 to R27 in a review of the changed floorplan, east output stage
+and static nets, made from the statement of work and the changed plan alone. The last column names the
+bench runs, by their plusargs, and the sign-off checks that cover the finding. The bench runs are the runs of the
+sign-off bench check. The sign-off checks sdc, constrained and exceptions also run in CI on the placed design. The
+other sign-off checks named here (slack, clocks, gatesim, power, electrical, routing) and the project's own reports
+run on the routed layout, and the run records in runs/ give their results.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +24,12 @@ with the full layout run and have not been run yet.
        pessimism credit. The derate of 10% on the whole rx_clk path (3 to 5 ns at ss) and the 0.25 ns rise and
        fall difference of the select arcs exceed the 0.55 ns left on each side of the window by 0.2 to 0.3 ns.
      - high
-     - Every lane and tx_clk leave through a rising-edge flop and a falling-edge flop joined by an XOR and the
-       output buffer, all on one east leaf, so the tree is a clock path on both sides.
-     - sign-off slack, sdc and clocks checks on tx_data and tx_frame against tx_clk at every corner. The per-lane
-       skew report for the east edge is planned with the full layout run and has not been run yet.
+     - Every lane leaves through a rising-edge flop and a falling-edge flop joined by an XOR and the output
+       buffer, all on one east leaf. tx_clk is that leaf forwarded through a delay cell in place of the flop, the
+       same XOR with one input tied low and the same output buffer. Each tx_clk edge is then a unate clock path
+       from the same rx_clk edge, and the tree is a clock path on both sides.
+     - sign-off slack, sdc and clocks checks on tx_data and tx_frame against tx_clk at the slow and fast corners,
+       and the per-lane skew report (make lane-skew) at the slow, typical and fast corners
    * - R2
      - With output delays on both edges and the same multicycle on every tx pair, the opposite-edge pairs fail by
        about 16 ns and the real check of each half is lost.
@@ -158,10 +161,10 @@ with the full layout run and have not been run yet.
      - An asynchronous reset on the DDR output stages cuts tx_clk short when rx_rst_n falls in the high half, and
        the range processor sees a runt pulse.
      - medium
-     - The output stages have no asynchronous reset. Only the rising flop is cleared, synchronously, from a level
-       through a two-flop synchronizer, so tx_clk stops low after a complete pulse.
+     - The output stages have no asynchronous reset, and tx_clk is forwarded through combinational cells alone,
+       so no reset reaches it and it keeps running through every reset.
      - +test=restart +seed=1 (rx reset at an edge or between edges), +test=resets +seed=5 and +seed=6. Every run
-       checks each tx_clk pulse against rx_clk.
+       checks each tx_clk edge against the same rx_clk edge.
    * - R19
      - Fill registers updated while excision is inactive hold tiles on the emission's track, so the first excised
        tiles are replaced by interfered ones.
@@ -170,3 +173,56 @@ with the full layout run and have not been run yet.
        clean.
      - +test=workload, where excision turns active during the emission and the fills reach the port in words
        compared with the model
+   * - R20
+     - With a delay cell alone (clkdlybuf4s25) in place of the lane flop, tx_clk leads the lanes by 0.11 to
+       0.28 ns at ss. With derate and uncertainty the late side keeps 0.16 ns and the early side 0.55 ns, and the
+       delay cell moves 16 ps per fF of load, so the wire alone can take the late margin.
+     - medium
+     - A clkbuf_1 follows the delay cell. Together they match the lane flops' mean clock-to-output within 20 ps at
+       ss, tt and ff. Both sit in the stage cluster beside the XOR and are kept from repair.
+     - sign-off slack on tx_data and tx_frame at ss and ff, and make lane-skew at ss, tt and ff
+   * - R21
+     - A buf_4 for each group of 24 scan enables drives 86 to 97 fF of pins and 200 to 500 um of wire, which
+       slews at 0.57 to 0.79 ns at ss, over the 0.5 ns limit.
+     - medium
+     - A buf_8 for each group of at most 20 sinks within 120 um, and one buf_8 for each branch of the H-tree.
+     - sign-off electrical (slew) at ss
+   * - R22
+     - An H-tree with 350 um taps over the die for the dozen test_mode sinks builds long chains of buffers that
+       each drive one more buffer.
+     - low
+     - None beyond the tree's own rule: branches without sinks are never built, so test_mode's tree holds only the
+       paths to its sinks. Taps of 1,000 um for test_mode left 0.94 ns of slew on the tap nets at tt after the
+       tree was built, so its taps stay at 350 um like those of scan_en.
+     - sign-off electrical (slew), and the buffer count in the clock tree log
+   * - R23
+     - The scan chain and stage counts still included the flops of the old tx_clk stage.
+     - low
+     - Chain 1 has 174 flops, 30 of them falling-edge at its head, and fills in 173 shift clocks. 17 lanes keep a
+       DDR stage.
+     - make scan-shift, and the chain check in CI
+   * - R24
+     - The edge counts for the east lanes in an rx reset hold only to one period, since an assertion can meet an
+       rx_clk edge at the east synchronizers.
+     - low
+     - The interface states that each of those edges can move one period later.
+     - +test=restart +seed=1 and +test=resets, which assert rx_rst_n at an edge and between edges
+   * - R25
+     - Shift-mode hold repair adds delay to crossings between trees that cannot capture in shift mode, because
+       scan_en selects the scan input, while the kit's hold checks on D carry no scan-enable condition.
+     - low
+     - None. A shift-mode false path on those D pins would need its own proof, and the repair costs a few delay
+       cells.
+     - sign-off slack in shift mode at ss and ff
+   * - R26
+     - Port 1 pins of the hold-buffer macros lie on three faces. addr1[7:8] lie on the bottom face, so two rx_clk
+       wires of u_hold0 and u_hold2 enter the core_clk south edge channel.
+     - low
+     - The plan states the faces. Those wires come in from the east, 66 um from each macro's east edge.
+     - global route overflow and sign-off routing
+   * - R27
+     - The plan put the core_clk H-tree on met4, which runs north to south only, so its horizontal arms of 440 and
+       881 um cannot use it.
+     - low
+     - The arms take any signal layer, at double width and spacing.
+     - sign-off routing, and the project's clock report

@@ -52,7 +52,9 @@ Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 10 fF. D
      - 1
      - rx_clk, forwarded
      - east
-     - one rising edge for every rising edge of rx_clk, through the same output stage as the data
+     - rx_clk through a delay cell, an xor cell and the lanes' output buffer, so that each edge of tx_clk
+       follows the same edge of rx_clk. It runs whenever rx_clk runs, also during any reset, and carries
+       scan_clk in test mode.
    * - tx_data
      - out
      - 16
@@ -385,11 +387,21 @@ Requests that meet
    * - West samples while core_rst_n is low, or with the sample FIFO full
      - Indexed and lost. Their frames and the three frames after them are sent as invalid words.
    * - East lanes while rx_rst_n is low
-     - From the first rising edge of rx_clk after the assertion, every tx_clk pulse carries a zero word with
-       tx_frame at 0. tx_clk stops low after a complete high half by the third rising edge. In the high half
-       after the fourth rising edge, while tx_clk is already low, a data or frame lane can show a stray level
-       once, and every lane then stays at 0. tx_clk resumes at the third rising edge after the release, without
-       a runt pulse.
+     - tx_clk keeps running. From the first rising edge of rx_clk after the assertion, every word is zero with
+       tx_frame at 0, except that in the high half after the third rising edge a data or frame lane can show a
+       stray level once. Every lane then stays at 0 until the release. After the release the lanes carry invalid
+       zero words, which still carry their first-word marker, until the first valid frame arrives. An assertion
+       that meets an rx_clk edge at the east synchronizers can move each of these edges one period later.
    * - East lanes while core_rst_n is low
      - tx_clk keeps running and the latency is unchanged. Every word not yet sent when the reset is seen, at most
        four rx_clk periods after core_rst_n falls, is sent as an invalid zero word.
+
+
+Test mode
+---------
+
+test_mode selects scan_clk at the root of every clock tree, the east rx_clk branch included, so tx_clk carries
+scan_clk while test_mode is 1. A change of test_mode can shorten one tx_clk pulse, because the clock muxes switch
+without synchronization. The block leaves test mode only through a reset of every domain, so test_mode falls only
+while rx_rst_n, core_rst_n and reg_rst_n are low. The receiver must ignore tx_clk and the lanes from the rise of
+test_mode until the east link has left that reset.

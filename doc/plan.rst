@@ -70,7 +70,7 @@ Units
    * - Transmitter
      - u_tx (iex_tx)
      - rx_clk east
-     - read pipeline, zeroing of invalid words, 18 DDR output stages
+     - read pipeline, zeroing of invalid words, 17 DDR output stages and the forwarded tx_clk
      - u_hold0 to u_hold2, port 1
    * - Register file
      - u_regs (iex_regs)
@@ -520,13 +520,12 @@ rx_rst_n alone
 
 The west stops capturing, and the index restarts at 0 after the release as the Cochem-IEX interface defines. run
 and every valid bit are cleared. The FIFO and the core are reset, and the stream restarts after the release. The
-east read pipeline is reset at once, so the lanes carry zero words with tx_frame low. clear_n reaches the tx_clk
-stage at the second rising edge after the assertion, so tx_clk stops low after a complete high half by the third,
-and the data and frame lanes enter their clear one period later. After the release tx_clk resumes at the third
-rising edge, and the east sends invalid words until the first valid frame of the new stream arrives, 1,408 + 3C
-periods (1,456 at C = 16) after index 0 entered. The register file, the configuration in the core and both
-handshakes are not affected, so no configuration transfer is needed. STATUS shows the restarted timing loop from
-the next status transfer on.
+east read pipeline is reset at once, so the lanes carry zero words with tx_frame low, and tx_clk keeps running.
+clear_n reaches the lane stages at the second rising edge after the assertion and clears them at the third, after
+which a lane can show one stray level in that high half. After the release the east sends invalid words until the
+first valid frame of the new stream arrives, 1,408 + 3C periods (1,456 at C = 16) after index 0 entered. The
+register file, the configuration in the core and both handshakes are not affected, so no configuration transfer is
+needed. STATUS shows the restarted timing loop from the next status transfer on.
 
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
@@ -635,9 +634,9 @@ known once reset has acted in func mode.
      - 499
    * - 1
      - east rx_clk branch
-     - 177
-     - 31
-     - 176
+     - 174
+     - 30
+     - 173
    * - 2
      - reg_clk
      - 279
@@ -652,6 +651,11 @@ known once reset has acted in func mode.
 A falling-edge flop at the head of a chain takes its bit half a period after scan_in changes, so chains 0 and 1
 fill in one scan_clk period fewer than their flop count. No chain inverts.
 
+In shift mode every tree runs on scan_clk, so a functional path between two trees, such as a crossing into a
+synchronizer, becomes a hold path of one clock with the difference of the trees' insertion delays as skew. Hold is
+therefore repaired with the shift-mode constraints at the slow and fast corners after the functional repair
+(flow/hold.tcl), rather than excepted.
+
 
 Clock trees
 -----------
@@ -661,10 +665,10 @@ core_clk and reg_clk, the west rx_clk branch at the west pin, and the east rx_cl
 trunk, so that the east branch takes scan_clk from the south pin rather than back along the trunk.
 
 core_clk enters at the middle of the south edge, so no sink is more than about 3 mm of route from the pin. Its
-upper levels are an H-tree of clkbuf_16 on met4, built by script down to the leaf clusters, and each unit's clock
-gate is cloned for every leaf cluster. The macro clock pins on core_clk are taken off the macro tree and hung on
-the register tree after clock tree synthesis. The target is 0.6 ns of skew and at most 3.5 ns of insertion at the
-slow corner.
+upper levels are an H-tree of clkbuf_16 with taps of up to 900 um, three levels over the 2.5 to 1 core, built by
+script down to the leaf clusters, and each unit's clock gate is cloned for every leaf cluster. The macro clock pins
+on core_clk hang on leaves of the register tree. The target is 0.6 ns of skew and at most 3.5 ns of insertion at
+the slow corner.
 
 .. list-table:: core_clk insertion at the slow corner (estimate)
    :header-rows: 1
@@ -688,7 +692,7 @@ slow corner.
 rx_clk splits after its test mux at the west pin. The west branch clocks the 26 capture flops, the index counter
 and the FIFO write side, with at most 0.5 ns of skew and 3.0 ns of insertion at the capture flops. A trunk of
 clock buffers along the middle band carries rx_clk to the east branch, which clocks the port 1 pins of the hold
-buffer, the read pipeline and the 18 DDR output stages. The two branches are not balanced against each other.
+buffer, the read pipeline, the 17 DDR output stages and the forwarded tx_clk. The two branches are not balanced against each other.
 The only paths between them are the slot, validity and first-word signals, which are launched on the rising edge
 in the west and captured on the falling edge in the east. The trunk delay therefore needs no hold repair and
 leaves half a period for setup. The east branch has its own reset synchronizer, fed from the rx_rst_n pin, so no
@@ -705,22 +709,26 @@ are combined by one XOR cell and the output buffer.
     fall_q <= d_fall ^ rise_q                        falling edge
     q = rise_q ^ fall_q
 
-The pin shows d_rise from the rising edge and d_fall from the falling edge. tx_clk leaves through the same stage
-with d_rise = 1 and d_fall = 0. The stages have no asynchronous reset. clear_n, rx_rst_n through a two-flop
-synchronizer, clears the rising flop of the tx_clk stage synchronously, so tx_clk stops low after a complete high
-half, never with a runt pulse. A cleared rising flop shows its falling flop's value for one half period. The data
-and frame lanes therefore enter their synchronous clear one rx_clk period after the tx_clk stage, when tx_clk is
-already low, and leave it at the same edge as tx_clk. No lane then shows a half-cleared word during tx_clk's last
-full pulse. By that time the read pipeline, which is reset asynchronously from the pin, feeds the lanes zero
-words, and the pins settle at 0. All 18 stages hang on one east leaf net and sit in one cluster beside the tx pins.
-The tree down to that leaf is then a clock path for both tx_clk and the data, and common-path pessimism removal
-cancels it. The stages are kit cells in the RTL, and before routing the flow gives every stage the same xor and
-output buffer and keeps them from repair (flow/east_stages.tcl).
+The pin shows d_rise from the rising edge and d_fall from the falling edge. The stages have no asynchronous reset.
+clear_n, rx_rst_n through a two-flop synchronizer, clears the rising flops synchronously. A cleared rising flop
+shows its falling flop's value for one half period, so a lane can show a stray level once, in the high half after
+the clear takes effect. By then the read pipeline, which is reset asynchronously from the pin, feeds the lanes zero
+words with tx_frame at 0, and the pins settle at 0.
 
-The xor makes tx_clk a non-unate forwarded clock, and the timer also traces its rise through the falling-edge flop
-of the tx_clk stage, which only ever makes it fall. That path sets the capture edge of sign-off's east checks. The
-per-lane skew report (flow/lane_skew.tcl) times each lane against the tx_clk stage on its own edge instead, and is
-the project's measure of the 0.6 ns window.
+tx_clk is the east branch itself, forwarded through a delay cell (clkdlybuf4s25), an XOR cell with its second input
+tied low and the output buffer (iex_clock_forward). A delay cell (clkdlybuf4s25) and a clkbuf_1 stand in for a
+lane flop's clock-to-output, and the XOR and output buffer are the lanes' own cells, so each lane's path from the
+leaf matches tx_clk's. Both arcs of
+the forwarded path are positive unate, so the timer takes each tx_clk edge from the same rx_clk edge through the
+cells that make it, and common-path pessimism removal cancels the tree down to the leaf. tx_clk runs whenever the
+east branch runs, through every reset, and no reset can cut a pulse. With 6 fF of load the two cells take 0.66 ns
+at the slow corner, 0.37 ns at the typical one and 0.25 ns at the fast one. The lane flops' clock-to-output
+averages 0.68, 0.36 and 0.24 ns over both flops and both transitions, so the stand-in matches within 20 ps.
+
+All 18 stages, the forwarded clock's delay cell included, hang on one east leaf net and sit in one cluster beside
+the tx pins. The stages are kit cells in the RTL, and before routing the flow gives every stage the same XOR and
+output buffer and keeps them and the delay cell from repair (flow/east_stages.tcl). The per-lane skew report
+(flow/lane_skew.tcl) gives each lane's offset from tx_clk on each edge at the slow, typical and fast corners.
 
 The trees are built by flow/clock_tree.tcl before the stock builder runs. It places the core_clk mux at the centre of
 the H-tree, clones each clock gate for every cluster of up to 36 sinks and puts a buffer of the gate's delay ahead of
@@ -729,6 +737,13 @@ hang on leaves of the register tree like any sink, and the three east clk1 pins 
 builder runs and hung beside the nearest east leaf after it (flow/cts.tcl). The stock builder grows only the rest
 of the west branch, the rest of the east branch and reg_clk. The trunk nets get double width and spacing. met4 runs
 north to south in this kit, so the horizontal trunk wires cannot keep to it.
+
+test_mode and scan_en are static in each mode, but test_mode reaches every tree root and reset synchronizer and
+scan_en every scan flop across the die. flow/clock_tree.tcl gives each an H-tree of buf_8 from its pin over the box
+of its sinks, with taps at most 350 um on a side, and a buf_4 for each group of up to 24 sinks within 150 um, in
+place of the buffers of earlier repair. Every stage then drives a short wire, within the 0.5 ns slew limit at the
+slow corner. Each scan_in pin drives the head of its chain, up to 2 mm away, through a buf_8 every 600 um. The
+functional constraints hold these nets constant, so timing repair would leave them unbuffered.
 
 
 Clock-domain crossings
@@ -869,13 +884,16 @@ changes only in its own half period.
      - 0.60
    * - Uncertainty
      - -0.05
-   * - 5% derate on the unshared part of each stage (leaf net, flop, XOR and buffer, about 1.5 ns), early on one
-       stage and late on the other
-     - -0.15
-   * - Rise and fall difference of the flop, XOR and output buffer
-     - -0.15
-   * - Left for mismatch among the 18 stages (leaf arrival, placement, output wire)
-     - 0.25
+   * - 5% derate on the unshared part of a lane and of tx_clk (leaf net, flop or its stand-in, XOR and buffer,
+       about 1.3 ns at the slow corner), early on one and late on the other
+     - -0.13
+   * - Spread of the lane flops' clock-to-output over both flops and both transitions, about each side of the
+       stand-in, at the slow corner
+     - -0.06
+   * - Mismatch of the stand-in
+     - -0.02
+   * - Left for the leaf arrival, placement and output wire of each lane
+     - 0.34
 
 Register port
 ~~~~~~~~~~~~~
@@ -947,27 +965,27 @@ Floorplan
      - 5.02 mm2
    * - Core height at 2.5 to 1
      - 1,417 um
-   * - Hold-buffer column, 3 x 416.54 + 2 x 70 + 2 x 40 + 3 x 6.9
-     - 1,490.32 um
+   * - Hold-buffer column, 2 x 416.54 + 70 + 2 x 40 + 2 x 6.9
+     - 996.88 um
    * - Core, west to east by south to north
-     - 3,344.20 by 1,501.44 um
+     - 3,522.68 by 1,425.28 um
    * - Aspect ratio
-     - 2.23 to 1
+     - 2.47 to 1
    * - Starting utilization
      - 46.0%
    * - Die
-     - 3,354.32 by 1,523.20 um
+     - 3,532.80 by 1,447.04 um, 5.11 mm2
 
 The outline is long from west to east and sized so that cells and macros fill 46% of the core at the start.
 flow/outline.tcl derives it from the synthesized netlist. The core area is the synthesized cell and macro area
 divided by 0.46, and the core height is the larger of the height at 2.5 to 1 and the height of the hold-buffer
-column. The column holds three macros of 416.54 um, two 70 um channels between them, an edge channel of at least
-40 um at each end, and 6.9 um for each macro, by which the alignment of its top edge can raise it.
+column. The column holds two macros of 416.54 um around a 70 um channel, an edge channel of at least 40 um at each
+end, and 6.9 um for each macro, by which the alignment of its top edge can raise it. At 997 um it does not bind.
 
 The core edges then move up to the 2.72 um row grid. The south edge is the first row line at which the top edges of
 the south row's flush macros lie 0.8 to 1.5 um above a multiple of 6.9 um, which is four rows from the die's
-origin. The north edge is the first row line above the column at which the core's top edge, and with it the top of
-the north row's flush macros, meets the same rule, which gives 552 rows. The core width is the core area divided
+origin. The north edge is the first row line above the height at 2.5 to 1 at which the core's top edge, and with it
+the top of the north row's flush macros, meets the same rule, which gives 524 rows and the aspect ratio of 2.47. The core width is the core area divided
 by the core height, rounded up to the 0.46 um site, and the die adds 11 sites (5.06 um) west and east of the core
 and four rows (10.88 um) south and north of it.
 
@@ -976,12 +994,12 @@ multiple of 6.9 um, the global router's tile pitch. A tile row that a macro cove
 vertical capacity, and with the top edge 0.8 or 1.5 um above a tile edge the dout1 nets of u_hold0 overflowed
 there.
 
-The aspect ratio is 2.23 to 1 and not 2.5 to 1, because the hold-buffer column fixes the core height at 1,490 um
-or more. At C = 16 the synthesized cells take 0.315 mm2, less than the 0.44 mm2 that the plan estimated, so the
-width at 46% utilization is shorter.
-
-In the column the script centres the three macros in the 11.1 um of spare height and aligns each top edge, which
-leaves edge channels of 49.5 um at the south and 55.6 um at the north, and 73.4 um between the macros.
+The hold buffer first stood in one column of three macros, which fixed the core height at 1,490 um and the
+outline at 2.23 to 1. The routed first pass showed that neither channel of that column could be narrowed. At the
+west mouth of the channel between u_hold1 and u_hold2, 96 met1 and 86 met3 wires crossed a cut of 73.4 um, which
+holds about 140 usable met1 tracks and 108 met3 tracks. At the east mouth of the read channel 123 met1 and 71 met3
+wires crossed. The edge channels carried 54 wires at the south and 12 at the north. u_hold2 therefore leaves the
+column and stands at the east end of the south row, beside u_hold0, and the outline follows from the area alone.
 
 The macros line the north and south edges, with port 0 facing a middle band that carries the data from west to
 east. North-row macros are placed R0 and south-row macros MX, because port 0 pins lie on the bottom and west sides
@@ -1001,23 +1019,34 @@ met5 straps.
    * - South row, west half
      - u_branch (MX, over a 40 um channel for its port 1 read registers), u_movsum and u_histogram (MX), flush
        with the south edge
+   * - South row, east end
+     - u_hold2 (R0) over a 40 um channel, 60 um west of u_hold0
    * - Middle band
      - FIFO read side, polyphase filter, FFT, detector, timing loop
    * - North-east region
      - register file under the reg pins, excision engine and track logic
    * - East column
-     - u_hold0 (R0), u_hold1 (MX), u_hold2 (R0), stacked with 70 um channels
+     - u_hold0 (R0) over a 40 um channel and u_hold1 (MX) over the 70 um read channel
    * - East strip, 80 um
      - output registers, DDR output stages, tx pins
    * - South edge, middle
      - core_clk, core_rst_n, scan_clk, test_mode, scan_en and scan pins
 
-In the hold column the flips make each channel serve mainly one clock. The channel between u_hold0 and u_hold1
-holds both port 1 sides and is the rx_clk read channel, and the tx pins face its mouth. The channel between
-u_hold1 and u_hold2 holds both port 0 sides and opens west toward the excision engine. u_hold0's port 0 faces the
-south edge channel and u_hold2's port 1 the north edge channel. The read registers of each macro sit in the
-channel beside its dout1 pins. Channels between macros carry soft placement blockages so that the placer does not
-fill their mouths.
+In the hold buffer the flips make the read channel serve rx_clk alone. u_hold0 and u_hold2 stand side by side
+over the south edge channel, R0, with their dout1 faces north, and u_hold1 stands over u_hold0, MX, with its dout1
+face south. The channel between u_hold0 and u_hold1 is the rx_clk read channel, u_hold2's dout1 face opens onto
+the core at its west mouth, and the tx pins face its east mouth. Port 0 of u_hold0 and u_hold2 faces the south
+edge channel, and that of u_hold1 the open core north of it, toward the excision engine. The port 1 address pins
+of u_hold2 and the port 0 control pins of u_hold0 face each other across a 60 um gap. Port 1's pins do not all lie
+on one face. addr1[2:6] and csb1 lie on the east face, addr1[0:1] and clk1 on the top face beside dout1, and
+addr1[7:8] on the bottom face, 66 um from the east edge. In R0 those two address wires enter the south edge
+channel from the east, and in MX (u_hold1) they face the open core. The read registers of each
+macro sit beside its dout1 pins. The gaps between macros of a row carry soft placement blockages so that the
+placer does not fill their mouths.
+
+Each SRAM output pin that has loads drives one buf_2 placed beside it, just outside the 8 um halo, and the buffer
+drives the rest of the net (flow/port_registers.tcl). No macro output then drives more than the 27.56 fF that its
+Liberty allows, wherever the first register lands.
 
 Signals are routed on met1 to met4. The grid uses met1 rails, met4 straps running north to south and met5 straps
 running west to east. The met4 straps stop at the macro halos, and the met5 straps cross the macros and connect to

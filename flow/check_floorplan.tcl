@@ -58,7 +58,7 @@ set start [expr {100.0 * $synthesized_area / $core_area}]
 puts [format "starting utilization %.1f%%" $start]
 check {abs($start - 46.0) <= 1.0} {starting utilization [format %.1f $start]% is not 46%}
 
-# The core is 2.5 to 1 unless the hold-buffer column needs more height: three macros, 70 um channels between
+# The core is 2.5 to 1 unless the hold-buffer column needs more height: two macros, a 70 um channel between
 # them, 40 um at the edges and up to 6.9 um of alignment each. Aligning the top edge adds at most 30 um.
 set hold_height 0.0
 foreach inst [$block getInsts] {
@@ -66,11 +66,11 @@ foreach inst [$block getInsts] {
     set hold_height [um [[$inst getMaster] getHeight]]
   }
 }
-set column_height [expr {3 * $hold_height + 2 * 70.0 + 2 * 40.0 + 3 * 6.9}]
+set column_height [expr {2 * $hold_height + 70.0 + 2 * 40.0 + 2 * 6.9}]
 set planned_height [expr {max(sqrt($synthesized_area / 0.46 / 2.5), $column_height)}]
 check {$core_height >= $planned_height && $core_height <= $planned_height + 30.0} \
   {core height [format %.1f $core_height] um is not the planned [format %.1f $planned_height] um}
-check {$aspect >= 2.0 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
+check {$aspect >= 2.4 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
 check {$utilization <= 60.0} {utilization [format %.1f $utilization]% leaves no room for the tree and repair}
 
 # macros: place, orientation, channels and top edges
@@ -111,8 +111,11 @@ foreach {name orientation} $plan {
     u_movsum - u_histogram {
       check {abs($y0 - $bottom) < 0.01 && $x1 < $middle} {$name is not in the south row, west half}
     }
-    u_hold* {
+    u_hold0 - u_hold1 {
       check {$x0 > $middle && $right - $x1 >= 79.5} {$name is not in the east column beside an 80 um strip}
+    }
+    u_hold2 {
+      check {$x0 > $middle && $y0 - $bottom >= 40.0} {$name is not in the south row's east half over a 40 um channel}
     }
   }
 }
@@ -120,8 +123,11 @@ if {[dict exists $srams u_hold2]} {
   lassign [edges u_hold0] - y0 - y1
   lassign [edges u_hold1] - y2 - y3
   lassign [edges u_hold2] - y4 - y5
-  check {$y0 - $bottom >= 40.0 && $top - $y5 >= 40.0} {hold-buffer edge channels are under 40 um}
-  check {$y2 - $y1 >= 70.0 && $y4 - $y3 >= 70.0} {hold-buffer channels are under 70 um}
+  lassign [edges u_hold0] x0 - - -
+  lassign [edges u_hold2] - - x5 -
+  check {$y0 - $bottom >= 40.0 && $top - $y3 >= 40.0} {hold-buffer edge channels are under 40 um}
+  check {$y2 - $y1 >= 70.0} {the read channel between u_hold0 and u_hold1 is under 70 um}
+  check {abs($y4 - $y0) < 0.01 && $x0 - $x5 >= 60.0} {u_hold2 does not stand beside u_hold0, 60 um west of it}
 }
 
 # keep-outs: no cell in a macro's halo, and a soft blockage in each channel between row macros
@@ -140,7 +146,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach {west east} {u_lag_lo u_lag_hi u_branch u_movsum u_movsum u_histogram} {
+foreach {west east} {u_lag_lo u_lag_hi u_branch u_movsum u_movsum u_histogram u_hold2 u_hold0} {
   lassign [edges $west] - - channel_left -
   lassign [edges $east] channel_right - - -
   set covered 0

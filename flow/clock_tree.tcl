@@ -405,7 +405,9 @@ set scan_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 # Ungated clusters hang on a buffer of about the clock gate's delay, so that they sit at the gated depth.
 set free_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set segment 900.0
-set tap_side 700.0
+# Taps of up to 900 um keep the H-tree at three levels over the 2.5 to 1 core. With 700 um it took a fourth, and
+# core_clk insertion reached 3.62 ns at the slow corner.
+set tap_side 900.0
 set tap_limit 4
 set tap_span 400.0
 set cluster_limit 36
@@ -567,7 +569,7 @@ foreach iterm $east_sinks {
   if {$loads != {}} {
     place_inst [$iterm getInst] [centroid [lmap load $loads {iterm_point $load}]]
     lappend stages $iterm
-  } elseif {[is_register_clock $iterm] && [string match u_tx/*_out* [[$iterm getInst] getName]]} {
+  } elseif {[string match u_tx/*_out* [[$iterm getInst] getName]]} {
     lappend stages $iterm
   } elseif {[is_macro $iterm]} {
     lappend east_macros $iterm
@@ -603,6 +605,65 @@ foreach mux $muxes {
   }
 }
 
+# test_mode and scan_en
+# Both are static in each mode, yet test_mode reaches every tree root and reset synchronizer, and scan_en every
+# scan flop. Each gets an H-tree of buf_8 from the pin over the box of its sinks and a buf_8 for each group of
+# nearby sinks, in place of the buffers of earlier repair. A group of 20 scan enables within 120 um stays under
+# the 0.5 ns slew limit at the slow corner. Branches without sinks are not built, so test_mode's tree holds only
+# the paths to its sinks. The flow's constraints hold test_mode constant, so repair leaves that net as built here.
+set static_buffer [$db findMaster sky130_fd_sc_hd__buf_8]
+set clock_trunks $::iex_trunk_nets
+foreach port {test_mode scan_en} {
+  set net [[$block findBTerm $port] getNet]
+  set repair_buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach load [load_iterms [lindex $nets 0]] {
+      set inst [$load getInst]
+      if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+        lappend repair_buffers [$inst getName]
+        lappend nets [output_net $inst]
+      }
+    }
+    set nets [lrange $nets 1 end]
+  }
+  if {[llength $repair_buffers]} {
+    remove_buffers {*}$repair_buffers
+  }
+  set net [[$block findBTerm $port] getNet]
+  set sinks [lmap iterm [load_iterms $net] {list $iterm {*}[sink_point $iterm]}]
+  set root [buffer_port $port $static_buffer 0]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+  set leaf_count 0
+  foreach tap [htree $root $box $sinks 350.0 600.0 $static_buffer ${port}_tree] {
+    lassign $tap tap_net tap_centre tap_sinks
+    foreach group [split_group $tap_sinks 20 120.0] {
+      set leaf [leaf_driver [lmap sink $group {lindex $sink 0}] $static_buffer ${port}_leaf]
+      [$leaf findITerm [signal_mterm $static_buffer INPUT]] connect $tap_net
+      incr leaf_count
+    }
+  }
+  puts "$port: [llength $repair_buffers] repair buffers removed, [llength $sinks] sinks on $leaf_count leaf buffers"
+}
+
+# Each scan input drives the head of its chain, up to 2 mm from the pin, and the functional constraints hold it
+# constant, so a buffered route leads there.
+foreach term [$block getBTerms] {
+  if {![string match scan_in* [$term getName]]} {
+    continue
+  }
+  set net [$term getNet]
+  set heads [load_iterms $net]
+  set start [port_point [$term getName]]
+  set points [concat [list [free_point $start]] [route_points $start [iterm_point [lindex $heads 0]] 600.0]]
+  buffer_chain $net $points $heads $static_buffer [regsub -all {[][]} [$term getName] _]route
+}
+set ::iex_trunk_nets $clock_trunks
+
 # trunk wiring at double width and spacing
 if {[$block findNonDefaultRule clock_trunk] == "NULL"} {
   create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -631,7 +692,9 @@ estimate_parasitics -placement
 unset_propagated_clock [get_clocks core_clk]
 
 # The stock builder then grows only the trees of the rx_clk branches and of reg_clk, and leaves the rest as it is.
-set cts_args [list -sink_clustering_enable]
+# Leaf clusters stay small, since east-branch registers spread along the read channel and a cluster 400 um wide
+# slewed at 193 ps at the typical corner.
+set cts_args [list -sink_clustering_enable -sink_clustering_max_diameter 60 -sink_clustering_size 16 -repair_clock_nets]
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }

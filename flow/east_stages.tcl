@@ -1,7 +1,7 @@
 # east DDR stages
-# The 18 stages (16 lanes, tx_frame and tx_clk) must switch alike, since each lane is timed against tx_clk
-# within 0.6 ns. Buffers that repair put between a stage's flops, its xor and its port go, every stage gets the
-# same xor and output buffer, and the cells and nets are kept from later repair.
+# The 18 stages (16 lanes, tx_frame and the forwarded tx_clk) must switch alike, since each lane is timed
+# against tx_clk within 0.6 ns. Buffers that repair put between a stage's flops, its xor and its port go,
+# every stage gets the same xor and output buffer, and the cells and nets are kept from later repair.
 set block [ord::get_db_block]
 
 proc single_input {inst} {
@@ -14,8 +14,12 @@ proc single_input {inst} {
   return $inputs
 }
 
+# The forwarded clock's own cells stand in for a lane flop and stay.
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
+  if {[string match u_tx/u_clk_out/* [$inst getName]]} {
+    return 0
+  }
   return [expr {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master]}]
 }
 
@@ -74,11 +78,7 @@ foreach stage $stages {
   set_dont_touch [get_nets -of_objects [get_pins $stage/u_out_xor/*]]
 }
 
-# The xor makes the forwarded clock non-unate, and the timer then also traces a tx_clk rise through the
-# falling-edge flop, which only ever makes tx_clk fall. Repair would chase that false 1 ns hold miss on every
-# lane, so the flow's own timing takes tx_clk through the rising-edge flop alone. Sign-off's constraints keep the
-# arc.
-set_disable_timing -from B -to X [get_cells u_tx/u_clk_out/u_out_xor]
+set_dont_touch [get_cells {u_tx/u_clk_out/u_delay u_tx/u_clk_out/u_buffer}]
 foreach inst $output_buffers {
   set_dont_touch [get_cells [$inst getName]]
 }

@@ -43,11 +43,16 @@ proc place_sram {inst x y orientation} {
   $inst setPlacementStatus LOCKED
 }
 
+# The forwarded clock's delay cell and buffer stand in for a lane flop, and the floorplan's timing repair would
+# remove them as buffers.
+set_dont_touch [get_cells {u_tx/u_clk_out/u_delay u_tx/u_clk_out/u_buffer}]
+
 # channel widths
 set gap 60.0
 set column_strip 80.0
 set column_channel 70.0
 set branch_channel 40.0
+set south_channel 40.0
 
 # north row, west half: the lag line, port 0 facing the middle band
 set x [expr {$core_left + $gap}]
@@ -75,21 +80,24 @@ foreach name {u_branch u_movsum u_histogram} {
 }
 set south_row_end [expr {$x - $gap}]
 
-# east column: the hold buffer
-# u_hold0 and u_hold1 face each other with port 1 (the rx_clk read channel), u_hold1 and u_hold2 with port 0.
-lassign [size_of [dict get $srams u_hold0]] column_width hold_height
-set column_left [expr {round(($core_right - $column_strip - $column_width) / 0.46) * 0.46}]
-set spare [expr {$core_top - $core_bottom - 3 * $hold_height - 2 * $column_channel - 2 * 40.0 - 3 * 6.9}]
-set y [expr {$core_bottom + 40.0 + $spare / 2}]
-set hold_bottoms {}
-foreach {name orientation} {u_hold0 R0 u_hold1 MX u_hold2 R0} {
-  set bottom [aligned_bottom $y $hold_height]
-  place_sram [dict get $srams $name] $column_left $bottom $orientation
-  lappend hold_bottoms $bottom
-  set y [expr {$bottom + $hold_height + $column_channel}]
+# east: the hold buffer
+# u_hold0 and u_hold2 stand side by side over the south edge channel with port 1 up, and u_hold1 stands over
+# u_hold0, flipped, so that all three dout1 faces line the rx_clk read channel. Port 0 of u_hold0 and u_hold2
+# faces the south edge channel, and that of u_hold1 the open core above it.
+lassign [size_of [dict get $srams u_hold0]] hold_width hold_height
+set column_left [expr {round(($core_right - $column_strip - $hold_width) / 0.46) * 0.46}]
+set hold_bottom [aligned_bottom [expr {$core_bottom + $south_channel}] $hold_height]
+place_sram [dict get $srams u_hold0] $column_left $hold_bottom R0
+set hold2_left [expr {floor(($column_left - $gap - $hold_width) / 0.46) * 0.46}]
+place_sram [dict get $srams u_hold2] $hold2_left $hold_bottom R0
+set read_bottom [expr {$hold_bottom + $hold_height}]
+set hold1_bottom [aligned_bottom [expr {$read_bottom + $column_channel}] $hold_height]
+place_sram [dict get $srams u_hold1] $column_left $hold1_bottom MX
+if {$hold1_bottom + $hold_height > $core_top - $south_channel} {
+  error "u_hold1 leaves less than $south_channel um to the north edge"
 }
-if {[lindex $hold_bottoms 0] - $core_bottom < 40.0 || $core_top - [lindex $hold_bottoms 2] - $hold_height < 40.0} {
-  error "hold-buffer edge channels are under 40 um"
+if {$hold2_left < $south_row_end + $gap} {
+  error "u_hold2 overlaps the south row"
 }
 
 # keep-outs over the channels between macros in the north and south rows
@@ -100,7 +108,7 @@ proc soft_blockage {left bottom right top} {
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
 }
-foreach pair {{u_lag_lo u_lag_hi} {u_branch u_movsum} {u_movsum u_histogram}} {
+foreach pair {{u_lag_lo u_lag_hi} {u_branch u_movsum} {u_movsum u_histogram} {u_hold2 u_hold0}} {
   set west [[dict get $srams [lindex $pair 0]] getBBox]
   set east [[dict get $srams [lindex $pair 1]] getBBox]
   soft_blockage [expr {[$west xMax] / double($dbu)}] [expr {max([$west yMin], [$east yMin]) / double($dbu)}] \
@@ -141,7 +149,7 @@ place_pin_row $west_pins west [expr {($core_bottom + $core_top) / 2}] 13.6
 
 # east: the range processor link at the mouth of the rx_clk read channel, tx_clk in the middle
 set east_pins [concat tx_frame [lrange [bus tx_data 16] 0 7] tx_clk [lrange [bus tx_data 16] 8 end]]
-set read_channel [expr {[lindex $hold_bottoms 0] + $hold_height + $column_channel / 2}]
+set read_channel [expr {($read_bottom + $hold1_bottom) / 2}]
 place_pin_row $east_pins east $read_channel 6.8
 
 # north: the register port between the lag line and the hold buffer

@@ -1,12 +1,29 @@
-# hold repair at the fast corner alone
-# With both corners in one session the flow's repair mixes the corners' clock latencies at the reference pins of
-# the register port's budgets, and it left the reg_clk inputs 0.57 ns short of hold at the fast corner.
+# hold repair in one mode
+# Functional mode is repaired at the fast corner alone. With both corners in one session the flow's repair mixes
+# the corners' clock latencies at the reference pins of the register port's budgets, and it left the reg_clk
+# inputs 0.57 ns short of hold at the fast corner. In shift mode every tree runs on scan_clk, the trees' insertion
+# delays differ most at the slow corner, and no generated clock is defined, so both corners are loaded.
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach lib [glob $::env(VIEWS)/sky130_sram_*_8_fast.lib] {
-  read_liberty $lib
+if {$::env(MODE) eq "func"} {
+  read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  foreach lib [glob $::env(VIEWS)/sky130_sram_*_8_fast.lib] {
+    read_liberty $lib
+  }
+} else {
+  define_corners slow fast
+  read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  foreach lib [glob $::env(VIEWS)/sky130_sram_*_8.lib] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [glob $::env(VIEWS)/sky130_sram_*_8_fast.lib] {
+    read_liberty -corner fast $lib
+  }
 }
 read_db $::env(DATABASE)
+# Port budgets count from the mean clock arrival at the port registers, which the constraints take from the built
+# tree only when told that it exists.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -14,6 +31,7 @@ source [file join [file dirname [info script]] padding.tcl]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_bleeder_1}
 estimate_parasitics -placement
 report_worst_slack -min
+report_worst_slack -max
 
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
@@ -21,4 +39,5 @@ check_placement
 global_connect
 estimate_parasitics -placement
 report_worst_slack -min
+report_worst_slack -max
 write_db $::env(OUTPUT)

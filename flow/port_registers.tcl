@@ -44,3 +44,46 @@ foreach term [$block getBTerms] {
     }
   }
 }
+
+# a buffer at each SRAM output pin
+# A macro output may drive 27.56 fF, and a first register across the channel already exceeds that with its wire.
+# Each dout pin with loads gets a buffer just outside the macro's halo on the face that the pin lies on, and the
+# buffer drives the rest of the net.
+set dout_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set clearance [expr {10 * $dbu}]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set faces [list [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $clearance}] $y] \
+      [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $clearance}] $y] \
+      [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $clearance}]] \
+      [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $clearance}]]]
+    lassign [lindex [lsort -real -index 0 $faces] 0] distance bx by
+
+    set name [regsub -all {[][/]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+    set buffer [odb::dbInst_create $block $dout_buffer ${name}_buffer]
+    set output [odb::dbNet_create $block ${name}_buffered]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    move_to $buffer $bx $by
+    incr buffered
+  }
+}
+puts "SRAM outputs: $buffered buffers"

@@ -27,8 +27,8 @@ set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-puts [format "core %.2f x %.2f um, %.3f mm2, aspect %.2f to 1" $core_width $core_height [expr {$core_area / 1e6}] \
-  [expr {$core_width / $core_height}]]
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, %.3f mm2" $core_width $core_height [expr {$core_area / 1e6}]]
 puts [format "die %.2f x %.2f um, aspect %.2f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # area by kind
@@ -37,7 +37,6 @@ set macro_area 0.0
 set cell_area 0.0
 set cell_count 0
 set other_area 0.0
-set hold_height 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,9 +46,6 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    if {[string match u_hold0/* [$inst getName]]} {
-      set hold_height [um [$master getHeight]]
-    }
   } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
     set other_area [expr {$other_area + $area}]
   } else {
@@ -58,10 +54,8 @@ foreach inst [$block getInsts] {
   }
 }
 check {$unplaced == 0} {$unplaced instances are not placed}
-check {$hold_height > 0.0} {no hold-buffer macro u_hold0}
 
-# The core is 2.5 to 1 unless the hold-buffer column needs more height: three macros, 70 um channels between
-# them, 40 um at the edges and up to 6.9 um of alignment each. Aligning the top edge adds at most 30 um.
+# planned outline
 set report [open $::env(SYNTH_STAT)]
 set found [regexp {Chip area for top module '\\iex_top': ([0-9.]+)} [read $report] -> synthesized_area]
 close $report
@@ -69,14 +63,8 @@ if {!$found} {
   puts "FAIL no chip area in $::env(SYNTH_STAT)"
   exit 1
 }
-set column_height [expr {3 * $hold_height + 2 * 70.0 + 2 * 40.0 + 3 * 6.9}]
-set planned_height [expr {max(sqrt($synthesized_area / 0.46 / 2.5), $column_height)}]
-puts [format "planned core height %.2f um (2.5 to 1 at 46%%: %.2f um, hold-buffer column: %.2f um)" $planned_height \
-  [expr {sqrt($synthesized_area / 0.46 / 2.5)}] $column_height]
-check {$core_height >= $planned_height && $core_height <= $planned_height + 30.0} \
-  {core height [format %.2f $core_height] um is not the planned [format %.2f $planned_height] um}
-set aspect [expr {$core_width / $core_height}]
-check {$aspect >= 2.0 && $aspect <= 2.6} {aspect [format %.2f $aspect] is not about 2.5 to 1}
+set planned_height [expr {sqrt($synthesized_area / 0.46 / 2.5)}]
+puts [format "planned core at 2.5 to 1 and 46%%: %.2f x %.2f um" [expr {2.5 * $planned_height}] $planned_height]
 
 # die margins, the same on opposite sides and in whole sites and rows
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
@@ -98,10 +86,12 @@ puts [format "macros %.3f mm2, standard cells %d of %.3f mm2, fill, decap and ta
 puts [format "starting utilization %.1f%% (synthesized cells and macros over the core)" $start]
 puts [format "final utilization %.1f%% (standard cells and macros over the core)" $final]
 puts [format "standard-cell density of the free area %.1f%% (standard cells over the core less the macros)" $free_density]
+puts [format "core aspect ratio %.2f to 1 (core width over core height, west to east)" $aspect]
 
 # limits
 check {abs($start - 46.0) <= 1.0} {starting utilization [format %.1f $start]% is not 46%}
 check {$final <= 68.0} {final utilization [format %.1f $final]% is above 68%}
+check {$aspect >= 2.4 && $aspect <= 2.6} {core aspect ratio [format %.2f $aspect] to 1 is outside 2.4 to 2.6}
 
 foreach failure $failures {
   puts "FAIL $failure"

@@ -12,8 +12,8 @@ module iex_ddr_out (
   logic fall_next;
 
   // each flop stores its bit xor the other flop, so the xor of both shows the bit of the last edge
-  // The xor gates and the falling-edge flop are kit cells, so that synthesis keeps every lane and tx_clk
-  // on the same cells and their rise and fall delays match across the 18 stages.
+  // The xor gates and the falling-edge flop are kit cells, so that synthesis keeps every lane on the same
+  // cells and their rise and fall delays match across the 17 stages and the forwarded tx_clk.
   sky130_fd_sc_hd__xor2_1 u_rise_xor (
     .A (d_rise),
     .B (fall_q),

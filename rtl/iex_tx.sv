@@ -32,8 +32,6 @@ module iex_tx #(
   logic [31:0] data_word;
   logic [15:0] out_q;
   logic        out_valid;
-  logic        clear_q;
-  logic        lane_clear_n;
 
   // west bus, half a period after its launch
   always_ff @(negedge clk or negedge rst_n) begin
@@ -108,26 +106,15 @@ module iex_tx #(
     end
   end
 
-  // A cleared rise flop shows its fall flop for half a period. Data and frame lanes therefore enter
-  // clear one period after tx_clk, when tx_clk is already low, and leave it with tx_clk.
-  always_ff @(posedge clk) begin
-    clear_q <= clear_n;
-  end
-
-  assign lane_clear_n = clear_n | clear_q;
-
   // output stages
-  iex_ddr_out u_clk_out (
-    .clk     (clk),
-    .clear_n (clear_n),
-    .d_rise  (1'b1),
-    .d_fall  (1'b0),
-    .q       (tx_clk)
+  iex_clock_forward u_clk_out (
+    .clk (clk),
+    .q   (tx_clk)
   );
 
   iex_ddr_out u_frame_out (
     .clk     (clk),
-    .clear_n (lane_clear_n),
+    .clear_n (clear_n),
     .d_rise  (data_first),
     .d_fall  (out_valid),
     .q       (tx_frame)
@@ -136,7 +123,7 @@ module iex_tx #(
   for (genvar b = 0; b < 16; b++) begin : g_lane
     iex_ddr_out u_data_out (
       .clk     (clk),
-      .clear_n (lane_clear_n),
+      .clear_n (clear_n),
       .d_rise  (data_word[16 + b]),
       .d_fall  (out_q[b]),
       .q       (tx_data[b])

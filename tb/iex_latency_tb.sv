@@ -167,7 +167,9 @@ module iex_latency_tb;
   int  tx_last_edge = -1;
   real tx_delay_min = 1.0e9;
   real tx_delay_max = -1.0e9;
+  real rx_fall_time = 0.0;
   bit  measuring = 1'b0;
+  int  reset_words = 0;
 
   int  words = 0;
   int  valid_words = 0;
@@ -177,25 +179,36 @@ module iex_latency_tb;
   int  latency_min = 1 << 30;
   int  latency_max = -(1 << 30);
 
-  // every rx_clk period after the restart carries one tx_clk pulse
+  // Every rx_clk period carries one tx_clk pulse, from the first rising edge and through the rx reset.
   always @(posedge rx_clk) begin
     rx_edge = rx_edge + 1;
     rx_rise_time = $realtime;
-    if (measuring && tx_last_edge != rx_edge - 1) fail($sformatf("no tx_clk pulse after rx edge %0d", rx_edge - 1));
+    if (rx_edge >= 2 && tx_last_edge != rx_edge - 1) fail($sformatf("no tx_clk pulse after rx edge %0d", rx_edge - 1));
     if (rx_edge % 256 == 0) begin
       $display("GATE rx edge %0d", rx_edge);
       $fflush();
     end
   end
 
+  always @(negedge rx_clk) rx_fall_time = $realtime;
+
+  // each edge of tx_clk within a quarter period of the same edge of rx_clk
+  always @(negedge tx_clk) begin
+    if (rx_edge >= 1 && (rx_clk !== 1'b0 || $realtime - rx_fall_time > RX_PERIOD / 4.0))
+      fail($sformatf("tx_clk fell away from the falling edge of rx edge %0d", rx_edge));
+  end
+
   always @(posedge tx_clk) begin
     int          edge_number;
     real         delay;
+    bit          in_reset;
     logic [16:0] high_half;
     logic [16:0] low_half;
     edge_number = rx_edge;
     delay = $realtime - rx_rise_time;
-    if (measuring) begin
+    in_reset = rx_rst_n !== 1'b1;
+    if (edge_number >= 1) begin
+      if (rx_clk !== 1'b1 || delay > RX_PERIOD / 4.0) fail($sformatf("tx_clk rose away from rx edge %0d", edge_number));
       if (edge_number == tx_last_edge) fail($sformatf("two tx_clk pulses after rx edge %0d", edge_number));
       if (delay < tx_delay_min) tx_delay_min = delay;
       if (delay > tx_delay_max) tx_delay_max = delay;
@@ -207,8 +220,20 @@ module iex_latency_tb;
     @(negedge tx_clk);
     #(RX_PERIOD / 4.0);
     low_half = {tx_frame, tx_data};
-    if (measuring) check_word(edge_number, {high_half[16], low_half[16], high_half[15:0], low_half[15:0]});
+    if (in_reset) check_reset_word(edge_number, high_half, low_half);
+    else if (measuring) check_word(edge_number, {high_half[16], low_half[16], high_half[15:0], low_half[15:0]});
   end
+
+  // rx_rst_n is low from the start, so the first rising edge after the assertion is edge 1. The lanes start
+  // unknown in this simulation and the stages clear at edge 3, so edges 1 and 2 and the high half of edge 3,
+  // where a stray level is allowed, are not judged.
+  function automatic void check_reset_word(input int edge_number, input logic [16:0] high_half,
+                                           input logic [16:0] low_half);
+    if (edge_number < 3) return;
+    reset_words = reset_words + 1;
+    if (low_half !== 17'h0 || (edge_number > 3 && high_half !== 17'h0))
+      fail($sformatf("lanes %05h %05h at rx edge %0d during rx reset", high_half, low_half, edge_number));
+  endfunction
 
   // The word at rx edge E carries slot E - stream_edge0 - 1408. Its latency is measured as the distance to the
   // slots whose model word it equals, searched over WINDOW periods on both sides.
@@ -307,9 +332,6 @@ module iex_latency_tb;
     stream_edge0 = rx_edge + 3;
     $display("GATE rx reset released at %0.3f ns, index 0 at rx edge %0d", $realtime, stream_edge0);
 
-    // tx_clk resumes at the third rising edge after the release
-    wait (rx_edge >= stream_edge0 + 1);
-    @(negedge rx_clk);
     measuring = 1'b1;
     wait (rx_edge >= stream_edge0 + LATENCY + slots + 1);
     @(negedge rx_clk);
@@ -319,10 +341,12 @@ module iex_latency_tb;
 
   task automatic finish();
     if (words != slots) fail($sformatf("%0d words measured, %0d expected", words, slots));
+    if (reset_words < RX_RELEASE_GAP) fail($sformatf("%0d words checked during the rx reset", reset_words));
     if (valid_words == 0) fail("no valid word left the block");
     $display("GATE words %0d valid %0d unique %0d unmatched %0d unknown %0d", words, valid_words, unique_words,
              unmatched_words, x_words);
     $display("GATE latency min %0d max %0d", latency_min, latency_max);
+    $display("GATE rx reset: %0d words checked", reset_words);
     $display("GATE tx_clk after rx_clk min %0.4f max %0.4f ns, %0d pulses", tx_delay_min, tx_delay_max, tx_pulses);
 `ifdef PROBE_INPUT
     $display("GATE probe wire %0.4f %0.4f cell %0.4f %0.4f ns", wire_min, wire_max, cell_min, cell_max);

@@ -28,6 +28,9 @@ module iex_tb;
   localparam int EITHER = 1;
   localparam int BLANK = 2;
 
+  // low half of a word at the port, validity and Q
+  localparam logic [33:0] LOW_HALF = {1'b0, 1'b1, 16'h0000, 16'hFFFF};
+
   // ports
   logic        rx_clk = 1'b0;
   logic        rx_rst_n = 1'b0;
@@ -244,6 +247,7 @@ module iex_tb;
   int  rx_release_edge = -1000000;
   int  stream_edge0 = 1 << 30;
   bit  monitor_on = 1'b0;
+  int  lanes_checked_from = 0;
   logic [1:0] sweep_halves = 2'b11;
   logic [27:0] rx_sample = 28'h0;
   event rx_low_middle;
@@ -329,15 +333,17 @@ module iex_tb;
     @(rx_low_middle);
   endtask
 
-  // Each edge of tx_clk must follow the same edge of rx_clk, which keeps every forwarded pulse whole.
+  // Each edge of tx_clk must follow the same edge of rx_clk, in every reset too, which keeps every forwarded
+  // pulse whole.
   always @(posedge tx_clk) begin
-    tx_rise_edge = rx_edge;
-    tx_rise_time = $realtime;
     if (monitor_on) begin
       if (!rx_clk || $realtime - rx_rise_time > rx_period / 4.0) fail("tx_clk rose away from an rx_clk rising edge");
+      else if (tx_rise_edge == rx_edge) fail("tx_clk rose twice in one rx_clk period");
       else if (tx_fall_time >= 0.0 && $realtime - tx_fall_time < rx_rise_time - rx_fall_time - 0.01)
         fail($sformatf("tx_clk low for %0.3f ns, rx_clk for %0.3f ns", $realtime - tx_fall_time, rx_rise_time - rx_fall_time));
     end
+    tx_rise_edge = rx_edge;
+    tx_rise_time = $realtime;
   end
 
   always @(negedge tx_clk) begin
@@ -399,20 +405,23 @@ module iex_tb;
     bit          first;
     logic [33:0] expected;
     logic [33:0] blank;
+    logic [33:0] lanes;
     history[read_edge % HISTORY] = word;
     history_pulse[read_edge % HISTORY] = pulse;
     if (!monitor_on) return;
     if (low_clock) fail($sformatf("tx_clk high in the low half of rx edge %0d", read_edge));
+    if (!pulse) fail($sformatf("no tx_clk pulse at rx edge %0d%s", read_edge, rx_in_reset ? " during rx reset" : ""));
+    if (read_edge < lanes_checked_from) return;
 
-    // lanes quiet in rx reset
-    if (rx_in_reset || read_edge < rx_release_edge + 3) begin
-      if (read_edge > rx_assert_edge + 4) begin
-        if (pulse) fail($sformatf("tx_clk pulse at rx edge %0d during rx reset", read_edge));
-        if (word != 34'h0) fail($sformatf("tx lanes %09h at rx edge %0d during rx reset", word, read_edge));
+    // Lanes in rx reset carry zero words with tx_frame at 0 from the first rising edge after the assertion. Only
+    // the high half after the third rising edge may show a stray level.
+    if (rx_in_reset) begin
+      if (read_edge > rx_assert_edge) begin
+        lanes = read_edge == rx_assert_edge + 3 ? word & LOW_HALF : word;
+        if (lanes !== 34'h0) fail($sformatf("tx lanes %09h at rx edge %0d during rx reset", word, read_edge));
       end
       return;
     end
-    if (read_edge >= rx_release_edge + 4 && !pulse) fail($sformatf("no tx_clk pulse at rx edge %0d", read_edge));
 
     slot = read_edge - stream_edge0 - LATENCY;
     first = slot_channel(slot) == 0;
@@ -675,8 +684,10 @@ module iex_tb;
     wait (!rx_release_pending);
   endtask
 
-  // asserted at once, wherever rx_clk is
+  // Asserted at once, wherever rx_clk is. An assertion in the time step of a rising edge is moved 1 ps later,
+  // because the edge's flops would race it and the first rising edge after the assertion would be undefined.
   task automatic rx_reset_assert_now();
+    if (rx_clk && $realtime == rx_rise_time) #0.001;
     rx_rst_n = 1'b0;
     rx_in_reset = 1'b1;
     rx_assert_edge = rx_edge;
@@ -1296,6 +1307,11 @@ module iex_tb;
     scan_in = 8'h00;
     wait_ns(SCAN_PERIOD);
     tx_fall_time = -1.0;
+
+    // The lane stages and their clear synchronizer leave shift mode with chain data, and a clear at the first or
+    // second rising edge shows a fall flop's bit in the high half. So only tx_clk is judged until the east link
+    // has left this reset.
+    lanes_checked_from = 1 << 30;
     rx_running = 1'b1;
     monitor_on = 1'b1;
     wait_ns(RESET_MIN_NS);
@@ -1315,6 +1331,9 @@ module iex_tb;
     check_all_registers();
     wait_rx_edge(rx_assert_edge + RX_MIN_PERIODS);
     rx_reset_release();
+
+    // the lane stages leave their clear at the third rising edge after the release
+    lanes_checked_from = rx_release_edge + 3;
     latency_after_start();
     finish_stream();
     finish_run();

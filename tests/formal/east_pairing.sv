@@ -9,7 +9,7 @@ module east_pairing (
   logic lane;
   logic forwarded_clock;
 
-  // one lane with free inputs, and the tx_clk stage
+  // one lane with free inputs, and the forwarded clock
   iex_ddr_out u_lane (
     .clk     (clk),
     .clear_n (clear_n),
@@ -18,24 +18,23 @@ module east_pairing (
     .q       (lane)
   );
 
-  iex_ddr_out u_clock (
-    .clk     (clk),
-    .clear_n (clear_n),
-    .d_rise  (1'b1),
-    .d_fall  (1'b0),
-    .q       (forwarded_clock)
+  iex_clock_forward u_clock (
+    .clk (clk),
+    .q   (forwarded_clock)
   );
 
   // bits as loaded at each edge
   logic rise_seen = 1'b0;
   logic fall_seen = 1'b0;
   logic rise_cleared;
+  logic cleared_twice = 1'b0;
   logic rise_bit;
   logic fall_bit;
 
   always_ff @(posedge clk) begin
     rise_seen <= 1'b1;
     rise_cleared <= !clear_n;
+    cleared_twice <= rise_seen && rise_cleared && !clear_n;
     rise_bit <= d_rise;
   end
 
@@ -48,20 +47,18 @@ module east_pairing (
   // step before. The step input itself drives nothing else.
   logic history_valid = 1'b0;
   logic clk_before;
+  logic forwarded_before;
   logic lane_before;
   logic lane_rise_before;
   logic lane_fall_before;
-  logic clock_rise_before;
-  logic clock_fall_before;
 
   always_ff @(posedge step) begin
     history_valid <= 1'b1;
     clk_before <= clk;
+    forwarded_before <= forwarded_clock;
     lane_before <= lane;
     lane_rise_before <= u_lane.rise_q;
     lane_fall_before <= u_lane.fall_q;
-    clock_rise_before <= u_clock.rise_q;
-    clock_fall_before <= u_clock.fall_q;
   end
 
   logic rose;
@@ -71,43 +68,47 @@ module east_pairing (
   assign fell = history_valid && !clk && clk_before;
 
   always_comb begin
-    // each flop changes only at its own edge
+    // tx_clk follows clk, edge for edge
+    assert (forwarded_clock == clk);
+
+    // each flop changes only at its own edge, and the lane only with tx_clk
     if (history_valid && !rose) begin
       assert (u_lane.rise_q == lane_rise_before);
-      assert (u_clock.rise_q == clock_rise_before);
     end
     if (history_valid && !fell) begin
       assert (u_lane.fall_q == lane_fall_before);
-      assert (u_clock.fall_q == clock_fall_before);
     end
-    if (history_valid && !rose && !fell) begin
+    if (history_valid && forwarded_clock == forwarded_before) begin
       assert (lane == lane_before);
     end
 
-    // the pin through each high half
-    if (clk && rise_seen && !rise_cleared) begin
+    // d_rise through each high half of tx_clk, the first after a clear included
+    if (forwarded_clock && rise_seen && !rise_cleared) begin
       assert (lane == rise_bit);
-      assert (forwarded_clock);
     end
 
-    // A cleared rise flop shows the fall flop's bit for the rest of the high half.
-    if (clk && rise_seen && rise_cleared) begin
+    // d_fall through each low half of tx_clk, in a clear too
+    if (!forwarded_clock && fall_seen) begin
+      assert (lane == fall_bit);
+    end
+
+    // A cleared rise flop shows the fall flop for the high half, a stray level at the first cleared edge. From the
+    // second cleared edge on the lane keeps the bit of the low half before it.
+    if (forwarded_clock && rise_seen && rise_cleared) begin
       assert (!u_lane.rise_q);
       assert (lane == u_lane.fall_q);
     end
-
-    // the pin through each low half
-    if (!clk && fall_seen) begin
+    if (forwarded_clock && cleared_twice) begin
       assert (lane == fall_bit);
-      assert (!forwarded_clock);
     end
 
-    // changes at both edges, and a held half
+    // changes at both edges, a held half, and a stray level
     cover (rose && !rise_cleared && lane != lane_before);
     cover (fell && lane != lane_before);
-    cover (rise_seen && fall_seen && clk && !rose && lane && forwarded_clock);
-    cover (rise_seen && fall_seen && !clk && !fell && lane);
-    cover (clk && rise_seen && rise_cleared && lane);
+    cover (rise_seen && fall_seen && forwarded_clock && !rose && lane);
+    cover (rise_seen && fall_seen && !forwarded_clock && !fell && lane);
+    cover (forwarded_clock && fall_seen && rise_cleared && !cleared_twice && lane != fall_bit);
+    cover (forwarded_clock && cleared_twice && lane);
   end
 
 endmodule
