@@ -399,6 +399,9 @@ proc htree {net box sinks tap_side segment master name} {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The forwarded clock's cells are kept from repair, and their clock input moves to the stage leaf here.
+set forward_cells [get_cells {u_tx/u_clk_out/u_delay u_tx/u_clk_out/u_buffer}]
+unset_dont_touch $forward_cells
 set tree_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set scan_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
@@ -663,6 +666,8 @@ foreach term [$block getBTerms] {
   buffer_chain $net $points $heads $static_buffer [regsub -all {[][]} [$term getName] _]route
 }
 set ::iex_trunk_nets $clock_trunks
+
+set_dont_touch $forward_cells
 
 # trunk wiring at double width and spacing
 if {[$block findNonDefaultRule clock_trunk] == "NULL"} {

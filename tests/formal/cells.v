@@ -1,7 +1,17 @@
 // Behavioural models of the kit cells in iex_ddr_out and iex_clock_forward, for the proof alone. The kit's own
-// models are built on UDPs, which Yosys can't read. The delay cell has no delay here, as in every simulation.
+// models are built on UDPs, which Yosys can't read. The delay cell and buffer have no delay here, as in every
+// simulation.
 
 module sky130_fd_sc_hd__clkdlybuf4s25_1 (
+  input  A,
+  output X
+);
+
+  assign X = A;
+
+endmodule
+
+module sky130_fd_sc_hd__clkbuf_1 (
   input  A,
   output X
 );
