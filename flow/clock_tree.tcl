@@ -667,8 +667,6 @@ foreach term [$block getBTerms] {
 }
 set ::iex_trunk_nets $clock_trunks
 
-set_dont_touch $forward_cells
-
 # trunk wiring at double width and spacing
 if {[$block findNonDefaultRule clock_trunk] == "NULL"} {
   create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -678,6 +676,7 @@ foreach net $::iex_trunk_nets {
 }
 
 global_connect
+set_dont_touch $forward_cells
 
 # The enables of the cloned clock gates fan out across the die.
 repair_design
