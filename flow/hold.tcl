@@ -33,7 +33,19 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 
+# In shift mode the tester ignores the east outputs, and a hold buffer there would sit in tx_clk's forwarded path
+# or between a lane's xor and its pin, which must match tx_clk in func mode. Their nets stay as they are.
+if {$::env(MODE) eq "shift"} {
+  set east_nets [get_nets -of_objects [get_pins -of_objects [get_cells {u_tx/u_clk_out/* u_tx/u_frame_out/* \
+    u_tx/g_lane*.u_data_out/*}]]]
+  set east_nets [concat $east_nets [get_nets {tx_*}]]
+  set_dont_touch $east_nets
+}
+
 repair_timing -hold -hold_margin 0.1 -verbose
+if {$::env(MODE) eq "shift"} {
+  unset_dont_touch $east_nets
+}
 detailed_placement
 check_placement
 global_connect
