@@ -411,7 +411,9 @@ set segment 900.0
 # Taps of up to 900 um keep the H-tree at three levels over the 2.5 to 1 core. With 700 um it took a fourth, and
 # core_clk insertion reached 3.62 ns at the slow corner.
 set tap_side 900.0
-set tap_limit 4
+# Each tap net feeds one clkbuf_16 for each group of its loads. With groups of four, a 900 um tap carried 33 of
+# them, and that net alone took 0.65 ns at the slow corner.
+set tap_limit 8
 set tap_span 400.0
 set cluster_limit 36
 set cluster_span 250.0
