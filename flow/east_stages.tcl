@@ -20,7 +20,8 @@ proc is_buffer {inst} {
   if {[string match u_tx/u_clk_out/* [$inst getName]]} {
     return 0
   }
-  return [expr {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master]}]
+  return [expr {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master] ||
+    [string match sky130_fd_sc_hd__clkdlybuf* $master]}]
 }
 
 # buffers on a net back to the first driver that is not a buffer
