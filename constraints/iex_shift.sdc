@@ -41,32 +41,11 @@ set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports, which the tester holds or ignores during shift, with the same budgets
 set functional_inputs [get_ports {rx_data[*] rx_sweep reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set functional_outputs [get_ports {reg_ack reg_rdata[*]}]
+set functional_outputs [get_ports {tx_clk tx_data[*] tx_frame reg_ack reg_rdata[*]}]
 set_input_delay {*}$scan_outside -max 10.0 $functional_inputs
 set_input_delay {*}$scan_outside -min 0.0 $functional_inputs
 set_output_delay {*}$scan_outside -max 10.0 $functional_outputs
 set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
-
-# east, against tx_clk at the pin
-# tx_clk carries scan_clk from the east branch, and the lanes leave with it through the same stages as in func
-# mode, so they keep the functional window and edge pairing. Timed against scan_clk at the mean arrival, the
-# east-branch launch flops, about 1 ns ahead of that mean, missed hold at the pins.
-create_generated_clock -name tx_clk -source [get_ports scan_clk] -divide_by 1 [get_ports tx_clk]
-set_clock_uncertainty -setup 0.05 [get_clocks tx_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
-set east_outputs [get_ports {tx_data[*] tx_frame}]
-set_output_delay -clock tx_clk -max -0.6 $east_outputs
-set_output_delay -clock tx_clk -min 0.6 $east_outputs
-set_output_delay -clock tx_clk -clock_fall -max -0.6 -add_delay $east_outputs
-set_output_delay -clock tx_clk -clock_fall -min 0.6 -add_delay $east_outputs
-# A rise flop's change is checked at the tx_clk rise that it causes, and a fall flop's at the fall.
-set_multicycle_path 0 -setup -rise_from [get_clocks scan_clk] -rise_to [get_clocks tx_clk]
-set_multicycle_path -1 -hold -rise_from [get_clocks scan_clk] -rise_to [get_clocks tx_clk]
-set_multicycle_path 0 -setup -fall_from [get_clocks scan_clk] -fall_to [get_clocks tx_clk]
-set_multicycle_path -1 -hold -fall_from [get_clocks scan_clk] -fall_to [get_clocks tx_clk]
-# A rise flop changes a lane only at tx_clk rises and a fall flop only at falls, so the opposite edges hold no data.
-set_false_path -rise_from [get_clocks scan_clk] -fall_to [get_clocks tx_clk]
-set_false_path -fall_from [get_clocks scan_clk] -rise_to [get_clocks tx_clk]
 
 # resets
 # The tester holds the resets inactive while the chains shift. They reach every register's asynchronous

@@ -33,16 +33,9 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["scan_out*", "reg_ack", "reg_rdata*"]
+name = ["scan_out*", "tx_clk", "tx_data*", "tx_frame", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-
-# the east lanes in shift mode, against tx_clk, which carries scan_clk there, in the functional window
-[[timing.port]]
-name = ["tx_data*", "tx_frame"]
-modes = ["shift"]
-output_ns = [0.6, -0.6]
-both_edges = true
 
 # scan_out in functional mode, which shows each chain's last flop and is not read; a quarter of the core_clk period
 [[timing.port]]
