@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff names checks clock-report lane-skew \
-	utilization scan-shift reset-fourstate gate-latency clean-flow
+	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault
 
 all: place
 
@@ -171,6 +171,60 @@ check-formal-fault:
 		> $(FORMAL)/clock_fault/sby.log
 	grep -q "DONE (FAIL" $(FORMAL)/clock_fault/sby.log
 	@echo "planted faults: the east pairing proof fails as it must"
+
+# proofs that four mutants of sign-off's draw, which the bench does not catch, change no output
+# Each miter holds the RTL against a copy with exactly that mutant, which the miter's .sby file reads from
+# $(MITERS)/rtl. A counterexample, an undecided proof or a time-out fails the target.
+MITERS := build/mutant_miters
+MITER_NAMES := east_root detector_reset east_reset core_seen
+
+mutant-rtl:
+	mkdir -p $(MITERS)/rtl
+	sed -e 's/^module iex_top #(/module iex_top_mutant #(/' \
+		-e "/^  iex_clock_mux u_rx_east_mux (/,/^  );/s/(test_mode),/(1'b0),/" rtl/iex_top.sv > $(MITERS)/rtl/east_root.sv
+	sed -e 's/^module iex_cp_detector (/module iex_cp_detector_mutant (/' \
+		-e "/^      lag_second_middle <= '0;$$/d" \
+		-e '/^      lag_second_middle <= lag_second_factor \* lagged_q_middle;$$/d' \
+		-e 's/^  logic               lag_subtract;$$/&\n\n  always_ff @(posedge clk) begin/' \
+		-e 's/@(posedge clk) begin$$/&\n    lag_second_middle <= lag_second_factor * lagged_q_middle;\n  end/' \
+		rtl/iex_cp_detector.sv > $(MITERS)/rtl/detector_reset.sv
+	sed -e 's/^module iex_reset_sync (/module iex_reset_sync_mutant (/' \
+		-e 's/^  assign rst_n = test_mode ? arst_n : release_n;$$/  assign rst_n = !test_mode ? arst_n : release_n;/' \
+		rtl/iex_reset_sync.sv > $(MITERS)/rtl/east_reset.sv
+	sed -e 's/^module iex_reset_sync (/module iex_reset_sync_mutant (/' \
+		-e "/^      meta <= 1'b[01];$$/d" \
+		-e "s/^  \/\/ scan drives every reset from its pin/  always_ff @(posedge clk) begin\n    meta <= 1'b1;\n  end\n\n&/" \
+		rtl/iex_reset_sync.sv > $(MITERS)/rtl/core_seen.sv
+	test "$$(diff rtl/iex_top.sv $(MITERS)/rtl/east_root.sv | grep -c "^> *.select   (1'b0),")" = 1
+	test "$$(diff rtl/iex_cp_detector.sv $(MITERS)/rtl/detector_reset.sv | grep -c '^[<>] .*lag_second_middle <=')" = 3
+	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/east_reset.sv | grep -c '^> .*!test_mode')" = 1
+	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/core_seen.sv | grep -c '^[<>] .*meta <= ')" = 3
+
+check-mutant-proofs: mutant-rtl
+	status=0; \
+	for miter in $(MITER_NAMES); do \
+		sby -f --prefix $(MITERS)/$$miter tests/formal/miter_$$miter.sby prove > $(MITERS)/$$miter.log 2>&1; \
+		grep -q "DONE (PASS, rc=0)" $(MITERS)/$$miter.log && echo "PASS $$miter" || { echo "FAIL $$miter"; status=1; }; \
+	done; exit $$status
+
+# Each miter must fail on a counterexample with its planted fault: a change that does reach an output, or for
+# core_seen the assumption on test_mode left out.
+check-mutant-proofs-fault: mutant-rtl
+	sed "/^  iex_clock_mux u_rx_east_mux (/,/^  );/s/(1'b0),/(1'b1),/" $(MITERS)/rtl/east_root.sv \
+		> $(MITERS)/rtl/east_root_fault.sv
+	sed -e 's/^module iex_cp_detector (/module iex_cp_detector_mutant (/' -e "/^        tag\[stage\] <= '0;$$/d" \
+		rtl/iex_cp_detector.sv > $(MITERS)/rtl/detector_reset_fault.sv
+	sed "s/^  assign rst_n = !test_mode ? arst_n : release_n;$$/  assign rst_n = test_mode ? arst_n : 1'b1;/" \
+		$(MITERS)/rtl/east_reset.sv > $(MITERS)/rtl/east_reset_fault.sv
+	grep -q "select   (1'b1)," $(MITERS)/rtl/east_root_fault.sv
+	! grep -q "tag\[stage\] <= '0;" $(MITERS)/rtl/detector_reset_fault.sv
+	grep -q "rst_n = test_mode ? arst_n : 1'b1;" $(MITERS)/rtl/east_reset_fault.sv
+	status=0; \
+	for miter in $(MITER_NAMES); do \
+		sby -f --prefix $(MITERS)/$$miter tests/formal/miter_$$miter.sby fault > $(MITERS)/$${miter}_fault.log 2>&1; \
+		grep -q "DONE (FAIL, rc=2)" $(MITERS)/$${miter}_fault.log && echo "planted fault: $$miter fails as it must" || \
+			{ echo "FAIL $$miter shows no counterexample with its planted fault"; status=1; }; \
+	done; exit $$status
 
 # setup at the slow corner, with placement parasitics
 timing: place
