@@ -70,7 +70,23 @@ Runs
      - 0
      - 0 router violations; sign-off DRC and LVS clean
      - 58,185 instances, 48.4% of the core
+   * - Closure trial, working tree (variant base)
+     - hold repair
+     - east outputs -0.51 at ss (forward cells removed at the floorplan); core_clk insertion 3.618 ns
+     - not recorded
+     - shift -4.53 from ideal port budgets; its repair broke func setup by -1.96
+     - not routed
+     - not routed
+     - 352 SRAM output buffers
+   * - Closure run of record, clean checkout (eb63fcd to e2a3ca5)
+     - global route, stopped
+     - +0.40 after hold repair (func, ff, placement parasitics); core_clk insertion 3.381 ns at ss
+     - not recorded
+     - +0.15 at ff (func); shift repaired with 104 buffers
+     - 133 (around u_hold0, u_hold2 and the read channel)
+     - not routed
+     - 412,179 um2 of cells, 48.9% of the core after placement
 
-Records: `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+Records: `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

@@ -1,0 +1,261 @@
+Closure pass
+============
+
+This pass answers the misses of the first full pass (`first_pass.rst <first_pass.rst>`_) at their causes, on the
+outline that the specification asks for, and builds the layout from the committed files alone. The run of record
+is ``make gds`` in a clean checkout (a git worktree with an empty build folder), restarted from the stage whose
+inputs changed at each of the commits named below. A trial run in the working tree came first, and its findings
+are listed where they decided something.
+
+Outline
+-------
+
+The first pass stood at 2.23 to 1, because the three hold-buffer macros stood in one column that fixed the core
+height at 1,490 um. The routed first pass showed that neither channel of that column could be narrowed. The routed
+wires across a cut at each channel mouth were counted from its DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel of the old column (height)
+     - Horizontal wires across the mouth (met1, met3)
+     - Usable tracks, about
+   * - South edge (48.7 um)
+     - 28, 26
+     - 93, 72
+   * - u_hold0 to u_hold1, the read channel (73.4 um), east mouth
+     - 123, 71
+     - 140, 108
+   * - u_hold1 to u_hold2, the write channel (73.4 um), west mouth
+     - 96, 86
+     - 140, 108
+   * - North edge (56.4 um)
+     - 9, 3
+     - 108, 83
+
+Both inner channels ran at 70 to 90% of their tracks at one mouth, so shrinking them to reach 2.5 to 1 (about
+147 um for all four) would have overflowed. u_hold2 therefore moved to the east end of the south row, beside
+u_hold0 and with its dout1 face toward the read channel, and the outline follows from the area alone (commit
+eb63fcd). The plan's change was reviewed from the statement of work and the changed plan alone before it was
+built; the findings are R20 to R27 of the review table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - First pass
+     - This pass
+   * - Core
+     - 3,344.20 x 1,501.44 um
+     - 3,522.68 x 1,425.28 um
+   * - Aspect ratio
+     - 2.23 to 1
+     - 2.47 to 1
+   * - Die area
+     - 5.109 mm2
+     - 5.112 mm2 (goal at most 5.15)
+   * - Starting utilization
+     - 46.0%
+     - 46.0%
+
+East ports and the forwarded clock
+----------------------------------
+
+Sign-off's report of the first pass took tx_clk's rise through the falling-edge flop of the tx_clk stage, whose xor
+makes the forwarded clock non-unate. tx_clk is now the east leaf forwarded through a delay cell (clkdlybuf4s25_1),
+a clkbuf_1 and an xor with one input tied low (rtl/iex_clock_forward.sv). Every arc of that path is positive
+unate, so each tx_clk edge comes from the same rx_clk edge. The two cells stand in for a lane flop's
+clock-to-output, measured with 6 fF of load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ns, rise / fall
+     - ss
+     - tt
+     - ff
+   * - sdfxtp_2 (rising lane flop), clock to Q
+     - 0.682 / 0.634
+     - 0.346 / 0.339
+     - 0.221 / 0.221
+   * - sdfrtn_1 (falling lane flop), clock to Q
+     - 0.737 / 0.676
+     - 0.399 / 0.357
+     - 0.271 / 0.244
+   * - clkdlybuf4s25_1 alone
+     - 0.520 / 0.515
+     - 0.292 / 0.294
+     - 0.194 / 0.205
+   * - clkdlybuf4s25_1 and clkbuf_1
+     - 0.665 / 0.655
+     - 0.369 / 0.367
+     - 0.245 / 0.251
+
+The delay cell alone left tx_clk ahead of the lanes by 0.11 to 0.28 ns at ss (review finding R20), so the
+clkbuf_1 was added. The lanes keep their DDR stage and are cleared by clear_n directly, since tx_clk no longer
+stops. The interface specification, the bench's tx_clk checks and the east-pairing proof follow the change.
+
+The trial run showed two flow faults on the way. The floorplan's timing repair removed the delay cell and the
+buffer as buffers (``rx_clk_stages/X -> u_tx/u_clk_out/u_out_xor/X`` in the path report), which left the east
+outputs at -0.51 ns at ss. The floorplan now keeps both cells from repair, and flow/supplies.tcl connects their
+supplies, which global_connect skips on such cells (the placement check caught it). In shift mode the hold repair
+put a delay cell on tx_clk's output, whose budget against scan_clk's mean arrival was 0.00 ns at ff. In shift mode
+tx_clk carries scan_clk, so it is now a generated clock there too, and the lanes keep their functional window
+against it (constraints/iex_shift.sdc). The shift-mode repair leaves the east stages alone.
+
+Gate-level shift run
+--------------------
+
+The first pass's gate-level run test=shift,seed=9 failed on the final netlist only. Shifting loads chain data into
+every scan flop, and the tx_clk stage's falling flop (flop 19 of chain 1) ended shift mode holding 1 with its
+rising flop at 0, so tx_clk stood high with both clocks low. The first rx_clk rise then made no tx_clk edge and the
+next fall lowered tx_clk, which the bench read as a fall without a rise. The synthesized netlist has no chains and
+ends shift mode with tx_clk low. Over seeds 1 to 40 on the old final netlist, 16 failed, each with the two flops
+unequal at the end of shift mode. The cause was the bench's expectation, not the netlist: the specification lets
+shifting leave every flop in an arbitrary state and leaves the block only through a reset.
+
+The forwarded tx_clk has no flops, so this failure cannot recur. The lane stages and their clear synchronizer still
+hold chain data after shift mode, so the bench no longer judges the lanes between the end of test mode and the
+third rising edge after the reset's release, as the interface's Test mode section allows. A stand-in for chain
+state, written into the RTL at the end of shift mode, failed the old rule in 120 of 160 runs and passes the new one,
+while lanes that never clear still fail.
+
+Static nets and SRAM outputs
+----------------------------
+
+test_mode and scan_en get H-trees of buf_8 built by flow/clock_tree.tcl (22 test_mode sinks on 12 leaf buffers;
+4,914 scan enables on 464 leaf buffers, in place of 449 buffers of earlier repair), and each scan_in pin a buffered
+route to its chain's head. In the trial, taps of 1,000 um for test_mode left 0.94 ns of slew on its tap nets at
+tt, and scan_in[0] slewed at 1.07 ns into the head of chain 0. Each of the 352 loaded SRAM output pins drives a
+buf_2 beside it.
+
+Clock trees
+-----------
+
+The wider core lengthened the H-tree. With taps of 700 um it took four levels, and core_clk insertion reached
+3.62 ns at ss after the tree (placement parasitics). With taps of 900 um it took three, but one tap net then fed 33
+group buffers and took 0.65 ns, leaving 3.54 ns. Groups of eight loads per tap buffer brought it to 3.381 ns, with
+0.438 ns of skew. The east-branch clusters are limited to 60 um and 16 sinks.
+
+Shift-mode hold
+---------------
+
+Hold is repaired in functional mode at ff and then in shift mode at ss and ff (flow/hold.tcl). The trial read the
+constraints before telling them that the tree was built, so the port budgets counted from ideal clocks. The shift
+repair then saw 4.5 ns hold misses from scan_in and rx_data into their first flops and put delay cells on the west
+capture paths, which broke functional setup there by 1.96 ns. With the budgets taken from the built tree, the run
+of record inserted 3 hold buffers in functional mode and 104 in shift mode.
+
+Global routing
+--------------
+
+The run of record (commit e2a3ca5 for routing; placement from eb63fcd, the tree from a2eb53b, whose changes to the
+earlier stages' inputs are nil) stopped in global routing with congestion::
+
+    met1            604188        131041           21.69%             2 /  0 / 47
+    met2            638537        110488           17.30%             0 /  1 / 22
+    met3            616809         53144            8.62%             4 /  1 / 49
+    met4            347354         13387            3.85%             1 /  1 / 15
+    Total          2206888        308060           13.96%             7 /  3 / 133
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage was 14% overall, and the overflows lie around the hold buffer, at x 2,760 to 3,443 um and y 420 to 518 um:
+along the top faces of u_hold0 and u_hold2 and in the read channel. The congestion report names the write data
+(hold_din0), cells of u_excision, u_tx's read path and the buffered dout1 nets together in those tiles. The placer put
+excision logic into the read channel and the gap between the two south macros, so the write data of u_hold1 and the
+read data share the channel. Not done: a soft blockage over the read channel and the gap, and an edge tile row at
+u_hold0's top face (469.2 um is a tile edge, and 420.9 to 427.8 um inside the macro carries a clock tap's wire). The
+next run starts there.
+
+Not run in this pass: detailed routing, GDS, sign-off on the new layout, and the project's routed checks (clock report,
+lane skew at ss, tt and ff, utilization at the end, scan shift, four-state reset and gate-level latency). The sign-off
+figures of the first pass describe the old tx_clk stage and floorplan and are kept in first_pass.rst only.
+
+Mutant miters
+-------------
+
+Four mutants of sign-off's draw survive the bench and were argued to change no output. Each now has a miter in
+tests/formal/. The miter holds the RTL against a copy with exactly that mutant. The target mutant-rtl writes the copy
+from the RTL with sed and checks the changed lines. The mutated copy then takes the place of the original module
+in the miter. `make check-mutant-proofs` runs the four proofs, and any counterexample, undecided proof or time-out
+fails it. `make check-mutant-proofs-fault` runs each miter once with a planted fault, and each must fail on a
+counterexample.
+
+Every miter runs under sby with multiclock on. The clocks, resets, test_mode and data inputs are free at every
+solver step, and both copies start from zeros, as sign-off's own proofs do. Logic that the mutant cannot reach is
+shared between the copies, wired as in iex_top. The SRAM macros are cut points. Their read data are free and equal
+in both copies, and the miter asserts that both copies send equal requests. A FIFO flag that no mutated signal
+reaches is a free input. The results below come from commit e2a3ca5 with a clean rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 24 12 12
+
+   * - Mutant
+     - Miter
+     - Compared
+     - Assumptions
+     - Result (sby)
+     - Planted fault
+   * - 16 (17 in the fresh draw), S of u_rx_east_mux stuck at 0
+     - miter_east_root.sv: two whole iex_top, abc pdr
+     - the east root clock rx_clk_east, which every east sink hangs on
+     - none
+     - proved, 3 s
+     - S stuck at 1, fails at step 0
+   * - 24 (25 in the fresh draw), u_detector.lag_second_middle never reset
+     - miter_detector_reset.sv: two iex_cp_detector behind the shared core root, stream reset synchronizer,
+       sequencer and clock gate, smtbmc with yices, 3-step induction
+     - out_valid, out_metric, out_index, out_sweep, and the requests to u_lag_lo, u_lag_hi and u_movsum
+     - test_mode falls only while rx_rst_n and core_rst_n are low (the Cochem-IEX interface, section Test mode).
+       The stream reset's source stays low over two rising edges of the core root (the specification, section
+       Resets and stream restart, at least 130.2 ns, against periods of 12.5 ns and 40 ns in section Clocks and
+       modes).
+     - proved, 683 s
+     - the detector's tags hold through a stream reset, fails at step 3
+   * - 96, the test_mode select of u_rx_east_rst_sync inverted
+     - miter_east_reset.sv: two east reset synchronizers and two iex_tx behind the shared roots, west receiver,
+       west synchronizers and clear synchronizer, abc pdr
+     - tx_clk, tx_data, tx_frame, and the read requests to the hold buffer
+     - test_mode falls only while rx_rst_n and core_rst_n are low (the Cochem-IEX interface, section Test mode)
+     - proved, 5 s
+     - the east read pipeline never reset in func mode, fails on tx_frame at step 46
+   * - 107, u_core_seen_rst_sync.meta never reset
+     - miter_core_seen.sv: two core-seen synchronizers and two iex_rx behind the shared west root and the other
+       two west synchronizers, abc pdr
+     - wr_valid, wr_word, rd_slot, rd_valid, rd_first
+     - test_mode falls only while rx_rst_n and core_rst_n are low (the Cochem-IEX interface, section Test mode)
+     - proved, 19 s
+     - the assumption left out, fails at step 5
+
+`make check-mutant-proofs` took 11 min 53 s and `make check-mutant-proofs-fault` 18 s. The detector's induction
+takes nearly all of it, so the targets are not part of `make ci`.
+
+The miters of mutants 24 and 107 carry extra assertions on internal state, the equality of every register of the
+two copies and the order in which the synchronizers release, because the proofs do not close on the outputs alone.
+The planted faults of those two miters are caught by these assertions first. Run once without them as a bounded
+check, the detector's tag fault reached out_valid at step 23 (1,374 s). Without the test_mode assumption, the
+core-seen miter shows the mutant's receiver counting one accepted sample early when test_mode falls within two rx_clk
+edges of core_rst_n's release in test mode. That reaches rd_valid only about 1,400 samples later, which no bounded run here
+reaches.
+
+The arguments needed more than they said in two places. The detector's argument holds in func mode through the
+synchronizer alone, but in test mode the stream reset comes straight from the pins, and it needs both assumptions
+above. Without them a test-mode reset with no gated edge would leave a stale value, although a counterexample needs
+1,024 samples first and is not shown. The argument for 96 did not need its assumption. The same miter with the
+assumption removed also proved (5 s, once, not from make), on the working tree of commit 20c8bc6 and again on
+e2a3ca5.
+
+A fresh draw (`signoff run signoff/iex.toml --only mutants -j 2`, 499 s, commit e2a3ca5) gives the same descriptions.
+The numbers of the first two moved to 17 and 25, and 96 and 107 kept theirs. It also lists a survivor that the first
+pass did not have: 100, bit 6 of the saturated branch of u_rx.run_next stuck at 1 (rtl/iex_rx.sv:87). Control logic
+now catches 16 of 20 against a bar of 14, and all modules 28 of 30 against a bar of 26. Mutants 22 and 28 were set
+aside by rule and redrawn.
+
+Weaknesses of the miters:
+
+* The cones of 24, 96 and 107 are wired by hand as iex_top wires them. A change of that wiring in iex_top does not
+  reach them.
+* Both copies start from zeros, not from any equal state.
+* Macro read data and the FIFO flags are free, which covers every value the design can give, but the miters prove
+  nothing about the macros themselves.

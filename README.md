@@ -13,39 +13,38 @@ macros, five clocks (rx_clk, tx_clk, core_clk, reg_clk, scan_clk) and two modes 
 in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed block](runs/layout_final.png)
+![Placed block](runs/layout_place.png)
 
-The picture shows the routed block of the first full pass (`make picture` with PICTURE_ROUTING set): the lag line in
-the north row and the polyphase history, moving-sum window and timing histogram in the south row of the west half,
-the three hold-buffer macros in the east column, and the core logic in the middle band.
+The picture shows the placed block of the current design (`make picture`): the lag line in the north row, the
+polyphase history, moving-sum window and timing histogram in the south row of the west half, the hold buffer in the
+east (u_hold2 and u_hold0 side by side over the south edge channel, u_hold1 over u_hold0 across the read channel),
+and the core logic in the middle band.
 
 ## Status
 
-The block is **not signed off**. The first full pass has taken it through scan insertion, the planned clock trees,
-routing and GDS, and the full sign-off has run on the routed database in both modes
-([runs/first_pass.rst](runs/first_pass.rst)). Sign-off reports SIGNOFF FAIL. The open items are east-lane timing
-under the timer's view of the forwarded clock, hold of functional paths between trees in shift mode, slew on the
-test_mode net and SRAM output loads, and one gate-level bench run that leaves shift mode. Each is listed with its
-figure in [signoff/pending](signoff/pending) and below. The RTL is frozen at commit 5149cf7.
+The block is **not signed off**, and the current design has **no routed layout**. The first full pass routed an
+earlier design and ran the full sign-off on it, with SIGNOFF FAIL ([runs/first_pass.rst](runs/first_pass.rst)). The
+closure pass ([runs/closure.rst](runs/closure.rst)) changed the causes of its misses: tx_clk is now forwarded as a
+clock path, u_hold2 stands beside u_hold0 so that the outline is 2.47 to 1, test_mode, scan_en and scan_in have
+buffer trees, every SRAM output has a buffer, and hold is repaired in both modes. Its run of record, `make gds` in a
+clean checkout, stopped in global routing with 133 overflows around the hold buffer. Every open item is in
+[signoff/pending](signoff/pending) with its figure. The RTL changed after the freeze at 5149cf7, in the east output
+stage (commit eb63fcd), because sign-off's report traced tx_clk through the old stage's falling flop.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | registers +0.842 ns at ss with extracted parasitics (0.4 ns uncertainty, 5% derate); the east ports miss, -0.408 ns, see pending | [first pass](runs/first_pass.rst) | b84042f |
-| Hold at ss and ff, 50 ps uncertainty | registers +0.601 ns at ss and +0.138 ns at ff in func; east ports -0.598 ns at ss and shift-mode paths between trees -0.336 ns at ss, see pending | [first pass](runs/first_pass.rst) | b84042f |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.402 ns and 3.449 ns at ss, with sign-off's parasitics (`make clock-report`) | [first pass](runs/first_pass.rst) | b84042f |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.312 ns and 1.279 ns at ss | [first pass](runs/first_pass.rst) | b84042f |
-| West capture delays within 0.8 ns across lanes | 0.306 ns (late) and 0.330 ns (early) over both edges at ss; 0.007 ns within one edge (`make lane-skew`) | [first pass](runs/first_pass.rst) | b84042f |
-| East lanes within 0.6 ns of tx_clk | -0.411 to +0.288 ns at ss, -0.129 to +0.064 ns at ff, each lane against the tx_clk stage on its own edge (`make lane-skew`); sign-off's timing of the same ports misses, see pending | [first pass](runs/first_pass.rst) | b84042f |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases, at ss and ff, with SDF from sign-off's parasitics (`make gate-latency`); Icarus runs no timing checks | [first pass](runs/first_pass.rst) | b84042f |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | b84042f |
-| Static IR drop 3% per rail, 8 mW per SRAM | VDD 0.30% (5.34 mV), VSS 0.27% (4.77 mV), fed at the strap ends on all four edges | [first pass](runs/first_pass.rst) | b84042f |
-| Signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4; sign-off's routing check passes | [first pass](runs/first_pass.rst) | b84042f |
-| About 38,000 placed cells | 58,185 instances in the final netlist (1,358 of them antenna diodes, eight macros) and 48,027 after synthesis, at 16 channels, the fewest the specification allows | [first pass](runs/first_pass.rst) | b84042f |
-| Outline about 2.5:1 at 46% starting utilization | 3,354.3 x 1,523.2 um die (2.2:1, since the hold-buffer column sets the height) at 46.0%; 48.4% at the end (`make utilization`) | [first pass](runs/first_pass.rst) | b84042f |
-
-The routed database of the first pass was placed before commit 5e5b1df moved the west capture flops to the core's
-edge (one capture flop stood 30.7 um from its pin against the plan's 30 um), and its net names were corrected by
-flow/names.tcl after the flow. A rebuild from the current files differs from it in those two points.
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | not timed on the current design after routing; first pass (old design): registers +0.842 ns at ss | [closure](runs/closure.rst), [first pass](runs/first_pass.rst) | b84042f |
+| Hold at ss and ff, 50 ps uncertainty | current design after hold repair, placement parasitics: +0.15 ns at ff (func); shift mode repaired at ss and ff | [closure](runs/closure.rst) | a2eb53b |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.438 ns and 3.381 ns at ss after the tree, placement parasitics (`flow/clock_report.tcl` on 4_cts.odb) | [closure](runs/closure.rst) | a2eb53b |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.286 ns at ss after the tree, placement parasitics | [closure](runs/closure.rst) | a2eb53b |
+| West capture delays within 0.8 ns across lanes | not measured on the current design; first pass 0.33 ns at ss | [first pass](runs/first_pass.rst) | b84042f |
+| East lanes within 0.6 ns of tx_clk at every corner | not measured on the current design; `make lane-skew` reports every lane and edge at ss, tt and ff | [closure](runs/closure.rst) | e2a3ca5 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 in every RTL bench run; gate level not run on the current design (first pass: 1,408 at all eight phases) | sign-off bench | 94c1391 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 94c1391 |
+| Static IR drop 3% per rail, 8 mW per SRAM | not run on the current design; first pass VDD 0.30%, VSS 0.27% | [first pass](runs/first_pass.rst) | b84042f |
+| Signals on met1 to met4, grid on met4 and met5 | routing layers set to met1 to met4; global routing overflows (133) | [closure](runs/closure.rst) | e2a3ca5 |
+| About 38,000 placed cells | 412,179 um2 of cells after placement at 16 channels, the fewest the specification allows (first pass: 58,185 instances in the final netlist) | [closure](runs/closure.rst) | eb63fcd |
+| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0%; die 3,532.80 x 1,447.04 um (5.11 mm2, goal at most 5.15) | [closure](runs/closure.rst) | eb63fcd |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -66,12 +65,15 @@ The test command is
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
 lock,design,bench,coverage,mutants` (eleven bench runs of about 11 s together; 99.9% of lines and 99.6% of branches;
-28 of 30 mutants caught over all modules and 17 of 20 in control logic), the proof of the east lanes' edge pairing
+28 of 30 mutants caught over all modules and 16 of 20 in control logic), the proof of the east lanes' edge pairing
 (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement with scan (which stops on
 an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan, scan and utilization checks, each also run on planted faults
 (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took 33 minutes on
 this machine, most of it in global placement.
+
+`make check-mutant-proofs` proves that four surviving mutants change no output (about 12 minutes, outside CI), and
+`make check-mutant-proofs-fault` shows each of those miters failing on a planted change.
 
 `make signoff` builds everything to GDS, runs `signoff run signoff/iex.toml`, and then the project's own checks
 (`make checks`): the clock skew and insertion report, the per-lane skew report, utilization against the
