@@ -58,7 +58,7 @@ set start [expr {100.0 * $synthesized_area / $core_area}]
 puts [format "starting utilization %.1f%%" $start]
 check {abs($start - 46.0) <= 1.0} {starting utilization [format %.1f $start]% is not 46%}
 
-# The core is 2.5 to 1 unless the hold-buffer column needs more height: two macros, a 70 um channel between
+# The core is 2.5 to 1 unless the hold-buffer column needs more height: two macros, a 138 um channel between
 # them, 40 um at the edges and up to 6.9 um of alignment each. Aligning the top edge adds at most 30 um.
 set hold_height 0.0
 foreach inst [$block getInsts] {
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     set hold_height [um [[$inst getMaster] getHeight]]
   }
 }
-set column_height [expr {2 * $hold_height + 70.0 + 2 * 40.0 + 2 * 6.9}]
+set column_height [expr {2 * $hold_height + 138.0 + 2 * 40.0 + 2 * 6.9}]
 set planned_height [expr {max(sqrt($synthesized_area / 0.46 / 2.5), $column_height)}]
 check {$core_height >= $planned_height && $core_height <= $planned_height + 30.0} \
   {core height [format %.1f $core_height] um is not the planned [format %.1f $planned_height] um}
@@ -126,8 +126,8 @@ if {[dict exists $srams u_hold2]} {
   lassign [edges u_hold0] x0 - - -
   lassign [edges u_hold2] - - x5 -
   check {$y0 - $bottom >= 40.0 && $top - $y3 >= 40.0} {hold-buffer edge channels are under 40 um}
-  check {$y2 - $y1 >= 70.0} {the read channel between u_hold0 and u_hold1 is under 70 um}
-  check {abs($y4 - $y0) < 0.01 && $x0 - $x5 >= 60.0} {u_hold2 does not stand beside u_hold0, 60 um west of it}
+  check {$y2 - $y1 >= 138.0} {the read channel between u_hold0 and u_hold1 is under 138 um}
+  check {abs($y4 - $y0) < 0.01 && $x0 - $x5 >= 89.69} {u_hold2 does not stand beside u_hold0, 89.7 um west of it}
 }
 
 # keep-outs: no cell in a macro's halo, and a soft blockage in each channel between row macros

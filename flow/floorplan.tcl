@@ -48,9 +48,14 @@ proc place_sram {inst x y orientation} {
 set_dont_touch [get_cells {u_tx/u_clk_out/u_delay u_tx/u_clk_out/u_buffer}]
 
 # channel widths
+# The hold buffer's read channel and the gap west of u_hold0 are whole tiles of the global router's 6.9 um grid
+# (20 and 13). At 70 um and 60 um the global route overflowed by 133 tracks
+# at the west mouth of the read channel, where u_hold2's dout1 wires turn east and the port 0 control of
+# u_hold0 and the port 1 address of u_hold2 turn into the gap.
 set gap 60.0
 set column_strip 80.0
-set column_channel 70.0
+set column_channel 138.0
+set hold_gap 89.7
 set branch_channel 40.0
 set south_channel 40.0
 
@@ -85,16 +90,21 @@ set south_row_end [expr {$x - $gap}]
 # u_hold0, flipped, so that all three dout1 faces line the rx_clk read channel. Port 0 of u_hold0 and u_hold2
 # faces the south edge channel, and that of u_hold1 the open core above it.
 lassign [size_of [dict get $srams u_hold0]] hold_width hold_height
-set column_left [expr {round(($core_right - $column_strip - $hold_width) / 0.46) * 0.46}]
+# The west and east edges of the hold-buffer macros lie on the tile grid too (the macro is 99 tiles wide), so
+# that no tile column beside the gap is covered in part.
+set column_left [expr {round(floor(($core_right - $column_strip - $hold_width) / 6.9) * 6.9 * 200) / 200.0}]
 set hold_bottom [aligned_bottom [expr {$core_bottom + $south_channel}] $hold_height]
 place_sram [dict get $srams u_hold0] $column_left $hold_bottom R0
-set hold2_left [expr {floor(($column_left - $gap - $hold_width) / 0.46) * 0.46}]
+set hold2_left [expr {round(($column_left - $hold_gap - $hold_width) * 200) / 200.0}]
 place_sram [dict get $srams u_hold2] $hold2_left $hold_bottom R0
 set read_bottom [expr {$hold_bottom + $hold_height}]
 set hold1_bottom [aligned_bottom [expr {$read_bottom + $column_channel}] $hold_height]
 place_sram [dict get $srams u_hold1] $column_left $hold1_bottom MX
 if {$hold1_bottom + $hold_height > $core_top - $south_channel} {
   error "u_hold1 leaves less than $south_channel um to the north edge"
+}
+if {abs(fmod($column_left + 0.005, 6.9)) > 0.01 || abs(fmod($hold2_left + $hold_width + 0.005, 6.9)) > 0.01} {
+  error "the hold-buffer macros' side edges are off the 6.9 um tile grid"
 }
 if {$hold2_left < $south_row_end + $gap} {
   error "u_hold2 overlaps the south row"

@@ -24,11 +24,11 @@ if {$hold_height == 0.0} {
 }
 
 # core at 46% utilization and 2.5 to 1, no lower than the hold-buffer column
-# The column stacks two macros around a 70 um channel, with 40 um channels at the edges. Aligning each macro's
+# The column stacks two macros around a 138 um channel, with 40 um channels at the edges. Aligning each macro's
 # top edge can raise it by up to 6.9 um.
 set utilization 0.46
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set column_height [expr {2 * $hold_height + 70.0 + 2 * 40.0 + 2 * 6.9}]
+set column_height [expr {2 * $hold_height + 138.0 + 2 * 40.0 + 2 * 6.9}]
 set core_height [expr {max(sqrt($core_area / 2.5), $column_height)}]
 set core_width [expr {$core_area / $core_height}]
 
