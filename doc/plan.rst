@@ -979,8 +979,8 @@ Floorplan
 The outline is long from west to east and sized so that cells and macros fill 46% of the core at the start.
 flow/outline.tcl derives it from the synthesized netlist. The core area is the synthesized cell and macro area
 divided by 0.46, and the core height is the larger of the height at 2.5 to 1 and the height of the hold-buffer
-column. The column holds two macros of 416.54 um around a 70 um channel, an edge channel of at least 40 um at each
-end, and 6.9 um for each macro, by which the alignment of its top edge can raise it. At 997 um it does not bind.
+column. The column holds two macros of 416.54 um around a 138 um channel, an edge channel of at least 40 um at each
+end, and 6.9 um for each macro, by which the alignment of its top edge can raise it. At 1,065 um it does not bind.
 
 The core edges then move up to the 2.72 um row grid. The south edge is the first row line at which the top edges of
 the south row's flush macros lie 0.8 to 1.5 um above a multiple of 6.9 um, which is four rows from the die's
@@ -1001,6 +1001,13 @@ holds about 140 usable met1 tracks and 108 met3 tracks. At the east mouth of the
 wires crossed. The edge channels carried 54 wires at the south and 12 at the north. u_hold2 therefore leaves the
 column and stands at the east end of the south row, beside u_hold0, and the outline follows from the area alone.
 
+In that arrangement, with a 70 um read channel and a 60 um gap, the global route overflowed by 133 tracks, all at
+the west mouth of the read channel and the top of the gap (x 2,746 to 2,830 um, y 414 to 560 um). There u_hold2's
+dout1 wires turn east, and the port 0 control of u_hold0 and the port 1 address of u_hold2 turn south into the
+gap. The read channel is therefore 138 um (20 tiles) and the gap 89.7 um (13 tiles). The column does not set the
+core height, so neither costs area. The side edges of the hold-buffer macros lie on the tile grid as well, since
+the macro is exactly 99 tiles wide.
+
 The macros line the north and south edges, with port 0 facing a middle band that carries the data from west to
 east. North-row macros are placed R0 and south-row macros MX, because port 0 pins lie on the bottom and west sides
 of an unflipped macro. Only flips are used, because a rotated macro's met4 supply pins would run parallel to the
@@ -1020,13 +1027,13 @@ met5 straps.
      - u_branch (MX, over a 40 um channel for its port 1 read registers), u_movsum and u_histogram (MX), flush
        with the south edge
    * - South row, east end
-     - u_hold2 (R0) over a 40 um channel, 60 um west of u_hold0
+     - u_hold2 (R0) over a 40 um channel, 89.7 um west of u_hold0
    * - Middle band
      - FIFO read side, polyphase filter, FFT, detector, timing loop
    * - North-east region
      - register file under the reg pins, excision engine and track logic
    * - East column
-     - u_hold0 (R0) over a 40 um channel and u_hold1 (MX) over the 70 um read channel
+     - u_hold0 (R0) over a 40 um channel and u_hold1 (MX) over the 138 um read channel
    * - East strip, 80 um
      - output registers, DDR output stages, tx pins
    * - South edge, middle
@@ -1037,7 +1044,7 @@ over the south edge channel, R0, with their dout1 faces north, and u_hold1 stand
 face south. The channel between u_hold0 and u_hold1 is the rx_clk read channel, u_hold2's dout1 face opens onto
 the core at its west mouth, and the tx pins face its east mouth. Port 0 of u_hold0 and u_hold2 faces the south
 edge channel, and that of u_hold1 the open core north of it, toward the excision engine. The port 1 address pins
-of u_hold2 and the port 0 control pins of u_hold0 face each other across a 60 um gap. Port 1's pins do not all lie
+of u_hold2 and the port 0 control pins of u_hold0 face each other across an 89.7 um gap. Port 1's pins do not all lie
 on one face. addr1[2:6] and csb1 lie on the east face, addr1[0:1] and clk1 on the top face beside dout1, and
 addr1[7:8] on the bottom face, 66 um from the east edge. In R0 those two address wires enter the south edge
 channel from the east, and in MX (u_hold1) they face the open core. The read registers of each
