@@ -21,7 +21,8 @@ proc is_buffer {inst} {
     return 0
   }
   return [expr {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master] ||
-    [string match sky130_fd_sc_hd__clkdlybuf* $master]}]
+    [string match sky130_fd_sc_hd__clkdlybuf* $master] || [string match sky130_fd_sc_hd__dlygate* $master] ||
+    [string match sky130_fd_sc_hd__dlymetal* $master]}]
 }
 
 # buffers on a net back to the first driver that is not a buffer

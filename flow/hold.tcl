@@ -35,16 +35,38 @@ report_worst_slack -max
 
 # In shift mode the tester ignores the east outputs, and a hold buffer there would sit in tx_clk's forwarded path
 # or between a lane's xor and its pin, which must match tx_clk in func mode. Their nets stay as they are.
+# The nets between a stage's xor and its pin are found by walking back through the buffers that placement put
+# on the way.
 if {$::env(MODE) eq "shift"} {
   set east_nets [get_nets -of_objects [get_pins -of_objects [get_cells {u_tx/u_clk_out/* u_tx/u_frame_out/* \
     u_tx/g_lane*.u_data_out/*}]]]
-  set east_nets [concat $east_nets [get_nets {tx_*}]]
   set_dont_touch $east_nets
+  set port_nets {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {![string match tx_* [$term getName]]} {
+      continue
+    }
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+      lappend port_nets $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match */u_out_xor [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach net $port_nets {
+    $net setDoNotTouch 1
+  }
 }
 
 repair_timing -hold -hold_margin 0.1 -verbose
 if {$::env(MODE) eq "shift"} {
   unset_dont_touch $east_nets
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
 }
 detailed_placement
 check_placement
