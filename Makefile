@@ -251,21 +251,6 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/runs/layout_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# hand-off views: GDS, abstract LEF, a timing model per corner, netlist, sign-off's SPEFs and the constraints of both
-# modes
-# Each timing model is written in a session of its own, since with both corners loaded the fast model takes the
-# slow corner's delays.
-HANDOFF := build/handoff
-handoff: gds
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(RESULTS)/iex_top_$$corner.lib $(HANDOFF)/iex_top_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/iex_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/
-	cp $(PARASITICS)/*.spef $(HANDOFF)/
-	cp constraints/iex_func.sdc constraints/iex_shift.sdc $(HANDOFF)/
-
 # A database whose nets share names with cells gets the nets renamed, and its netlist written again. The database of
 # the first full pass needed this; the clock-tree script now avoids such names.
 names:
@@ -327,3 +312,5 @@ reset-fourstate:
 
 clean-flow:
 	rm -rf $(WORK)
+
+include flow/model.mk flow/handoff.mk flow/reports.mk

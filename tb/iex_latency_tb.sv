@@ -57,7 +57,11 @@ module iex_latency_tb;
   string vectors = "tests/cases/quiet";
   string sdf_file = "";
   int    phase = 0;
+  int    offset_ps = -1;
   int    slots = 144;
+  int    calibration_writes = 0;
+  bit    calibration_done = 1'b0;
+  real   core_offset = 0.0;
 
   // errors
   int errors = 0;
@@ -106,7 +110,7 @@ module iex_latency_tb;
   endtask
 
   // clocks
-  // core_clk rises phase/8 of its period after an rx_clk rising edge.
+  // core_clk rises phase/8 of its period after an rx_clk rising edge, or offset_ps after it where given.
   initial begin
     #(RX_START - RX_PERIOD / 2.0);
     forever begin
@@ -118,7 +122,7 @@ module iex_latency_tb;
   end
 
   task automatic core_clock();
-    #(RX_START + CORE_PERIOD * phase / 8.0);
+    #(RX_START + core_offset);
     forever begin
       core_clk = 1'b1;
       #(CORE_PERIOD / 2.0);
@@ -245,6 +249,7 @@ module iex_latency_tb;
     slot = edge_number - stream_edge0 - LATENCY;
     if ($isunknown(word)) begin
       x_words = x_words + 1;
+      if (slot >= 0 && slot < slots) $display("GATE word slot %0d latency unknown matches 0", slot);
       fail($sformatf("unknown lanes %09h at rx edge %0d", word, edge_number));
       return;
     end
@@ -265,10 +270,12 @@ module iex_latency_tb;
     end
     if (hits == 0) begin
       unmatched_words = unmatched_words + 1;
+      $display("GATE word slot %0d latency none matches 0", slot);
       fail($sformatf("slot %0d: port %09h, model %09h, no model word within %0d periods", slot, word, out_words[slot], WINDOW));
       return;
     end
     latency = LATENCY - nearest;
+    $display("GATE word slot %0d latency %0d matches %0d", slot, latency, hits);
     if (hits == 1) unique_words = unique_words + 1;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
@@ -302,18 +309,123 @@ module iex_latency_tb;
   end
 `endif
 
+  // write pointer crossing
+  // The runner names the first synchronizer stage of the FIFO's write pointer and the lowest bit of the read
+  // count, which toggles at every pop. Each change of the write pointer at that stage is listed with the core_clk
+  // edge whose flop took it, its margin before that edge at the flop's pins, and whether the read pointer moved
+  // at that edge or the next. The core takes the word at the edge before the read pointer moves.
+`ifdef CROSSING_D
+  localparam int WRITES = 4096;
+  localparam int EDGES = 16384;
+
+  wire [3:0] crossing_d = `CROSSING_D;
+  wire [3:0] crossing_q = `CROSSING_Q;
+  wire [3:0] crossing_clk = `CROSSING_CLK;
+  wire       read_count = `READ_COUNT;
+  wire       read_clk = `READ_CLK;
+
+  int   writes = 0;
+  int   read_edges = 0;
+  bit   popped [EDGES];
+  int   write_rx_edge [WRITES];
+  real  write_rx_time [WRITES];
+  int   write_bit [WRITES];
+  bit   write_rising [WRITES];
+  real  write_time [WRITES];
+  real  write_after [WRITES];
+  int   capture_edge [WRITES];
+  real  capture_time [WRITES];
+  real  capture_insertion [WRITES];
+  real  core_rise_time = 0.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  always @(posedge read_clk) read_edges = read_edges + 1;
+
+  always @(read_count) begin
+    if ((read_count === 1'b0 || read_count === 1'b1) && measuring && read_edges < EDGES) popped[read_edges] = 1'b1;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_crossing
+    int   edges = 0;
+    real  edge_time = 0.0;
+    real  edge_insertion = 0.0;
+    int   pending = -1;
+    logic level = 1'bx;
+
+    always @(posedge crossing_clk[i]) begin
+      edges = edges + 1;
+      edge_time = $realtime;
+      edge_insertion = $realtime - core_rise_time;
+    end
+
+    // A change from or to an unknown level belongs to the reset and is not a write. Icarus gives $isunknown
+    // wrong results here, so the levels are compared one by one.
+    always @(crossing_d[i]) begin
+      if ((level === 1'b0 || level === 1'b1) && (crossing_d[i] === 1'b0 || crossing_d[i] === 1'b1) && writes < WRITES
+          && measuring) begin
+        pending = writes;
+        write_rx_edge[writes] = rx_edge;
+        write_rx_time[writes] = rx_rise_time;
+        write_bit[writes] = i;
+        write_rising[writes] = crossing_d[i];
+        write_time[writes] = $realtime;
+        write_after[writes] = $realtime - edge_time;
+        capture_edge[writes] = -1;
+        writes = writes + 1;
+        if (calibration_writes > 0 && writes >= calibration_writes) calibration_done = 1'b1;
+      end
+      level = crossing_d[i];
+    end
+
+    always @(crossing_q[i]) begin
+      if (pending >= 0 && crossing_q[i] === write_rising[pending]) begin
+        capture_edge[pending] = edges;
+        capture_time[pending] = edge_time;
+        capture_insertion[pending] = edge_insertion;
+        pending = -1;
+      end
+    end
+  end
+
+  task automatic report_crossings();
+    for (int n = 0; n < writes; n++) begin
+      if (capture_edge[n] < 0) begin
+        $display("GATE crossing write %0d rx edge %0d at %0.4f bit %0d %s change %0.4f after %0.4f capture none",
+                 n, write_rx_edge[n], write_rx_time[n], write_bit[n], write_rising[n] ? "rise" : "fall",
+                 write_time[n], write_after[n]);
+        continue;
+      end
+      $display("GATE crossing write %0d rx edge %0d at %0.4f bit %0d %s change %0.4f after %0.4f capture edge %0d at %0.4f insertion %0.4f margin %0.4f pop %0d load %0d",
+               n, write_rx_edge[n], write_rx_time[n], write_bit[n], write_rising[n] ? "rise" : "fall", write_time[n],
+               write_after[n], capture_edge[n], capture_time[n], capture_insertion[n],
+               capture_time[n] - write_time[n], popped[capture_edge[n]], popped[capture_edge[n] + 1]);
+    end
+    $display("GATE crossing edges %0d %0d %0d %0d read %0d", g_crossing[0].edges, g_crossing[1].edges,
+             g_crossing[2].edges, g_crossing[3].edges, read_edges);
+  endtask
+`else
+  task automatic report_crossings();
+  endtask
+`endif
+
   // run
   initial begin
     void'($value$plusargs("vectors=%s", vectors));
     void'($value$plusargs("sdf=%s", sdf_file));
     void'($value$plusargs("phase=%d", phase));
     void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("offset_ps=%d", offset_ps));
+    void'($value$plusargs("calibrate=%d", calibration_writes));
+    core_offset = offset_ps >= 0 ? offset_ps / 1000.0 : CORE_PERIOD * phase / 8.0;
     if (sdf_file != "") begin
       $sdf_annotate(sdf_file, dut);
       $display("GATE delays from %s", sdf_file);
     end
     load_vectors();
-    $display("GATE phase %0d, core_clk %0.4f ns after rx_clk, %0d slots", phase, CORE_PERIOD * phase / 8.0, slots);
+    $display("GATE phase %0d, core_clk %0.4f ns after rx_clk, %0d slots", phase, core_offset, slots);
+    $display("GATE clocks rx_clk rises at %0.4f ns every %0.4f ns, core_clk at %0.4f ns every %0.4f ns", RX_START,
+             RX_PERIOD, RX_START + core_offset, CORE_PERIOD);
     fork
       core_clock();
       reg_clock();
@@ -333,11 +445,26 @@ module iex_latency_tb;
     $display("GATE rx reset released at %0.3f ns, index 0 at rx edge %0d", $realtime, stream_edge0);
 
     measuring = 1'b1;
+    if (calibration_writes > 0) calibrate();
     wait (rx_edge >= stream_edge0 + LATENCY + slots + 1);
     @(negedge rx_clk);
     #(RX_PERIOD / 2.0);
     finish();
   end
+
+  // A calibration run stops once the write pointer has changed calibration_writes times, and a few core cycles
+  // later, when the last change has passed the synchronizer.
+  task automatic calibrate();
+`ifndef CROSSING_D
+    fail("calibration asked without the crossing probe");
+    finish();
+`endif
+    wait (calibration_done);
+    #(CORE_PERIOD * 4.0);
+    report_crossings();
+    $display("GATE CALIBRATION DONE");
+    $finish;
+  endtask
 
   task automatic finish();
     if (words != slots) fail($sformatf("%0d words measured, %0d expected", words, slots));
@@ -351,6 +478,7 @@ module iex_latency_tb;
 `ifdef PROBE_INPUT
     $display("GATE probe wire %0.4f %0.4f cell %0.4f %0.4f ns", wire_min, wire_max, cell_min, cell_max);
 `endif
+    report_crossings();
     if (errors == 0) $display("GATE PASS");
     else $display("GATE FAIL: %0d errors", errors);
     $finish;

@@ -1,0 +1,60 @@
+# hand-off views from the final database
+# The timing models come from the timing-model target, and the SPEFs from sign-off's extraction.
+HANDOFF ?= build/handoff
+MODEL_DIR ?= build/model
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff check-lef check-lef-fault
+
+CHECK_LEF = DATABASE=$(RESULTS)/6_final.odb LEF=$(HANDOFF)/iex_top.lef $(OPENROAD) flow/check_lef.tcl
+
+handoff: gds timing-model
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(LOGS)
+	DATABASE=$(RESULTS)/6_final.odb LEF=$(HANDOFF)/iex_top.lef NETLIST=$(HANDOFF)/iex_top.v \
+		SIMULATION_NETLIST=$(HANDOFF)/iex_top_simulation.v $(OPENROAD) flow/abstract.tcl > $(LOGS)/handoff.log
+	grep "simulation netlist" $(LOGS)/handoff.log
+	$(CHECK_LEF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/iex_top.gds
+	cp constraints/iex_func.sdc constraints/iex_shift.sdc $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(PARASITICS)/$$corner.spef $(HANDOFF)/iex_top_$$corner.spef || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(MODEL_DIR)/iex_top_$$corner.lib $(HANDOFF)/iex_top_$$corner.lib || exit 1; \
+	done
+
+check-lef:
+	$(CHECK_LEF)
+
+# The check must fail on copies of the LEF with one pin moved 0.46 um along its edge, without the ground pin, with
+# another outline and with a statement that it does not read.
+LEF_FAULTS := $(WORK)/faults/lef
+check-lef-fault:
+	mkdir -p $(LEF_FAULTS)
+	awk '/^  PIN tx_data\[3\]$$/ { pin = 1 } pin && !moved && /^ *RECT / { $$3 = sprintf("%.3f", $$3 + 0.46); \
+		$$5 = sprintf("%.3f", $$5 + 0.46); moved = 1 } { print }' $(HANDOFF)/iex_top.lef > $(LEF_FAULTS)/shifted.lef
+	awk '/^  PIN / { held = ""; ground = 0; inside = 1 } inside { held = held $$0 "\n"; ground += /USE GROUND ;/; \
+		if ($$0 ~ /^  END /) { inside = 0; if (!ground) printf "%s", held }; next } { print }' \
+		$(HANDOFF)/iex_top.lef > $(LEF_FAULTS)/ground.lef
+	sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 1000 BY/' $(HANDOFF)/iex_top.lef > $(LEF_FAULTS)/size.lef
+	sed 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(HANDOFF)/iex_top.lef > $(LEF_FAULTS)/statement.lef
+	test "$$(diff $(HANDOFF)/iex_top.lef $(LEF_FAULTS)/shifted.lef | grep -c '^> *RECT ')" = 1
+	test "$$(diff $(HANDOFF)/iex_top.lef $(LEF_FAULTS)/ground.lef | grep -c '^< *USE GROUND ;')" = 1
+	test "$$(diff $(HANDOFF)/iex_top.lef $(LEF_FAULTS)/size.lef | grep -c '^> *SIZE 1000 BY')" = 1
+	test "$$(diff $(HANDOFF)/iex_top.lef $(LEF_FAULTS)/statement.lef | grep -c '^> *SYMMETRY X Y ;')" = 1
+	! DATABASE=$(RESULTS)/6_final.odb LEF=$(LEF_FAULTS)/shifted.lef $(OPENROAD) flow/check_lef.tcl \
+		> $(LEF_FAULTS)/shifted.log
+	grep -q "FAIL pin tx_data\[3\]: 1 shapes in the LEF that the database lacks" $(LEF_FAULTS)/shifted.log
+	grep -q "FAIL pin tx_data\[3\]: 1 shapes of the database missing from the LEF" $(LEF_FAULTS)/shifted.log
+	! DATABASE=$(RESULTS)/6_final.odb LEF=$(LEF_FAULTS)/ground.lef $(OPENROAD) flow/check_lef.tcl \
+		> $(LEF_FAULTS)/ground.log
+	grep -q "FAIL supply port .* has no pin in the LEF" $(LEF_FAULTS)/ground.log
+	grep -q "FAIL [0-9]* of [0-9]* straps of .* lie outside its LEF pin" $(LEF_FAULTS)/ground.log
+	! DATABASE=$(RESULTS)/6_final.odb LEF=$(LEF_FAULTS)/size.lef $(OPENROAD) flow/check_lef.tcl \
+		> $(LEF_FAULTS)/size.log
+	grep -q "FAIL SIZE '1000 BY .*' differs from the die" $(LEF_FAULTS)/size.log
+	! DATABASE=$(RESULTS)/6_final.odb LEF=$(LEF_FAULTS)/statement.lef $(OPENROAD) flow/check_lef.tcl \
+		> $(LEF_FAULTS)/statement.log
+	grep -q "FAIL unparsed line [0-9]* of the LEF: SYMMETRY X Y ;" $(LEF_FAULTS)/statement.log
+	@echo "planted faults: the LEF check fails as it must"
