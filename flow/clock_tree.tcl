@@ -600,12 +600,21 @@ feed $reg_root $reg_driver $segment $tree_buffer
 lappend leaf_nets [[output_net $reg_driver] getName]
 
 # scan_clk: a buffered route to each test mux
+# In shift mode the east branch reached its flops 0.81 ns (ss) and 0.44 ns (ff) before the mean arrival of
+# scan_clk, and eight east lanes missed their shift-mode hold budget by up to 0.043 ns at ff. A delay cell of about
+# a flop's clock-to-output at the east mux's scan_clk pin moves the branch toward the mean in shift mode alone.
 set scan_start [inst_point [driver_inst $scan_net]]
+set scan_delay_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
 foreach mux $muxes {
   foreach iterm [$mux getITerms] {
     if {[$iterm getNet] == $scan_net} {
-      buffer_chain $scan_net [route_points $scan_start [iterm_point $iterm] $segment] [list $iterm] $scan_buffer \
-        scan_clk_[regsub -all {/} [$mux getName] _]
+      set name scan_clk_[regsub -all {/} [$mux getName] _]
+      set route [buffer_chain $scan_net [route_points $scan_start [iterm_point $iterm] $segment] [list $iterm] \
+        $scan_buffer $name]
+      if {[$mux getName] eq "u_rx_east_mux/u_mux"} {
+        buffer_chain $route [list [iterm_point $iterm]] [list $iterm] $scan_delay_master ${name}_delay
+        lappend forward_cells [get_cells ${name}_delay_0]
+      }
     }
   }
 }

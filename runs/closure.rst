@@ -163,9 +163,25 @@ Usage was 14% overall, and the overflows lie around the hold buffer, at x 2,760 
 along the top faces of u_hold0 and u_hold2 and in the read channel. The congestion report names the write data
 (hold_din0), cells of u_excision, u_tx's read path and the buffered dout1 nets together in those tiles. The placer put
 excision logic into the read channel and the gap between the two south macros, so the write data of u_hold1 and the
-read data share the channel. Not done: a soft blockage over the read channel and the gap, and an edge tile row at
-u_hold0's top face (469.2 um is a tile edge, and 420.9 to 427.8 um inside the macro carries a clock tap's wire). The
-next run starts there.
+read data share the channel.
+
+The overflow tiles themselves lay at the west mouth of the read channel and the top of the gap (x 2,746 to 2,830
+um, y 414 to 560 um), 113 of 133 at u_hold0's and u_hold1's west corners. There u_hold2's 32 dout1 wires turn east,
+and u_hold0's port 0 control (its west face, y 93 to 237 um) and u_hold2's port 1 address (its east face) turn
+into the gap. The read channel is now 138 um (20 tiles) and the gap 89.7 um (13 tiles), and the side edges of the
+hold-buffer macros lie on the tile grid (commit 7f8322d). The column does not set the core height, so the outline
+is unchanged.
+
+A second stop came from the shift-mode hold repair. It put a dlygate4sd3_1 between two placement buffers on
+tx_data[10]'s path, on a net that the repair was not told to keep, and the east stages then found no output xor
+behind the port buffer. The shift repair now keeps every net from a stage's xor to its pin, and the east stages
+take delay cells for buffers (commit bc2ada6). With both, global routing finished without overflow::
+
+    met1            605837        130282           21.50%             0 /  0 /  0
+    met2            638886        105120           16.45%             0 /  0 /  0
+    met3            617755         50234            8.13%             0 /  0 /  0
+    met4            347710         13208            3.80%             0 /  0 /  0
+    Total          2210188        298844           13.52%             0 /  0 /  0
 
 Not run in this pass: detailed routing, GDS, sign-off on the new layout, and the project's routed checks (clock report,
 lane skew at ss, tt and ff, utilization at the end, scan shift, four-state reset and gate-level latency). The sign-off
