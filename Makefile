@@ -79,7 +79,7 @@ hold: cts
 route: hold
 	$(ORFS) route
 
-gds: route
+gds: eco
 	$(ORFS) finish
 
 # feed points of the power grid for the sign-off drop analysis
@@ -313,4 +313,4 @@ reset-fourstate:
 clean-flow:
 	rm -rf $(WORK)
 
-include flow/model.mk flow/handoff.mk flow/reports.mk
+include flow/eco.mk flow/model.mk flow/handoff.mk flow/reports.mk
