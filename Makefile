@@ -57,15 +57,18 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# hold repair in each mode, on the clock tree stage's database
+# slew repair at the slow corner, then hold repair in each mode, on the clock tree stage's database
 # Functional mode is repaired at the fast corner alone, because the flow's repair runs with both corners loaded,
 # which mixes their clock latencies at the reference pins of the port budgets. Shift mode follows at both corners.
 # The repaired database takes the place of 4_cts.odb.
 HOLD_SETUP := IEX_CONSTRAINTS=$(CURDIR)/constraints VIEWS=$(WORK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	PDK_ROOT=$(PDK_ROOT)
-$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/hold.tcl constraints/iex_func.sdc constraints/iex_flow.sdc \
-		constraints/iex_shift.sdc
-	MODE=func DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_2_hold_func.odb SDC=constraints/iex_flow.sdc \
+$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/slew.tcl flow/clock_split.tcl flow/hold.tcl \
+		constraints/iex_func.sdc constraints/iex_flow.sdc constraints/iex_shift.sdc
+	DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_2_slew.odb SDC=constraints/iex_flow.sdc \
+		$(HOLD_SETUP) $(OPENROAD) flow/slew.tcl > $(LOGS)/4_2_slew.log
+	grep "^slew:" $(LOGS)/4_2_slew.log
+	MODE=func DATABASE=$(RESULTS)/4_2_slew.odb OUTPUT=$(RESULTS)/4_2_hold_func.odb SDC=constraints/iex_flow.sdc \
 		$(HOLD_SETUP) $(OPENROAD) flow/hold.tcl > $(LOGS)/4_2_hold_func.log
 	grep "worst slack" $(LOGS)/4_2_hold_func.log
 	MODE=shift DATABASE=$(RESULTS)/4_2_hold_func.odb OUTPUT=$(RESULTS)/4_cts.odb SDC=constraints/iex_shift.sdc \
