@@ -38,19 +38,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set drivers {}
   foreach pin [slew_violators] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
     }
   }
   set resized 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
         ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> base drive]} {
       continue
     }
     foreach stronger {2 4 8 12 16} {
       if {$stronger > $drive && $stronger <= 4 * $drive && [$db findMaster ${base}_$stronger] ne "NULL"} {
-        replace_cell $name ${base}_$stronger
+        replace_cell $cell ${base}_$stronger
         incr resized
         break
       }
