@@ -305,7 +305,12 @@ def write_parts(netlist, outputs, pin_delays, port_delays):
         lines += body
         lines += ["endmodule", ""]
 
+    # The netlist leaves out the antenna diodes, which are loads alone.
     missing = set(pin_delays) - applied
+    diodes = {key for key in missing if key[1] == "DIODE"}
+    if diodes:
+        print(f"netlist: {len(diodes)} wire delays to antenna diode pins left out, since the netlist has no diodes")
+    missing -= diodes
     if missing:
         raise Failure(f"{len(missing)} wire delays reach pins that the netlist lacks, first {sorted(missing)[0]}")
 
