@@ -17,7 +17,7 @@ ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 	OPENSTA_EXE=$(shell command -v sta)
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: all ci ci-function picture bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
+.PHONY: all ci ci-function picture picture-final bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff names checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault
 
@@ -252,6 +252,10 @@ ci: ci-function check-formal check-formal-fault check-place early check-floorpla
 # placement view for the README
 picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/runs/layout_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture-final: gds
+	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/layout_final.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 # A database whose nets share names with cells gets the nets renamed, and its netlist written again. The database of

@@ -183,9 +183,153 @@ take delay cells for buffers (commit bc2ada6). With both, global routing finishe
     met4            347710         13208            3.80%             0 /  0 /  0
     Total          2210188        298844           13.52%             0 /  0 /  0
 
-Not run in this pass: detailed routing, GDS, sign-off on the new layout, and the project's routed checks (clock report,
-lane skew at ss, tt and ff, utilization at the end, scan shift, four-state reset and gate-level latency). The sign-off
-figures of the first pass describe the old tx_clk stage and floorplan and are kept in first_pass.rst only.
+East branch in shift mode
+-------------------------
+
+At the clock tree stage of the routed run (commit bc2ada6), eight east lanes missed their shift-mode hold budget
+at ff by up to 0.043 ns (tx_data[0], placement parasitics). In shift mode the east branch reached its flops 0.81 ns
+(ss) and 0.44 ns (ff) before the mean arrival of scan_clk, and the nets from each stage's xor to its pin must stay
+as they are for the functional window against tx_clk. flow/clock_tree.tcl now puts a clkdlybuf4s25_1 at the east
+mux's scan_clk pin (commit ac012bb), which moves the branch in shift mode alone. After it, shift-mode hold repair
+closed at +0.10 ns. In sign-off the worst output hold in shift mode is +0.484 ns at ss and +0.121 ns at ff, on
+reg_rdata[16], with every east lane above it. Sign-off of
+the routed database of commit bc2ada6, without the delay cell, had found the lanes at +0.044 ns at ff with
+extracted parasitics, so the miss after the tree came from placement parasitics. The delay stays as margin.
+
+The run of record
+-----------------
+
+The run of record is make in a clean git worktree, flow stages from commit ac012bb (the tree, hold and routing; the
+placement inputs are those of commit 7f8322d) and the ECO and finish stages from commit 4551ae4. Detailed routing
+took 55 minutes and ended with no violations. The ECO stage (flow/eco.tcl) renamed the nets of the three macro clock
+buffers, which flow/cts.tcl names after the buffer. An earlier sign-off run on the routed database of commit bc2ada6
+found that clash: Yosys could not read the final netlist, which stopped the rtl, structure, equiv, crossings, power,
+ir and gatesim checks.
+
+``signoff run signoff/iex.toml`` on that database printed SIGNOFF FAIL. gatesim, routing and slack failed only on
+their pending rows, which the run showed to be cleared, and record on the figures of the first pass. clocks and
+electrical stayed open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - design, size, structure, rtl, equiv, crossings, constrained, sdc, exceptions
+     - pass
+   * - bench, coverage, mutants
+     - pass
+   * - gatesim
+     - 22 of 23 items pass; the failing item is the pending row, now removed
+   * - slack
+     - every mode and corner passes; worst setup +1.506 ns at ss (func), output setup +0.257 ns at ss (tx_data[4]),
+       hold +0.141 ns at ff (func), +0.089 ns at ff (shift), output hold +0.108 ns at ss (tx_data[0])
+   * - clocks
+     - 8 of 4,683 clock pins at 220 ps of slew at tt, against 150 ps; port skew passes at every corner in both modes
+   * - electrical
+     - slew over 0.5 ns on 582 pins at ss, 74 at tt and 8 at ff (worst 1.349 ns at ss); capacitance and fanout pass
+   * - routing, antenna, drc, lvs
+     - pass: no open, short or rule violation, no antenna violation, 236 KLayout rules clean, LVS clean with the
+       SRAMs as black boxes
+   * - power, ir, grid
+     - 135.2 mW at tt on the workload; static drop 0.313% on VDD (5.64 mV) and 0.289% on VSS (5.20 mV)
+   * - placement, parasitics, corners, macros, goals
+     - pass; die 5.112 mm2 against the goal of 5.15 mm2
+
+The project's checks on the same database (make checks, with sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - clock-report
+     - core_clk skew 0.434 ns, insertion 3.232 ns at ss; 0.253 and 1.785 ns at tt; 0.175 and 1.191 ns at ff.
+       rx_clk at the capture flops skew 0.322 ns, insertion 1.279 ns at ss
+   * - lane-skew
+     - west spread at most 0.379 ns over both edges (ss); east lanes +0.293 to -0.442 ns from tx_clk at ss,
+       +0.151 to -0.258 ns at tt, +0.087 to -0.171 ns at ff (`lane_skew.rst <lane_skew.rst>`_)
+   * - utilization
+     - 46.0% at the start, 48.6% final, 59,118 standard cells, aspect 2.47 to 1
+   * - scan-shift
+     - 8 chains, 4,683 elements, no wrong or unknown bit
+
+Worst paths
+-----------
+
+The five worst setup paths at ss and hold paths at ff, functional mode, from sign-off's timing of the run of
+record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Check
+     - Slack (ns)
+     - Endpoint
+     - Startpoint
+   * - setup, ss
+     - +1.506
+     - u_detector/rotate_sum[10]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.543
+     - u_detector/rotate_sum[11]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.594
+     - u_detector/rotate_sum[14]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.732
+     - u_detector/rotate_sum[9]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.775
+     - u_detector/rotate_sum[8]
+     - u_detector/rotate_first_negative
+   * - hold, ff
+     - +0.141
+     - u_fft/stage[1].delay_word[1][56]
+     - u_fft/stage[1].delay_word[1][40]
+   * - hold, ff
+     - +0.142
+     - u_excision/read_word[25] (scan input)
+     - u_excision/fill[116]
+   * - hold, ff
+     - +0.144
+     - u_fft/stage[1].delay_word[1][34]
+     - u_fft/stage[1].delay_word[1][18]
+   * - hold, ff
+     - +0.145
+     - u_fft/stage[1].delay_word[0][33]
+     - u_fft/stage[1].delay_word[0][17]
+   * - hold, ff
+     - +0.146
+     - u_fft/stage[1].delay_word[1][1]
+     - u_fft/stage[1].delay_word[0][49]
+
+In shift mode the worst hold is +0.089 ns at ff (u_regs/snapshot[77] to u_regs/threshold[22]) and +0.448 ns at ss.
+
+Slew and the ECO
+----------------
+
+The slew misses lie on the coefficient ROMs' decode gates (nor2_1 driving seven loads within 50 um, 1.349 ns at ss),
+the scan_clk port buffer's four routes and the group enables of the clock gates. They are visible at the clock tree
+stage with placement parasitics: 544 pins over at ss. repair_design, run on that database at ss alone, took 19 of
+them for violations. The clock-pin slew lies on u_tx's capture flops, which the level-4 buffer
+clkbuf_4_4_0_rx_clk_east_leaf_1 drives from 300 to 480 um away.
+
+An ECO on the routed database was tried first: extraction with the sky130 max rules, the drivers of slow nets raised
+one drive strength at a time (75 raised, 582 pins down to 284), far clock sinks split onto buffers of their own,
+legalization, and incremental detailed routing. detailed_route of this OpenROAD could not read the routed wires back
+(DRT-1010, non-orthogonal wire on nets the ECO had not changed), so no routed ECO database came of it. The fix moved
+before routing instead, as a stage after the clock tree (flow/slew.tcl and flow/clock_split.tcl, commit 1db846b):
+repair_design at ss with a 30% margin, then the drivers that it leaves raised, then the east branch's far sink
+groups split (16 groups). At the clock tree stage it leaves 7 pins over at ss, against 544. That database has not
+been routed or signed off, so the run of record keeps the misses above.
 
 Mutant miters
 -------------

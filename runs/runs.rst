@@ -87,6 +87,30 @@ Runs
      - not routed
      - 412,179 um2 of cells, 48.9% of the core after placement
 
+   * - Closure, wider read channel, clean checkout (7f8322d to bc2ada6)
+     - GDS, full sign-off
+     - +1.411 registers, +0.221 east outputs (ss, extracted)
+     - not recorded
+     - +0.143 at ff (func); shift lanes +0.044 at ff (extracted; -0.043 after the tree with placement parasitics)
+     - 0
+     - 0 router violations; the final netlist could not be read, so equiv, power and ir did not run
+     - 5.112 mm2 die
+   * - Closure, run of record, clean checkout (ac012bb to 4551ae4)
+     - GDS, full sign-off
+     - +1.506 registers, +0.257 east outputs (ss, extracted)
+     - not recorded
+     - +0.141 at ff (func), +0.089 at ff (shift)
+     - 0
+     - 0 router violations; DRC and LVS clean; slew open (582 pins at ss), clock-pin slew open (8 pins at tt)
+     - 59,118 cells, 445,290 um2, 48.6% of the core
+   * - Slew stage (1db846b), clean checkout
+     - clock tree and hold, routing under way
+     - +0.06 after func hold repair (ff, placement parasitics)
+     - not recorded
+     - +0.11 at ff (func), +0.10 (shift)
+     - not yet routed
+     - not yet routed
+     - 7 pins over the slew limit at ss after the stage, from 544
 Records: `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

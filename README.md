@@ -13,38 +13,45 @@ macros, five clocks (rx_clk, tx_clk, core_clk, reg_clk, scan_clk) and two modes 
 in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed block](runs/layout_place.png)
+![Routed block](runs/layout_final.png)
 
-The picture shows the placed block of the current design (`make picture`): the lag line in the north row, the
+The picture shows the routed block of the run of record (`make picture-final`): the lag line in the north row, the
 polyphase history, moving-sum window and timing histogram in the south row of the west half, the hold buffer in the
-east (u_hold2 and u_hold0 side by side over the south edge channel, u_hold1 over u_hold0 across the read channel),
-and the core logic in the middle band.
+east (u_hold2 and u_hold0 side by side over the south edge channel, u_hold1 over u_hold0 across the 138 um read
+channel), and the core logic in the middle band.
 
 ## Status
 
-The block is **not signed off**, and the current design has **no routed layout**. The first full pass routed an
-earlier design and ran the full sign-off on it, with SIGNOFF FAIL ([runs/first_pass.rst](runs/first_pass.rst)). The
-closure pass ([runs/closure.rst](runs/closure.rst)) changed the causes of its misses: tx_clk is now forwarded as a
-clock path, u_hold2 stands beside u_hold0 so that the outline is 2.47 to 1, test_mode, scan_en and scan_in have
-buffer trees, every SRAM output has a buffer, and hold is repaired in both modes. Its run of record, `make gds` in a
-clean checkout, stopped in global routing with 133 overflows around the hold buffer. Every open item is in
-[signoff/pending](signoff/pending) with its figure. The RTL changed after the freeze at 5149cf7, in the east output
-stage (commit eb63fcd), because sign-off's report traced tx_clk through the old stage's falling flop.
+The block is **not signed off**. The run of record is `make gds` in a clean checkout (flow stages of commit
+ac012bb, ECO and finish of commit 4551ae4), followed by `signoff run signoff/iex.toml` and `make checks`
+([runs/closure.rst](runs/closure.rst)). Sign-off printed SIGNOFF FAIL. Three checks failed only on pending rows that
+the run showed to be cleared (gatesim, routing, slack), and record on the first pass's figures; those rows are
+removed and runs/signoff.csv is recorded from a second run on the same database. Two items stay open, both in
+[signoff/pending](signoff/pending):
+
+- electrical: slew over 0.5 ns on 582 pins at ss, worst 1.349 ns on the coefficient ROMs' decode gates;
+- clocks: 220 ps of slew at tt on eight clock pins of u_tx, against 150 ps.
+
+Their fix is a slew stage after the clock tree (commit 1db846b), which leaves 7 pins over at ss at that stage
+against 544. Its layout is not yet routed or signed off. The RTL changed after the freeze at 5149cf7, in the east
+output stage (commit eb63fcd), because sign-off's report traced tx_clk through the old stage's falling flop.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | not timed on the current design after routing; first pass (old design): registers +0.842 ns at ss | [closure](runs/closure.rst), [first pass](runs/first_pass.rst) | b84042f |
-| Hold at ss and ff, 50 ps uncertainty | current design after hold repair, placement parasitics: +0.15 ns at ff (func); shift mode repaired at ss and ff | [closure](runs/closure.rst) | a2eb53b |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.438 ns and 3.381 ns at ss after the tree, placement parasitics (`flow/clock_report.tcl` on 4_cts.odb) | [closure](runs/closure.rst) | a2eb53b |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.286 ns at ss after the tree, placement parasitics | [closure](runs/closure.rst) | a2eb53b |
-| West capture delays within 0.8 ns across lanes | not measured on the current design; first pass 0.33 ns at ss | [first pass](runs/first_pass.rst) | b84042f |
-| East lanes within 0.6 ns of tx_clk at every corner | not measured on the current design; `make lane-skew` reports every lane and edge at ss, tt and ff | [closure](runs/closure.rst) | e2a3ca5 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 in every RTL bench run; gate level not run on the current design (first pass: 1,408 at all eight phases) | sign-off bench | 94c1391 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 94c1391 |
-| Static IR drop 3% per rail, 8 mW per SRAM | not run on the current design; first pass VDD 0.30%, VSS 0.27% | [first pass](runs/first_pass.rst) | b84042f |
-| Signals on met1 to met4, grid on met4 and met5 | routing layers set to met1 to met4; global routing overflows (133) | [closure](runs/closure.rst) | e2a3ca5 |
-| About 38,000 placed cells | 412,179 um2 of cells after placement at 16 channels, the fewest the specification allows (first pass: 58,185 instances in the final netlist) | [closure](runs/closure.rst) | eb63fcd |
-| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0%; die 3,532.80 x 1,447.04 um (5.11 mm2, goal at most 5.15) | [closure](runs/closure.rst) | eb63fcd |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.506 ns registers, +0.257 ns east outputs, at ss, extracted | sign-off, run of record | 4551ae4 |
+| Hold at ss and ff, 50 ps uncertainty | +0.141 ns at ff (func), +0.089 ns at ff (shift) | sign-off, run of record | 4551ae4 |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.434 ns and 3.232 ns at ss | `make checks` (clock-report), run of record | 4551ae4 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 4551ae4 |
+| Clock-pin slew 150 ps at tt | 220 ps on 8 of 4,683 pins (open) | sign-off, run of record | 4551ae4 |
+| Slew 0.5 ns on every net | 582 pins over at ss, 74 at tt, 8 at ff (open) | sign-off, run of record | 4551ae4 |
+| West capture delays within 0.8 ns across lanes | 0.379 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.293 to -0.442 ns at ss, +0.151 to -0.258 ns at tt, +0.087 to -0.171 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | see [runs/closure.rst](runs/closure.rst) | `make gate-latency`, run of record | 4551ae4 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 4551ae4 |
+| Static IR drop 3% per rail, 8 mW per SRAM | VDD 0.313% (5.64 mV), VSS 0.289% (5.20 mV); 135.2 mW at tt | sign-off, run of record | 4551ae4 |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC and LVS clean | sign-off, run of record | 4551ae4 |
+| About 38,000 placed cells | 59,118 standard cells (445,290 um2) at 16 channels, the fewest the specification allows | `make checks` (utilization), run of record | 4551ae4 |
+| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (48.6% final); die 5.112 mm2, goal at most 5.15 | sign-off, run of record | 4551ae4 |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -79,8 +86,18 @@ this machine, most of it in global placement.
 (`make checks`): the clock skew and insertion report, the per-lane skew report, utilization against the
 floorplan, the scan shift simulation through all eight chains, the four-state reset simulation in Icarus and the
 gate-level latency at eight core_clk phases with delays from sign-off's parasitics. `make handoff` writes the
-hand-off views (GDS, abstract LEF, one timing model per corner, netlist, SPEF and both SDCs) to build/handoff.
-Build results go to `build/`, which is not part of the repository.
+hand-off views (GDS, abstract LEF checked against the database by `make check-lef`, one timing model per corner,
+the final and a simulation netlist, SPEF and both SDCs) to build/handoff. `make check-link-model` times both links
+from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and `make run-tables`
+writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these checks has a target that
+runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`, `check-run-tables-fault`). They have not yet
+run on the layout of the run of record, except the lane skew table. Build results go to `build/`, which is not part
+of the repository.
+
+Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin and splits far groups of
+clock sinks (flow/clock_split.tcl). Between routing and finish, the ECO stage (flow/eco.tcl, `make eco`) renames
+nets that share a name with a cell. An ECO that changes cells on the routed database is not part of the flow,
+because detailed_route of this OpenROAD cannot read the routed wires back (runs/closure.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
