@@ -99,9 +99,10 @@ The trial run showed two flow faults on the way. The floorplan's timing repair r
 buffer as buffers (``rx_clk_stages/X -> u_tx/u_clk_out/u_out_xor/X`` in the path report), which left the east
 outputs at -0.51 ns at ss. The floorplan now keeps both cells from repair, and flow/supplies.tcl connects their
 supplies, which global_connect skips on such cells (the placement check caught it). In shift mode the hold repair
-put a delay cell on tx_clk's output, whose budget against scan_clk's mean arrival was 0.00 ns at ff. In shift mode
-tx_clk carries scan_clk, so it is now a generated clock there too, and the lanes keep their functional window
-against it (constraints/iex_shift.sdc). The shift-mode repair leaves the east stages alone.
+put a delay cell on tx_clk's output, whose budget against scan_clk's mean arrival was 0.00 ns at ff. Timing the
+lanes against a generated tx_clk in shift mode was tried (commits a2eb53b and e2a3ca5) and returned to the scan_clk
+budget (commit 88319c3), since the window against the pin can be stated only in the specification's limits. The
+shift-mode repair leaves the east stages and the nets from each xor to its pin alone.
 
 Gate-level shift run
 --------------------
