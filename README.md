@@ -46,7 +46,7 @@ output stage (commit eb63fcd), because sign-off's report traced tx_clk through t
 | Slew 0.5 ns on every net | 582 pins over at ss, 74 at tt, 8 at ff (open) | sign-off, run of record | 4551ae4 |
 | West capture delays within 0.8 ns across lanes | 0.379 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
 | East lanes within 0.6 ns of tx_clk at every corner | +0.293 to -0.442 ns at ss, +0.151 to -0.258 ns at tt, +0.087 to -0.171 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | see [runs/closure.rst](runs/closure.rst) | `make gate-latency`, run of record | 4551ae4 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 4551ae4 (script of 9672277) |
 | Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 4551ae4 |
 | Static IR drop 3% per rail, 8 mW per SRAM | VDD 0.313% (5.64 mV), VSS 0.289% (5.20 mV); 135.2 mW at tt | sign-off, run of record | 4551ae4 |
 | Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC and LVS clean | sign-off, run of record | 4551ae4 |
@@ -90,8 +90,8 @@ hand-off views (GDS, abstract LEF checked against the database by `make check-le
 the final and a simulation netlist, SPEF and both SDCs) to build/handoff. `make check-link-model` times both links
 from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and `make run-tables`
 writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these checks has a target that
-runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`, `check-run-tables-fault`). They have not yet
-run on the layout of the run of record, except the lane skew table. Build results go to `build/`, which is not part
+runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`, `check-run-tables-fault`). Of them only the
+run tables have run on the layout of the run of record. Build results go to `build/`, which is not part
 of the repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin and splits far groups of
