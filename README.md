@@ -25,8 +25,9 @@ channel), and the core logic in the middle band.
 The block is **not signed off**. The run of record is `make gds` in a clean checkout (flow stages of commit
 ac012bb, ECO and finish of commit 4551ae4), followed by `signoff run signoff/iex.toml` and `make checks`
 ([runs/closure.rst](runs/closure.rst)). Sign-off printed SIGNOFF FAIL. Three checks failed only on pending rows that
-the run showed to be cleared (gatesim, routing, slack), and record on the first pass's figures; those rows are
-removed and runs/signoff.csv is recorded from a second run on the same database. Two items stay open, both in
+the run showed to be cleared (gatesim, routing, slack), and record on the first pass's figures. Those rows are
+removed, and runs/signoff.csv comes from a second run on the same database with `--record`, which gave the same
+verdict. Two items stay open, both in
 [signoff/pending](signoff/pending):
 
 - electrical: slew over 0.5 ns on 582 pins at ss, worst 1.349 ns on the coefficient ROMs' decode gates;
