@@ -18,7 +18,7 @@ ORFS := env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture picture-final bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
-	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff names checks clock-report lane-skew \
+	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault
 
 all: place
@@ -257,11 +257,6 @@ picture: place
 picture-final: gds
 	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/layout_final.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
-
-# A database whose nets share names with cells gets the nets renamed, and its netlist written again. The database of
-# the first full pass needed this; the clock-tree script now avoids such names.
-names:
-	DATABASE=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v $(OPENROAD) flow/names.tcl
 
 # sign-off, then the project's own checks on the final database with sign-off's parasitics
 # Both run to the end, and the target fails if either does.

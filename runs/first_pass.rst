@@ -145,7 +145,7 @@ final netlist holds 58,185 instances (1,358 of them antenna diodes, eight macros
 
 The clock-tree script had named 1,439 nets after the buffers that drive them, which Verilog cannot hold, and sign-off
 stopped on the netlist (``Cannot add cell `\core_clk_cluster_0' because a signal with the same name was already
-created``). flow/names.tcl renamed those nets in the finished database, and the script now avoids such names.
+created``). A script renamed those nets in the finished database. The same clash came back from flow/cts.tcl in the closure pass, and the ECO stage (flow/eco.tcl) now renames such nets.
 
 Sign-off
 --------
