@@ -334,9 +334,11 @@ clkbuf_4_4_0_rx_clk_east_leaf_1 drives from 300 to 480 um away.
 
 An ECO on the routed database was tried first: extraction with the sky130 max rules, the drivers of slow nets raised
 one drive strength at a time (75 raised, 582 pins down to 284), far clock sinks split onto buffers of their own,
-legalization, and incremental detailed routing. detailed_route of this OpenROAD could not read the routed wires back
-(DRT-1010, non-orthogonal wire on nets the ECO had not changed), so no routed ECO database came of it. The fix moved
-before routing instead, as a stage after the clock tree (flow/slew.tcl and flow/clock_split.tcl, commit 1db846b):
+legalization, and incremental detailed routing. detailed_route stopped on DRT-1010 (non-orthogonal wire) on nets the
+ECO had not changed, so no routed ECO database came of it. A later trial on the first pass's database traced this to
+extraction in the same session, which rewrites the stored wires. With extraction in a session of its own, detailed
+routing kept the existing wires and routed only the changed nets, in about 22 minutes per call, since it redoes pin
+access for the whole design. That ECO is not part of the flow. The fix moved before routing instead, as a stage after the clock tree (flow/slew.tcl and flow/clock_split.tcl, commit 1db846b):
 repair_design at ss with a 30% margin, then the drivers that it leaves raised, then the east branch's far sink
 groups split (16 groups). At the clock tree stage it leaves 7 pins over at ss, against 544. That database has not
 been routed or signed off, so the run of record keeps the misses above.

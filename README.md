@@ -97,8 +97,8 @@ of the repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin and splits far groups of
 clock sinks (flow/clock_split.tcl). Between routing and finish, the ECO stage (flow/eco.tcl, `make eco`) renames
-nets that share a name with a cell. An ECO that changes cells on the routed database is not part of the flow,
-because detailed_route of this OpenROAD cannot read the routed wires back (runs/closure.rst).
+nets that share a name with a cell. An ECO that changes cells on the routed database is not yet part of the flow;
+its first trial failed because extraction in the routing session rewrote the stored wires (runs/closure.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
