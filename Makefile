@@ -63,7 +63,8 @@ cts: place
 # The repaired database takes the place of 4_cts.odb.
 HOLD_SETUP := IEX_CONSTRAINTS=$(CURDIR)/constraints VIEWS=$(WORK)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	PDK_ROOT=$(PDK_ROOT)
-$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/slew.tcl flow/clock_split.tcl flow/hold.tcl \
+$(RESULTS)/4_2_hold.stamp: $(RESULTS)/4_1_cts.odb flow/slew.tcl flow/slew_repair.tcl flow/clock_split.tcl \
+		flow/scan_clk_split.tcl flow/hold.tcl \
 		constraints/iex_func.sdc constraints/iex_flow.sdc constraints/iex_shift.sdc
 	DATABASE=$(RESULTS)/4_1_cts.odb OUTPUT=$(RESULTS)/4_2_slew.odb SDC=constraints/iex_flow.sdc \
 		$(HOLD_SETUP) $(OPENROAD) flow/slew.tcl > $(LOGS)/4_2_slew.log

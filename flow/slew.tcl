@@ -17,53 +17,16 @@ source [file join [file dirname [info script]] padding.tcl]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_bleeder_1}
 estimate_parasitics -placement
 
-proc slew_violators {} {
-  sta::with_output_to_variable report {report_check_types -max_slew -violators -max_count 100000}
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
+source [file join [file dirname [info script]] slew_repair.tcl]
 puts "slew: [llength [slew_violators]] pins over the limit before repair"
 
 # The routed wires load the nets more than the placement estimate, so repair aims 30% under the limit.
 repair_design -slew_margin 30 -cap_margin 10
 
-# Repair leaves some gates that drive a few loads nearby, such as the ROMs' nor2_1 decode gates. Their drivers go up
-# one drive strength at a time, to at most four times their own.
-for {set pass 0} {$pass < 3} {incr pass} {
-  set drivers {}
-  foreach pin [slew_violators] {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction==output"] {
-      set cell [get_cells -of_objects $driver]
-      dict set drivers [get_full_name $cell] $cell
-    }
-  }
-  set resized 0
-  dict for {name cell} $drivers {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
-        ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> base drive]} {
-      continue
-    }
-    foreach stronger {2 4 8 12 16} {
-      if {$stronger > $drive && $stronger <= 4 * $drive && [$db findMaster ${base}_$stronger] ne "NULL"} {
-        replace_cell $cell ${base}_$stronger
-        incr resized
-        break
-      }
-    }
-  }
-  puts "slew: pass $pass, $resized drivers up one strength"
-  if {!$resized} {
-    break
-  }
-}
+raise_slew_drivers slew
 
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] scan_clk_split.tcl]
 
 detailed_placement
 check_placement
