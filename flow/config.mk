@@ -57,3 +57,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antenna.tcl
+# The flow's own antenna repair at global route is left out: flow/antenna.tcl repairs slew first and the antennas
+# after, since repair_design after repair_antennas in one session stops on EST-0104.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
