@@ -260,14 +260,15 @@ picture-final: gds
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 # sign-off, then the project's own checks on the final database with sign-off's parasitics
-# Both run to the end, and the target fails if either does.
+# The hand-off views, the timing models among them, are built first, since sign-off compares the committed views
+# with them. Sign-off and the checks both run to the end, and the target fails if either does.
 PARASITICS := build/signoff/iex/parasitics
 CHECKS := build/checks
 JOBS ?= 8
 CORNER_SPEFS := SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef \
 	SPEF_TYPICAL=$(PARASITICS)/tt_025C_1v80.spef
 
-signoff: gds
+signoff: gds handoff
 	status=0; signoff run signoff/iex.toml || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 checks:

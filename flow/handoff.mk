@@ -1,5 +1,6 @@
 # hand-off views from the final database
-# The timing models come from the timing-model target, and the SPEFs from sign-off's extraction.
+# The timing models come from the timing-model target, and the SPEFs from its sign-off extraction. The SDCs are
+# written with the reference pins that the project's SDCs choose on this layout, resolved at the typical corner.
 HANDOFF ?= build/handoff
 MODEL_DIR ?= build/model
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -16,9 +17,14 @@ handoff: gds timing-model
 	grep "simulation netlist" $(LOGS)/handoff.log
 	$(CHECK_LEF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/iex_top.gds
-	cp constraints/iex_func.sdc constraints/iex_shift.sdc $(HANDOFF)/
+	for mode in func shift; do \
+		CORNER=tt_025C_1v80 MODE=$$mode DATABASE=$(RESULTS)/6_final.odb SPEF=$(MODEL_PARASITICS)/tt_025C_1v80.spef \
+			SDC=constraints/iex_$$mode.sdc VIEWS=$(WORK)/views PDK_ROOT=$(PDK_ROOT) OUTPUT=$(HANDOFF)/iex_$$mode.sdc \
+			$(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$$mode.log || { tail -n 5 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
+		tail -n 1 $(LOGS)/handoff_sdc_$$mode.log; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
-		cp $(PARASITICS)/$$corner.spef $(HANDOFF)/iex_top_$$corner.spef || exit 1; \
+		cp $(MODEL_PARASITICS)/$$corner.spef $(HANDOFF)/iex_top_$$corner.spef || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(MODEL_DIR)/iex_top_$$corner.lib $(HANDOFF)/iex_top_$$corner.lib || exit 1; \

@@ -1,9 +1,12 @@
 # timing model of the block, one Liberty view per corner, and its check against the flat netlist
 # Each session loads one corner and runs on two threads, so corners may run side by side with make -j.
+# The models are built before the sign-off run, which compares the committed models with them, so their parasitics
+# come from a sign-off extraction of their own (signoff run --only parasitics), which has its own folder.
 MODEL_DIR ?= build/model
 MODEL_DATABASE ?= $(RESULTS)/6_final.odb
 MODEL_NETLIST ?= $(RESULTS)/6_final.v
-MODEL_PARASITICS ?= $(PARASITICS)
+EXTRACTION := build/signoff/extraction
+MODEL_PARASITICS ?= $(EXTRACTION)/parasitics
 MODEL_LEF ?= $(MODEL_DIR)/iex_top.lef
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODELS := $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/iex_top_$(corner).lib)
@@ -13,7 +16,18 @@ MODEL_INPUTS := DATABASE=$(MODEL_DATABASE) VIEWS=$(WORK)/views PDK_ROOT=$(PDK_RO
 LINK_CHECK := $(MODEL_DIR)/link_check
 LINK_TIMING_DOC ?= doc/link_timing.rst
 
-.PHONY: timing-model check-link-model check-link-model-fault link-timing
+.PHONY: extraction timing-model check-link-model check-link-model-fault link-timing
+
+# The run empties its folder, and the SPEF of every corner is checked for afterwards.
+$(EXTRACTION)/extraction.stamp: $(MODEL_DATABASE)
+	mkdir -p $(dir $(EXTRACTION))
+	signoff run signoff/iex.toml --only parasitics --out $(EXTRACTION) > $(EXTRACTION).log 2>&1 || \
+		{ tail -n 20 $(EXTRACTION).log; exit 1; }
+	for corner in $(MODEL_CORNERS); do test -s $(MODEL_PARASITICS)/$$corner.spef || \
+		{ echo "FAIL the extraction wrote no $$corner.spef"; exit 1; }; done
+	touch $@
+
+extraction: $(EXTRACTION)/extraction.stamp
 
 timing-model: $(MODELS)
 
@@ -21,13 +35,13 @@ timing-model: $(MODELS)
 
 # scan_clk reaches the registers in shift mode only, so each corner's model takes its insertion from a shift-mode
 # session.
-$(MODEL_DIR)/shift/iex_top_%.lib: $(MODEL_DATABASE) $(MODEL_PARASITICS)/%.spef constraints/iex_shift.sdc \
+$(MODEL_DIR)/shift/iex_top_%.lib: $(MODEL_DATABASE) $(EXTRACTION)/extraction.stamp constraints/iex_shift.sdc \
 		flow/timing_model.tcl $(VIEWS)
 	mkdir -p $(@D)
 	CORNER=$* MODE=shift SPEF=$(MODEL_PARASITICS)/$*.spef SDC=constraints/iex_shift.sdc MODEL=$@ $(MODEL_INPUTS) \
 		$(MODEL_OPENROAD) flow/timing_model.tcl > $(@:.lib=.log)
 
-$(MODEL_DIR)/iex_top_%.lib: $(MODEL_DIR)/shift/iex_top_%.lib $(MODEL_DATABASE) $(MODEL_PARASITICS)/%.spef \
+$(MODEL_DIR)/iex_top_%.lib: $(MODEL_DIR)/shift/iex_top_%.lib $(MODEL_DATABASE) $(EXTRACTION)/extraction.stamp \
 		constraints/iex_func.sdc flow/timing_model.tcl $(VIEWS)
 	CORNER=$* MODE=func SPEF=$(MODEL_PARASITICS)/$*.spef SDC=constraints/iex_func.sdc SHIFT_MODEL=$< MODEL=$@ \
 		$(MODEL_INPUTS) $(MODEL_OPENROAD) flow/timing_model.tcl > $(@:.lib=.log)
@@ -40,7 +54,7 @@ $(MODEL_DIR)/iex_top.lef: $(MODEL_DATABASE)
 	$(MODEL_OPENROAD) $(MODEL_DIR)/abstract_lef.tcl > $(MODEL_DIR)/abstract_lef.log
 
 # figures of the flat netlist with sign-off's parasitics, and of the model as a macro in an empty top
-$(LINK_CHECK)/flat_%.txt: $(MODEL_NETLIST) $(MODEL_PARASITICS)/%.spef flow/check_link_model.tcl $(VIEWS)
+$(LINK_CHECK)/flat_%.txt: $(MODEL_NETLIST) $(EXTRACTION)/extraction.stamp flow/check_link_model.tcl $(VIEWS)
 	mkdir -p $(@D)
 	VIEW=flat CORNER=$* NETLIST=$(MODEL_NETLIST) SPEF=$(MODEL_PARASITICS)/$*.spef VIEWS=$(WORK)/views \
 		PDK_ROOT=$(PDK_ROOT) FIGURES=$@ $(MODEL_STA) flow/check_link_model.tcl > $(@:.txt=.log) || \
