@@ -1,12 +1,27 @@
 # ECO on the routed database
-# The ECO reads the router's filled database, 5_3_fillcell.odb, which stays as it is, and its result takes the place
-# of 5_route.odb, which the finish stage reads.
+# The ECO reads the router's filled database, 5_3_fillcell.odb, which stays as it is. The first stage renames nets
+# that share a name with a cell (flow/eco.tcl), and the second repairs slew on the routed wires (flow/eco_slew.tcl).
+# Its result takes the place of 5_route.odb, which the finish stage reads.
 .PHONY: eco
+
+ECO_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/5_4_eco.log
 	grep "^eco:" $(LOGS)/5_4_eco.log
-	cp $@ $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_repair.tcl flow/padding.tcl \
+		constraints/iex_func.sdc constraints/iex_flow.sdc $(VIEWS)
+	STEP=extract DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef RCX_RULES=$(ECO_RCX_RULES) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_extract.log
+	STEP=repair DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef OUTPUT=$(RESULTS)/5_5_eco_slew_repair.odb \
+		SDC=constraints/iex_flow.sdc $(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_repair.log
+	grep "^eco slew:" $(LOGS)/5_5_eco_slew_repair.log
+	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_repair.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
+	grep "^eco slew:" $(LOGS)/5_5_eco_slew_route.log
+	rm -f $(RESULTS)/5_5_eco_slew.spef $(RESULTS)/5_5_eco_slew_repair.odb
 
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_slew.odb
+	cmp -s $(RESULTS)/5_5_eco_slew.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_eco_slew.odb $(RESULTS)/5_route.odb

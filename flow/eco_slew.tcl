@@ -1,0 +1,164 @@
+# slew ECO on the routed database
+# The routed wires and the diodes that antenna repair adds after the global-route slew repair load some nets past the
+# 0.5 ns limit: at global route, one SRAM address net into u_hold0 carried 55 diodes over 416 um. This stage finds
+# the pins over the limit at ss on the routed wires, repairs them with repair_design and stronger drivers, places
+# the new and resized cells, and routes only the nets that changed. Three sessions, since extraction reorders the
+# stored wires and detailed routing then reads some of them as diagonal segments (DRT-1010):
+#   STEP=extract  extracts the routed database at ss with maximum RC and writes SPEF;
+#   STEP=repair   repairs on those parasitics and writes the database with the changed nets unrouted;
+#   STEP=route    routes the changed nets, repairs their antennas and fills.
+
+proc filler_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$::env(STEP) eq "extract"} {
+  read_db $::env(DATABASE)
+  define_process_corner -ext_model_index 0 ss
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF)
+  exit
+}
+
+if {$::env(STEP) eq "route"} {
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  if {[filler_count $block]} {
+    puts "eco slew: no cell changed, routing kept"
+    file copy -force $::env(DATABASE) $::env(OUTPUT)
+    exit
+  }
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  global_connect
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+      if {![llength [$net getGuides]]} {
+        error "eco slew: [$net getName] has neither wires nor global routes"
+      }
+    }
+  }
+  puts "eco slew: $unrouted nets to route"
+
+  # Detailed routing keeps every existing wire and routes the nets without wires. Antenna repair gets two rounds,
+  # each of which routes again.
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_slew_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_slew_drc.rpt -verbose 1
+    incr rounds
+  }
+  puts "eco slew: detailed routing took [expr {[clock seconds] - $start}] s, with $rounds rounds of antenna repair"
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_slew_antennas.log]
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco slew: $violations routing violations, $antennas antenna violations"
+  if {![design_is_routed -verbose]} {
+    error "eco slew: nets left unrouted"
+  }
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  check_placement
+  global_connect
+  write_db $::env(OUTPUT)
+  if {$violations || $antennas} {
+    error "eco slew: the routing has violations"
+  }
+  exit
+}
+
+if {$::env(STEP) ne "repair"} {
+  error "eco slew: unknown STEP $::env(STEP)"
+}
+
+# repair at ss on the routed wires' parasitics
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib [glob $::env(VIEWS)/sky130_sram_*_8.lib] {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+read_spef $::env(SPEF)
+# Nets that the repair changes are estimated from placement.
+est::set_parasitics_src placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] slew_repair.tcl]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_bleeder_1}
+
+set before [slew_violators]
+puts "eco slew: [llength $before] pins over the limit at ss on the routed wires"
+report_check_types -max_slew -violators -max_count 40
+if {![llength $before]} {
+  file copy -force $::env(DATABASE) $::env(OUTPUT)
+  exit
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# The east stages' cells and nets stay as built, as in flow/hold.tcl.
+set east_cells [get_cells {u_tx/u_clk_out/* u_tx/u_frame_out/* u_tx/g_lane*.u_data_out/*}]
+set east_nets [concat [get_nets -of_objects [get_pins -of_objects $east_cells]] [get_nets {tx_*}]]
+set kept {}
+foreach object [concat [lmap cell $east_cells {sta::sta_to_db_inst $cell}] [lmap net $east_nets {sta::sta_to_db_net $net}]] {
+  if {$object ne "NULL" && ![$object isDoNotTouch]} {
+    lappend kept $object
+    $object setDoNotTouch 1
+  }
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# global routes follow each change, with the routing capacity and layers of the global-route stage
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.1
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5
+raise_slew_drivers "eco slew"
+detailed_placement
+check_placement
+global_route -end_incremental
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+
+# A resized or moved cell can keep wires to its old pins, and they go. A new net has no wires.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $cell} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco slew: $changed cells added, resized or moved"
+puts "eco slew: [llength [slew_violators]] pins over the limit after repair, the changed nets estimated from placement"
+report_check_types -max_slew -violators -max_count 20
+write_db $::env(OUTPUT)
