@@ -212,6 +212,23 @@ foreach term [$block getBTerms] {
 }
 
 # routing layers: signal wires no higher than met4, met5 for supplies only
+# The layers of a wire's paths and vias, from its decoder; a via counts with both of its layers.
+proc wire_layers {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      dict set layers [[$decoder getLayer] getName] 1
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      dict set layers [[$via getBottomLayer] getName] 1
+      dict set layers [[$via getTopLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -220,7 +237,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach {layer} [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] {[[$shape getTechLayer] getName]}]] {
+  foreach layer [wire_layers $wire] {
     check {$layer ne "met5"} {signal net [$net getName] uses met5}
   }
 }
