@@ -134,6 +134,85 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
 raise_slew_drivers "eco slew"
+
+# Nets that stay over the limit, and nets that break the antenna rule on the routed wires, are long wires whose
+# loads, diodes included, gather at the far end. Each such net over 200 um from its driver to its loads' centroid
+# is cut into pieces of at most 250 um by a chain of buf_8 on the straight line between them, and every load moves
+# to the last piece.
+set split_nets {}
+foreach pin [slew_violators] {
+  set object [get_pins -quiet $pin]
+  if {[llength $object]} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+    dict set split_nets [$net getName] $net
+  }
+}
+set antenna_report $::env(OUTPUT).antennas
+check_antennas -report_file $antenna_report
+set file [open $antenna_report]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Net: (\S+)$} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco slew: antenna report names net $name, which the database lacks"
+    }
+    dict set split_nets $name $net
+  }
+}
+close $file
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set micron [$block getDbUnitsPerMicron]
+set split 0
+dict for {name net} $split_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set loads {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend loads $iterm
+  }
+  if {![llength $loads] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($micron)}]
+  if {$reach < 200} {
+    continue
+  }
+  set pieces [expr {int(ceil($reach / 250.0))}]
+  set previous $net
+  for {set k 1} {$k < $pieces} {incr k} {
+    set buffer [odb::dbInst_create $block $split_master ${name}_split_$k]
+    $buffer setLocation [expr {round($dx + ($cx - $dx) * $k / double($pieces))}] \
+      [expr {round($dy + ($cy - $dy) * $k / double($pieces))}]
+    $buffer setPlacementStatus PLACED
+    set piece [odb::dbNet_create $block ${name}_piece_$k]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $piece
+    set previous $piece
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts [format "eco slew: %s, %.0f um to %d loads, cut into %d pieces" $name $reach [llength $loads] $pieces]
+  incr split
+}
+puts "eco slew: $split nets cut"
 detailed_placement
 check_placement
 global_route -end_incremental
