@@ -10,17 +10,31 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/5_4_eco.log
 	grep "^eco:" $(LOGS)/5_4_eco.log
 
+ECO_RCX_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_HOLD_MARGIN ?= 0.03
+
 $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_repair.tcl flow/padding.tcl \
-		constraints/iex_func.sdc constraints/iex_flow.sdc $(VIEWS)
-	STEP=extract DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef RCX_RULES=$(ECO_RCX_RULES) \
+		constraints/iex_func.sdc constraints/iex_flow.sdc constraints/iex_shift.sdc $(VIEWS)
+	STEP=extract CORNER=ss DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef RCX_RULES=$(ECO_RCX_RULES) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_extract.log
+	STEP=extract CORNER=ff DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew_fast.spef RCX_RULES=$(ECO_RCX_RULES_FAST) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_extract_fast.log
 	STEP=repair DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef OUTPUT=$(RESULTS)/5_5_eco_slew_repair.odb \
 		SDC=constraints/iex_flow.sdc $(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_repair.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_repair.log
-	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_repair.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+	STEP=hold MODE=func HOLD_MARGIN=$(ECO_HOLD_MARGIN) DATABASE=$(RESULTS)/5_5_eco_slew_repair.odb \
+		SPEF=$(RESULTS)/5_5_eco_slew_fast.spef OUTPUT=$(RESULTS)/5_5_eco_slew_func.odb SDC=constraints/iex_flow.sdc \
+		$(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_hold_func.log
+	grep "^eco slew:" $(LOGS)/5_5_eco_slew_hold_func.log
+	STEP=hold MODE=shift HOLD_MARGIN=$(ECO_HOLD_MARGIN) DATABASE=$(RESULTS)/5_5_eco_slew_func.odb \
+		SPEF=$(RESULTS)/5_5_eco_slew_fast.spef OUTPUT=$(RESULTS)/5_5_eco_slew_shift.odb SDC=constraints/iex_shift.sdc \
+		$(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_hold_shift.log
+	grep "^eco slew:" $(LOGS)/5_5_eco_slew_hold_shift.log
+	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_route.log
-	rm -f $(RESULTS)/5_5_eco_slew.spef $(RESULTS)/5_5_eco_slew_repair.odb
+	rm -f $(RESULTS)/5_5_eco_slew*.spef $(RESULTS)/5_5_eco_slew_repair.odb $(RESULTS)/5_5_eco_slew_func.odb \
+		$(RESULTS)/5_5_eco_slew_shift.odb
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_slew.odb

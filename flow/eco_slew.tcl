@@ -6,6 +6,7 @@
 # stored wires and detailed routing then reads some of them as diagonal segments (DRT-1010):
 #   STEP=extract  extracts the routed database at ss with maximum RC and writes SPEF;
 #   STEP=repair   repairs on those parasitics and writes the database with the changed nets unrouted;
+#   STEP=hold     repairs hold at ff in one mode, on the parasitics of the same extraction at ff;
 #   STEP=route    routes the changed nets, repairs their antennas and fills.
 
 proc filler_count {block} {
@@ -20,7 +21,7 @@ proc filler_count {block} {
 
 if {$::env(STEP) eq "extract"} {
   read_db $::env(DATABASE)
-  define_process_corner -ext_model_index 0 ss
+  define_process_corner -ext_model_index 0 $::env(CORNER)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
   exit
@@ -75,15 +76,22 @@ if {$::env(STEP) eq "route"} {
   exit
 }
 
-if {$::env(STEP) ne "repair"} {
+if {$::env(STEP) ni {repair hold}} {
   error "eco slew: unknown STEP $::env(STEP)"
 }
 
-# repair at ss on the routed wires' parasitics
+# repair at ss, and hold repair at ff, on the routed wires' parasitics
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach lib [glob $::env(VIEWS)/sky130_sram_*_8.lib] {
-  read_liberty $lib
+if {$::env(STEP) eq "repair"} {
+  read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+  foreach lib [glob $::env(VIEWS)/sky130_sram_*_8.lib] {
+    read_liberty $lib
+  }
+} else {
+  read_liberty $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  foreach lib [glob $::env(VIEWS)/sky130_sram_*_8_fast.lib] {
+    read_liberty $lib
+  }
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -98,6 +106,88 @@ source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] slew_repair.tcl]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_bleeder_1}
 
+# The east stages' cells and nets stay as built, as in flow/hold.tcl.
+proc keep_east {} {
+  set east_cells [get_cells {u_tx/u_clk_out/* u_tx/u_frame_out/* u_tx/g_lane*.u_data_out/*}]
+  set east_nets [concat [get_nets -of_objects [get_pins -of_objects $east_cells]] [get_nets {tx_*}]]
+  set kept {}
+  foreach object [concat [lmap cell $east_cells {sta::sta_to_db_inst $cell}] [lmap net $east_nets {sta::sta_to_db_net $net}]] {
+    if {$object ne "NULL" && ![$object isDoNotTouch]} {
+      lappend kept $object
+      $object setDoNotTouch 1
+    }
+  }
+  return $kept
+}
+
+proc cell_states {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# A resized or moved cell can keep wires to its old pins, and they go. A new net has no wires.
+proc unroute_changed {block cells} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $cell} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $changed
+}
+
+proc start_routes {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.2
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.1
+  global_route -start_incremental
+}
+
+# hold at ff, after the slew repair
+# The global-route slew repair strengthens paths that hold repair had already padded: sign-off of the routed
+# database of commit cd4a010 found u_rx/rise_data[11] to u_rx/wr_word[23] 0.136 ns short at ff, through two wire
+# buffers that repair added there. Each mode gets a session of its own, with the margin of HOLD_MARGIN.
+if {$::env(STEP) eq "hold"} {
+  set before [sta::worst_slack_cmd min]
+  puts [format "eco slew: %s hold at ff %.3f ns before repair" $::env(MODE) [expr {$before * 1e9}]]
+  if {$before >= $::env(HOLD_MARGIN) * 1e-9} {
+    file copy -force $::env(DATABASE) $::env(OUTPUT)
+    exit
+  }
+  report_checks -path_delay min -group_path_count 5 -format end
+  set kept [keep_east]
+  set cells [cell_states $block]
+  remove_fillers
+  start_routes
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  global_connect
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+  puts "eco slew: $::env(MODE) hold, [unroute_changed $block $cells] cells added, resized or moved"
+  puts [format "eco slew: %s hold at ff %.3f ns after repair, setup at ff %.3f ns" $::env(MODE) \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  write_db $::env(OUTPUT)
+  exit
+}
+
 set before [slew_violators]
 puts "eco slew: [llength $before] pins over the limit at ss on the routed wires"
 report_check_types -max_slew -violators -max_count 40
@@ -108,30 +198,12 @@ if {![llength $before]} {
 report_worst_slack -max
 report_worst_slack -min
 
-# The east stages' cells and nets stay as built, as in flow/hold.tcl.
-set east_cells [get_cells {u_tx/u_clk_out/* u_tx/u_frame_out/* u_tx/g_lane*.u_data_out/*}]
-set east_nets [concat [get_nets -of_objects [get_pins -of_objects $east_cells]] [get_nets {tx_*}]]
-set kept {}
-foreach object [concat [lmap cell $east_cells {sta::sta_to_db_inst $cell}] [lmap net $east_nets {sta::sta_to_db_net $net}]] {
-  if {$object ne "NULL" && ![$object isDoNotTouch]} {
-    lappend kept $object
-    $object setDoNotTouch 1
-  }
-}
-
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set kept [keep_east]
+set cells [cell_states $block]
 
 # global routes follow each change, with the routing capacity and layers of the global-route stage
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.1
 remove_fillers
-global_route -start_incremental
+start_routes
 repair_design -slew_margin 10 -cap_margin 5
 raise_slew_drivers "eco slew"
 
@@ -221,23 +293,7 @@ foreach object $kept {
   $object setDoNotTouch 0
 }
 
-# A resized or moved cell can keep wires to its old pins, and they go. A new net has no wires.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $cell} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco slew: $changed cells added, resized or moved"
+puts "eco slew: [unroute_changed $block $cells] cells added, resized or moved"
 puts "eco slew: [llength [slew_violators]] pins over the limit after repair, the changed nets estimated from placement"
 report_check_types -max_slew -violators -max_count 20
 write_db $::env(OUTPUT)
