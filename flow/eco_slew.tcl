@@ -148,6 +148,17 @@ proc unroute_changed {block cells} {
   return $changed
 }
 
+# legalization of the changed cells, their global routes, and the east stages released
+proc end_routes {kept} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  global_connect
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+}
+
 proc start_routes {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   set_global_routing_layer_adjustment met1 0.35
@@ -174,13 +185,7 @@ if {$::env(STEP) eq "hold"} {
   remove_fillers
   start_routes
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  global_connect
-  foreach object $kept {
-    $object setDoNotTouch 0
-  }
+  end_routes $kept
   puts "eco slew: $::env(MODE) hold, [unroute_changed $block $cells] cells added, resized or moved"
   puts [format "eco slew: %s hold at ff %.3f ns after repair, setup at ff %.3f ns" $::env(MODE) \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}]]
@@ -285,13 +290,7 @@ dict for {name net} $split_nets {
   incr split
 }
 puts "eco slew: $split nets cut"
-detailed_placement
-check_placement
-global_route -end_incremental
-global_connect
-foreach object $kept {
-  $object setDoNotTouch 0
-}
+end_routes $kept
 
 puts "eco slew: [unroute_changed $block $cells] cells added, resized or moved"
 puts "eco slew: [llength [slew_violators]] pins over the limit after repair, the changed nets estimated from placement"

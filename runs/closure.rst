@@ -343,6 +343,91 @@ repair_design at ss with a 30% margin, then the drivers that it leaves raised, t
 groups split (16 groups). At the clock tree stage it leaves 7 pins over at ss, against 544. That database has not
 been routed or signed off, so the run of record keeps the misses above.
 
+Second closure run
+------------------
+
+The second run is ``make gds`` in a clean checkout on a new machine, with an empty build folder, from the placement
+of commit 6390a3b (its placement inputs are those of commit 7f8322d), with the slew stage, hold and routing of
+commit cd4a010, then the ECO and finish stages of that commit. It was followed by a full sign-off. A slew ECO on
+that routed database (commit 3f23233) is the run after it.
+
+Slew after the clock tree. flow/slew.tcl left 7 pins over at the tree stage because its drive rule, at most four
+times a cell's own strength, never raised an _0 cell: the ROMs' worst gate is an o21ai_0. The rule now takes _0
+cells to _2 (flow/slew_repair.tcl, commit 1384f67), and the scan_clk net to the four clock muxes gets a clkbuf_8 at
+the midpoint of each branch (flow/scan_clk_split.tcl), which was 0.60 ns at the far ends at ss. The stage then left
+no pin over at ss with placement parasitics, from 544.
+
+Slew at global route. On the global routes of the first try (commit 6390a3b) about 100 pins were over at ss: the
+diodes of antenna repair loaded a scan-in net (24 diodes) and SRAM input nets, and the ROM gates were still weak.
+flow/antenna.tcl now repairs slew on the global routes before it repairs antennas, with a 30% margin for the
+diodes. Two faults of the tools decided the order:
+
+- repair_design after repair_antennas in one session stops on EST-0104 (inconsistent parasitics state). Two trial
+  sessions from the clock tree database stopped there too, and in the flow the first try of the stage stopped on
+  it (commit 1384f67).
+- The stock global-route stage repairs antennas before the POST_GLOBAL_ROUTE_TCL hook, so the hook's repair_design
+  still followed repair_antennas. MAX_REPAIR_ANTENNAS_ITER_GRT is now empty, and the hook does both (commit
+  cd4a010).
+
+The stage then reported 31 pins over before its repair; repair_design inserted 177 buffers in 191 nets and six
+drivers went up. Antenna repair afterwards inserted 1,861 diodes over five rounds, and 58 pins were over again, all
+of them on one SRAM address net into u_hold0 (u_hold0/net18876, a buf_6 driving 416 um to addr0[3] with 55
+diodes). Global routing had no overflow. Detailed routing ended with 0 violations after 74 minutes, with 1 antenna
+violation left after five rounds of the flow's repair (u_hold0/net18797 on met2).
+
+Sign-off of that database (``signoff run signoff/iex.toml -j 6`` in a clean checkout) printed SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - slack
+     - setup passes at every corner: +0.250 ns at ss (func), +5.747 ns at ss (shift). Hold fails at tt and ff in
+       both modes on 2 endpoints: -0.136 ns at ff, u_rx/rise_data[11] to u_rx/wr_word[23], through two wire
+       buffers of the global-route slew repair on a path that hold repair had padded; +0.036 ns at ss
+   * - electrical
+     - slew over 0.5 ns on 97 pins at ss in both modes (582 in the run of record): u_hold0/u_macro/addr0[3] at
+       0.676 ns, and the diodes of that net and of the scan-in net at 0.554 ns
+   * - clocks
+     - clock-pin slew passes, 144.5 ps at tt against 150 ps (220 ps in the run of record). Port skew fails in shift
+       mode at ss: u_tx/capture_slot[9], which starts scan chain 1 from scan_in[1], is 1.510 ns from the mean
+       scan_clk arrival against 1.2 ns. The split of the east leaf's far groups puts a clkbuf_8 in front of it
+   * - antenna
+     - u_hold0/net18797 breaks the rule on met2 at u_hold0/place18798/A (ratio 1,390 against 400)
+   * - record
+     - cell area 462,720 um2 against the recorded 445,290 um2, and the count of excepted endpoints
+   * - every other check
+     - passes: design, size, structure, bench, crossings, placement, parasitics, corners, grid, constrained,
+       exceptions, sdc, routing, coverage, power (136.5 mW), equiv, macros, ir (0.315%, 5.66 mV), gatesim, rtl,
+       mutants, lvs, drc and goals (die 5.112 mm2)
+
+The port skew of u_tx/capture_slot is answered by a [[timing.offset]] entry in signoff/iex.toml with its reason,
+like the east launch flops, since it hangs on the same east leaf. That entry has not yet been through a sign-off
+run.
+
+The slew ECO
+------------
+
+flow/eco_slew.tcl (make eco, commit 3f23233) works on the renamed routed database in sessions of their own:
+extraction at ss (maximum RC) and at ff (minimum RC), slew repair at ss, hold repair at ff in functional mode, then
+in shift mode, and routing of the changed nets. On the database above:
+
+- extraction at ss found 97 pins over, as sign-off did;
+- repair_design and the raised drivers, then three long nets cut into pieces of at most 250 um by buf_8 chains
+  (the scan-in net, 522 um to 28 loads; u_hold2/net21802, 534 um to 12 loads; the antenna net u_hold0/net18797,
+  492 um) left no pin over, with the changed nets estimated from placement; 30 cells were added, resized or moved;
+- hold in functional mode went from -0.134 to +0.140 ns at ff with one cell, and shift mode needed none (+0.081 ns);
+- the router routed 56 nets in 27 minutes with one round of antenna repair, and ended with 0 violations and 0
+  antenna violations.
+
+Sign-off's extraction of that database (make extraction) then failed: 36 of the 82 clock nets that carry the tree's
+non-default rule had no or partial parasitics. Their wires were rerouted by the ECO's detailed routing (one grew
+from 831 to 880 um) and came out in pieces that the extraction does not join. The ECO database is therefore not
+signed off. A run that takes the rule off those nets and routes them again is under way; the flow does not yet
+do that.
+
 Mutant miters
 -------------
 

@@ -104,13 +104,29 @@ Runs
      - 0 router violations; DRC and LVS clean; slew open (582 pins at ss), clock-pin slew open (8 pins at tt)
      - 59,118 cells, 445,290 um2, 48.6% of the core
    * - Slew stage (1db846b), clean checkout
-     - clock tree and hold, routing under way
+     - clock tree and hold; routing stopped at the end of the session
      - +0.06 after func hold repair (ff, placement parasitics)
      - not recorded
      - +0.11 at ff (func), +0.10 (shift)
-     - not yet routed
-     - not yet routed
+     - not routed
+     - not routed
      - 7 pins over the slew limit at ss after the stage, from 544
+   * - Second closure run, clean checkout on a new machine (6390a3b placement, cd4a010 from the slew stage)
+     - GDS, full sign-off
+     - +0.250 (ss, extracted)
+     - not recorded
+     - -0.136 at ff on 2 endpoints, both modes
+     - 0
+     - 0 router violations, DRC and LVS clean; 1 antenna net, 97 slew pins at ss
+     - 462,720 um2 of cells, die 5.112 mm2
+   * - Slew ECO (3f23233) on that database
+     - ECO routed, 0 router and 0 antenna violations
+     - not timed after routing
+     - not recorded
+     - +0.140 at ff (func) in the ECO's own timing, with the changed nets estimated
+     - not applicable
+     - sign-off's extraction failed: 36 clock nets with the tree's rule in pieces
+     - 30 cells added, resized or moved
 Records: `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

@@ -76,6 +76,10 @@ name = ["u_tx/*u_data_out/rise_q*", "u_tx/*u_data_out/u_fall_flop", "u_tx/u_fram
 reason = "east launch flops, timed against tx_clk at the pin; they hang on the east leaf, about 1 ns away from the mean arrival of rx_clk"
 
 [[timing.offset]]
+name = ["u_tx/capture_slot*"]
+reason = "the hold buffer's read-slot register, clocked on the falling edge of the rx_clk east branch with the east launch flops; in shift mode its first bit starts scan chain 1 from scan_in[1], about 1.5 ns after the mean arrival of scan_clk, which the west and core trees pull toward the pin"
+
+[[timing.offset]]
 name = ["u_rx_east_rst_sync/*"]
 reason = "the east branch's reset synchronizer, fed from the rx_rst_n pin and clocked on the east branch, about 1.5 ns after the mean arrival of rx_clk, which the west capture flops pull toward the pin"
 

@@ -24,18 +24,23 @@ channel), and the core logic in the middle band.
 
 The block is **not signed off**. The run of record is `make gds` in a clean checkout (flow stages of commit
 ac012bb, ECO and finish of commit 4551ae4), followed by `signoff run signoff/iex.toml` and `make checks`
-([runs/closure.rst](runs/closure.rst)). Sign-off printed SIGNOFF FAIL. Three checks failed only on pending rows that
-the run showed to be cleared (gatesim, routing, slack), and record on the first pass's figures. Those rows are
-removed, and runs/signoff.csv comes from a second run on the same database with `--record`, which gave the same
-verdict. Two items stay open, both in
-[signoff/pending](signoff/pending):
+([runs/closure.rst](runs/closure.rst)). Sign-off printed SIGNOFF FAIL, and after the pending rows that the run
+cleared were removed, two items stayed open: slew over 0.5 ns on 582 pins at ss, and 220 ps of slew at tt on eight
+clock pins of u_tx, against 150 ps. The table below, runs/signoff.csv, runs/lane_skew.rst and
+runs/gate_latency.rst come from that run.
 
-- electrical: slew over 0.5 ns on 582 pins at ss, worst 1.349 ns on the coefficient ROMs' decode gates;
-- clocks: 220 ps of slew at tt on eight clock pins of u_tx, against 150 ps.
+A second closure run (commit cd4a010, section Second closure run of runs/closure.rst) repaired slew after the tree
+and on the global routes, and buffered the far clock groups and the scan_clk branches. Its sign-off cleared the
+clock-pin slew (144.5 ps at tt) and brought slew down to 97 pins at ss, on two nets' diodes and one SRAM address
+pin, but it printed SIGNOFF FAIL on three new misses: hold at tt and ff on 2 endpoints (-0.136 ns at ff), where the
+global-route slew repair strengthened a padded path; one antenna net into u_hold0; and the port skew of the
+register that starts scan chain 1 in shift mode (1.510 ns against 1.2 ns), now covered by a [[timing.offset]]
+entry. A slew and hold ECO on the routed database (flow/eco_slew.tcl, `make eco`, commit 3f23233) repaired all of
+them in its own timing and routed clean, but sign-off's extraction of its database found 36 clock nets of the
+tree's non-default rule in pieces, so it is not signed off. signoff/pending lists what is open.
 
-Their fix is a slew stage after the clock tree (commit 1db846b), which leaves 7 pins over at ss at that stage
-against 544. Its layout is not yet routed or signed off. The RTL changed after the freeze at 5149cf7, in the east
-output stage (commit eb63fcd), because sign-off's report traced tx_clk through the old stage's falling flop.
+The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
+traced tx_clk through the old stage's falling flop.
 
 | Target (the specification's) | Measured | Run | Commit |
 |---|---|---|---|
@@ -83,22 +88,29 @@ this machine, most of it in global placement.
 `make check-mutant-proofs` proves that four surviving mutants change no output (about 12 minutes, outside CI), and
 `make check-mutant-proofs-fault` shows each of those miters failing on a planted change.
 
-`make signoff` builds everything to GDS, runs `signoff run signoff/iex.toml`, and then the project's own checks
-(`make checks`): the clock skew and insertion report, the per-lane skew report, utilization against the
-floorplan, the scan shift simulation through all eight chains, the four-state reset simulation in Icarus and the
-gate-level latency at eight core_clk phases with delays from sign-off's parasitics. `make handoff` writes the
-hand-off views (GDS, abstract LEF checked against the database by `make check-lef`, one timing model per corner,
-the final and a simulation netlist, SPEF and both SDCs) to build/handoff. `make check-link-model` times both links
-from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and `make run-tables`
-writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these checks has a target that
-runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`, `check-run-tables-fault`). Of them only the
-run tables have run on the layout of the run of record. Build results go to `build/`, which is not part
-of the repository.
+`make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
+signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
+per-lane skew report, utilization against the floorplan, the scan shift simulation through all eight chains, the
+four-state reset simulation in Icarus and the gate-level latency at eight core_clk phases with delays from
+sign-off's parasitics. `make handoff` writes the hand-off views to build/handoff: the GDS, the abstract LEF checked
+against the database by `make check-lef`, one timing model per corner (`make timing-model`, on the parasitics of a
+sign-off extraction of its own, `make extraction`), the final and a simulation netlist, SPEF and both SDCs, written
+by flow/handoff_sdc.tcl with the reference pins that the project's SDCs choose on the layout, so that they need
+nothing of sign-off's. The timing models are not yet committed, since no layout is signed off, so signoff/iex.toml
+names no [[rebuilt]] view yet. `make check-link-model`
+times both links from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and
+`make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
+checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
+`check-run-tables-fault`). Of them only the run tables have run on the layout of the run of record, and the timing
+model of one corner on the second closure run's layout. Build results go to `build/`, which is not part of the
+repository.
 
-Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin and splits far groups of
-clock sinks (flow/clock_split.tcl). Between routing and finish, the ECO stage (flow/eco.tcl, `make eco`) renames
-nets that share a name with a cell. An ECO that changes cells on the routed database is not yet part of the flow;
-its first trial failed because extraction in the routing session rewrote the stored wires (runs/closure.rst).
+Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin, splits far groups of clock
+sinks (flow/clock_split.tcl) and buffers the scan_clk branches (flow/scan_clk_split.tcl). The global-route stage
+repairs slew on the global routes and then antennas (flow/antenna.tcl). Between routing and finish, the ECO stages
+(`make eco`) rename nets that share a name with a cell (flow/eco.tcl) and repair slew at ss and hold at ff on the
+routed wires, routing only the changed nets (flow/eco_slew.tcl). The ECO's database has not passed sign-off's
+extraction yet: 36 clock nets of the tree's non-default rule came out of its routing in pieces (runs/closure.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
