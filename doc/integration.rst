@@ -11,8 +11,10 @@ at 80 MHz. Its function and ports are specified in the Cochem-IEX specification 
 The block is not signed off. It has a routed run of record, ``make gds`` in a clean checkout with the flow stages of
 commit ac012bb and the ECO and finish stages of commit 4551ae4, followed by the full sign-off and the project's own
 checks on that database. Its sign-off leaves two items open, slew over 0.5 ns on 582 pins at ss and clock-pin slew over
-150 ps on 8 pins at tt. Their fix is committed (commit 1db846b) but not yet routed. Each figure below names the run that
-made it, and the run of record (commit 4551ae4) is the source of every figure that it measures. Where it has none, the
+150 ps on 8 pins at tt. A second closure run (commit cd4a010) cleared the clock-pin slew and cut the slew misses to 97
+pins, and its sign-off found hold, antenna and port-skew misses that a slew and hold ECO (commit 3f23233) repairs;
+that ECO's database is not signed off (Open items). Each figure below names the run that made it, and the run of
+record (commit 4551ae4) is the source of every figure that it measures. Where it has none, the
 text says so. No figure of the first full pass, which routed an earlier layout, is kept.
 
 
@@ -645,7 +647,9 @@ the run of record, so no hand-off views exist yet.
    * - iex_top_ss_100C_1v60.spef, iex_top_tt_025C_1v80.spef, iex_top_ff_n40C_1v95.spef
      - sign-off's extracted parasitics, one for each corner
    * - iex_func.sdc, iex_shift.sdc
-     - the constraints of the functional mode and of the shift mode
+     - the constraints of the functional mode and of the shift mode, written by flow/handoff_sdc.tcl from the
+       project's SDCs on the final database at tt, with the reference pins of the port budgets written out, so
+       that they need none of sign-off's procedures
 
 
 Open items
@@ -653,8 +657,8 @@ Open items
 
 Two items of the run of record (commit 4551ae4) stand in signoff/pending until the full sign-off passes. The checks
 gatesim, routing and slack failed in that sign-off only on pending rows that the run showed to be cleared, and those
-rows are removed. Every other check passed.
-
+rows are removed. Every other check passed. The second closure run (commit cd4a010) adds two rows, slack and antenna,
+for misses that its own sign-off found.
 
 .. list-table::
    :header-rows: 1
@@ -663,11 +667,21 @@ rows are removed. Every other check passed.
    * - Item
      - State
    * - iex:clocks
-     - 8 of 4,683 clock pins have 220 ps of slew at tt, against 150 ps. They are u_tx's capture flops, which a
-       level-4 buffer of the rx_clk east branch drives from 300 to 480 um away. Every other clocks item passes. A
-       stage after the clock tree (commit 1db846b) gives such groups a buffer of their own, and it is not yet
-       routed or signed off.
+     - 8 of 4,683 clock pins have 220 ps of slew at tt, against 150 ps, in the run of record: u_tx's capture flops,
+       which a level-4 buffer of the rx_clk east branch drives from 300 to 480 um away. The second closure run
+       gives such groups a buffer of their own and reads 144.5 ps, but its shift-mode port skew is 1.510 ns at ss
+       against 1.2 ns at u_tx/capture_slot[9], which starts scan chain 1. A [[timing.offset]] entry covers that
+       register, and has not been through a sign-off run.
    * - iex:electrical
-     - Slew is over 0.5 ns on 582 pins at ss, 74 at tt and 8 at ff in both modes, worst 1.349 ns at ss on the
-       coefficient ROMs' nor2_1 decode gates, which the flow's repair left. Capacitance and fanout pass. The slew
-       stage of commit 1db846b leaves 7 pins over at the clock tree stage, and it is not yet routed or signed off.
+     - Slew is over 0.5 ns on 582 pins at ss, 74 at tt and 8 at ff in the run of record, worst 1.349 ns on the
+       coefficient ROMs' nor2_1 decode gates. The second closure run leaves 97 pins at ss, worst 0.676 ns on
+       u_hold0/u_macro/addr0[3] and 0.554 ns on the diodes of two long nets. Capacitance and fanout pass.
+   * - iex:slack
+     - The second closure run misses hold on 2 endpoints at tt and ff in both modes, -0.136 ns at ff on
+       u_rx/rise_data[11] to u_rx/wr_word[23]. The run of record passes.
+   * - iex:antenna
+     - The second closure run leaves one net into u_hold0 over the antenna rule on met2. The run of record passes.
+
+The slew and hold ECO (flow/eco_slew.tcl, commit 3f23233) repairs the last three in its own timing and routes
+clean, but sign-off's extraction of its database found 36 clock nets of the tree's non-default rule in pieces, so
+no figure of it is given here.
