@@ -12,6 +12,8 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 
 ECO_RCX_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 ECO_HOLD_MARGIN ?= 0.03
+# The clock step of the second closure run ran at 12 threads, and detailed routing's result can follow the count.
+ECO_CLOCK_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 
 $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_repair.tcl flow/padding.tcl \
 		constraints/iex_func.sdc constraints/iex_flow.sdc constraints/iex_shift.sdc $(VIEWS)
@@ -30,11 +32,14 @@ $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_
 		SPEF=$(RESULTS)/5_5_eco_slew_fast.spef OUTPUT=$(RESULTS)/5_5_eco_slew_shift.odb SDC=constraints/iex_shift.sdc \
 		$(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_hold_shift.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_hold_shift.log
-	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$(RESULTS)/5_5_eco_slew_routed.odb REPORTS_DIR=$(REPORTS) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_route.log
+	STEP=clock DATABASE=$(RESULTS)/5_5_eco_slew_routed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+		$(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_clock.log
+	grep "^eco slew:" $(LOGS)/5_5_eco_slew_clock.log
 	rm -f $(RESULTS)/5_5_eco_slew*.spef $(RESULTS)/5_5_eco_slew_repair.odb $(RESULTS)/5_5_eco_slew_func.odb \
-		$(RESULTS)/5_5_eco_slew_shift.odb
+		$(RESULTS)/5_5_eco_slew_shift.odb $(RESULTS)/5_5_eco_slew_routed.odb
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_slew.odb

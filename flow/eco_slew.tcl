@@ -7,7 +7,8 @@
 #   STEP=extract  extracts the routed database at ss with maximum RC and writes SPEF;
 #   STEP=repair   repairs on those parasitics and writes the database with the changed nets unrouted;
 #   STEP=hold     repairs hold at ff in one mode, on the parasitics of the same extraction at ff;
-#   STEP=route    routes the changed nets, repairs their antennas and fills.
+#   STEP=route    routes the changed nets, repairs their antennas and fills;
+#   STEP=clock    routes the clock nets of the tree's non-default rule again, without the rule.
 
 proc filler_count {block} {
   set count 0
@@ -24,6 +25,58 @@ if {$::env(STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 $::env(CORNER)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
+  exit
+}
+
+# clock nets of the tree's non-default rule, routed again as plain nets
+# The route step's detailed routing reroutes neighbours of the changed nets, the tree's clock nets among them, and
+# 36 of the 82 nets that carry the tree's non-default rule came out in pieces that sign-off's extraction does not
+# join ("no or partial parasitics"). This step takes the rule off every such net, removes their wires, routes the
+# whole design globally again for their guides, and lets detailed routing route them, with two rounds of antenna
+# repair at most.
+if {$::env(STEP) eq "clock"} {
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.2
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.1
+  source [file join [file dirname [info script]] padding.tcl]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr count
+    }
+  }
+  puts "eco slew: $count nets lose their rule and wires"
+  remove_fillers
+  global_route -congestion_iterations 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_clock_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_clock_drc.rpt -verbose 1
+    incr rounds
+  }
+  set antennas [check_antennas]
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco slew: clock nets routed again, $violations routing violations, $antennas antenna violations, $rounds rounds"
+  # The placement is checked before the fill, which may abut conb_1 inside its padding. A cell inside conb_1's
+  # padding is reported and left to sign-off's DRC, which judges the npc.2 rule that the padding keeps.
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco slew: check_placement: $message"
+  }
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  write_db $::env(OUTPUT)
+  if {$violations || $antennas} {
+    error "eco slew: the routing has violations"
+  }
   exit
 }
 
