@@ -422,11 +422,17 @@ in shift mode, and routing of the changed nets. On the database above:
 - the router routed 56 nets in 27 minutes with one round of antenna repair, and ended with 0 violations and 0
   antenna violations.
 
-Sign-off's extraction of that database (make extraction) then failed: 36 of the 82 clock nets that carry the tree's
-non-default rule had no or partial parasitics. Their wires were rerouted by the ECO's detailed routing (one grew
-from 831 to 880 um) and came out in pieces that the extraction does not join. The ECO database is therefore not
-signed off. A run that takes the rule off those nets and routes them again is under way; the flow does not yet
-do that.
+Sign-off's extraction of that database (make extraction) then failed: 36 of the 82 clock nets that carry the
+tree's non-default rule had no or partial parasitics. Their wires were rerouted by the ECO's detailed routing (one
+grew from 831 to 880 um), and in the SPEF of core_clk_tap_1_4_0_1 the resistor network falls into four pieces
+that do not reach the driver. The clock step of the ECO (commit 549e197) takes the rule off all 82 nets, removes
+their wires, routes globally again and routes them in detailed routing, at 12 threads. It ended with 0 routing
+and 0 antenna violations after one round of antenna repair, and sign-off's extraction of its database passed at
+all three corners. Its padding check before the fill names one cell beside a conb_1
+(u_timing/u_histogram/u_macro_143), which is left to sign-off's DRC. The step ran as a session of its own on the
+ECO's routed database, with the script that the commit holds apart from its messages; its log is kept as
+5_5_eco_slew_clock.log. A first attempt of the same session stopped on that padding check after the fill, before
+writing its database, and the check now comes before the fill.
 
 Mutant miters
 -------------
