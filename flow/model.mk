@@ -4,7 +4,9 @@
 # come from a sign-off extraction of their own (signoff run --only parasitics), which has its own folder.
 MODEL_DIR ?= build/model
 MODEL_DATABASE ?= $(RESULTS)/6_final.odb
-MODEL_NETLIST ?= $(RESULTS)/6_final.v
+# The flat view reads the hand-off's netlist, which holds every instance of the layout: the flow's 6_final.v lacks
+# the antenna diodes that the SPEF names, and read_spef then refuses it.
+MODEL_NETLIST ?= build/handoff/iex_top.v
 EXTRACTION := build/signoff/extraction
 MODEL_PARASITICS ?= $(EXTRACTION)/parasitics
 MODEL_LEF ?= $(MODEL_DIR)/iex_top.lef
@@ -17,6 +19,9 @@ LINK_CHECK := $(MODEL_DIR)/link_check
 LINK_TIMING_DOC ?= doc/link_timing.rst
 
 .PHONY: extraction timing-model check-link-model check-link-model-fault link-timing
+
+$(MODEL_NETLIST):
+	@echo "FAIL $@ is missing: make handoff writes it"; exit 1
 
 # The run empties its folder, and the SPEF of every corner is checked for afterwards.
 $(EXTRACTION)/extraction.stamp: $(MODEL_DATABASE)

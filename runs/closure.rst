@@ -197,10 +197,10 @@ reg_rdata[16], with every east lane above it. Sign-off of
 the routed database of commit bc2ada6, without the delay cell, had found the lanes at +0.044 ns at ff with
 extracted parasitics, so the miss after the tree came from placement parasitics. The delay stays as margin.
 
-The run of record
------------------
+The first run of record
+-----------------------
 
-The run of record is make in a clean git worktree, flow stages from commit ac012bb (the tree, hold and routing; the
+The first run of record was make in a clean git worktree, flow stages from commit ac012bb (the tree, hold and routing; the
 placement inputs are those of commit 7f8322d) and the ECO and finish stages from commit 4551ae4. Detailed routing
 took 55 minutes and ended with no violations. The ECO stage (flow/eco.tcl) renamed the nets of the three macro clock
 buffers, which flow/cts.tcl names after the buffer. An earlier sign-off run on the routed database of commit bc2ada6
@@ -433,6 +433,70 @@ all three corners. Its padding check before the fill names one cell beside a con
 ECO's routed database, with the script that the commit holds apart from its messages; its log is kept as
 5_5_eco_slew_clock.log. A first attempt of the same session stopped on that padding check after the fill, before
 writing its database, and the check now comes before the fill.
+
+The run of record
+-----------------
+
+The run of record is the second closure run's layout after the slew ECO: the flow stages of commit cd4a010 in a
+clean checkout, then the ECO stages of commits 3f23233 (extraction, slew and hold repair, routing of the changed
+nets) and 549e197 (the clock step), then the finish stage. ``signoff run signoff/iex.toml --record -j 7`` ran on it
+in a clean checkout at commit 549e197, and ``make checks`` after it, with sign-off's parasitics.
+
+Sign-off leaves one real miss, electrical: slew over 0.5 ns on 5 pins at ss in both modes, where the ECO's pieces
+were estimated from placement. scan_in_7_route_2_1_split_2/A reads 0.632 ns and split_1/X 0.502 ns on the cut
+scan-in net, u_hold2/u_macro/din0[28] 0.558 ns, din0[23] 0.507 ns and u_hold0/place18798/A 0.526 ns. tt and ff
+pass, and capacitance and fanout pass. antenna, slack and clocks failed only on the pending rows of the run
+before, which this run cleared and which are removed.
+
+``signoff run signoff/iex.toml --record`` printed SIGNOFF FAIL: antenna, slack and clocks failed only on the
+pending rows, and electrical stayed open. runs/signoff.csv comes from this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - slack
+     - every mode and corner passes; worst register setup +1.407 ns at ss (func, u_detector/rotate_sum[10]),
+       output setup +0.250 ns at ss (tx_data[4]), hold +0.141 ns at ff (func), +0.080 ns at ff (shift), output
+       hold +0.096 ns at ss (tx_data[0])
+   * - electrical
+     - slew over 0.5 ns on 5 pins at ss in both modes (worst 0.632 ns); tt and ff pass; capacitance and fanout pass
+   * - clocks
+     - pass: clock-pin slew 144.5 ps at tt against 150 ps; port skew within its limits at every corner in both
+       modes, with u_tx/capture_slot under [[timing.offset]]
+   * - antenna, routing, drc, lvs
+     - pass: no antenna violation, no open, short or rule violation, KLayout DRC clean, LVS clean with the SRAMs as
+       black boxes
+   * - power, ir, grid
+     - 136.5 mW at tt on the workload; static drop 0.315% (5.67 mV)
+   * - design, size, structure, bench, crossings, coverage, mutants, gatesim, equiv, rtl, constrained, sdc,
+       exceptions, corners, parasitics, placement, macros, goals
+     - pass; die 5.112 mm2 against the goal of 5.15 mm2; 463,078 um2 of standard cells
+
+The project's checks on the same database (make checks, with sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - clock-report
+     - core_clk skew 0.431 ns, insertion 3.238 ns at ss; 0.253 and 1.787 ns at tt; 0.171 and 1.191 ns at ff.
+       rx_clk at the capture flops skew 0.322 ns, insertion 1.279 ns at ss
+   * - lane-skew
+     - west spread at most 0.378 ns over both edges (ss); east lanes +0.300 to -0.454 ns from tx_clk at ss,
+       +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff (`lane_skew.rst <lane_skew.rst>`_)
+   * - utilization
+     - 46.0% at the start, 49.0% final, aspect 2.47 to 1
+   * - scan-shift
+     - pass
+   * - reset-fourstate
+     - pass
+   * - gate-latency
+     - GATE_LATENCY
 
 Mutant miters
 -------------

@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 4551ae4
+.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 549e197
 
 Lane skew
 =========
@@ -26,23 +26,23 @@ Every lane is within the limits at every corner and on both edges.
      - Within limits
    * - ss_100C_1v60
      - 0.028
-     - 0.046
-     - 0.034
+     - 0.045
+     - 0.035
      - 0.053
      - 0.330
-     - 0.379
-     - +0.293
-     - -0.442
+     - 0.378
+     - +0.300
+     - -0.454
      - yes
    * - tt_025C_1v80
      - 0.018
-     - 0.025
+     - 0.026
      - 0.021
      - 0.030
      - 0.203
      - 0.231
-     - +0.151
-     - -0.258
+     - +0.152
+     - -0.264
      - yes
    * - ff_n40C_1v95
      - 0.013
@@ -52,7 +52,7 @@ Every lane is within the limits at every corner and on both edges.
      - 0.118
      - 0.135
      - +0.087
-     - -0.171
+     - -0.174
      - yes
 
 Method
@@ -71,7 +71,7 @@ common clock path credited. Each value is the worse of the lane's rise and fall 
 Corner ss_100C_1v60
 -------------------
 
-tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its pin.
+tx_clk rises 4.801 to 5.324 ns and falls 4.898 to 5.439 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ss_100C_1v60 (ns)
    :header-rows: 1
@@ -82,7 +82,7 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - Falling, late
      - Falling, early
    * - rx_data[0]
-     - -0.447
+     - -0.448
      - -0.655
      - -0.747
      - -0.985
@@ -93,7 +93,7 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - -1.023
    * - rx_data[2]
      - -0.469
-     - -0.693
+     - -0.694
      - -0.772
      - -1.027
    * - rx_data[3]
@@ -102,8 +102,8 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - -0.770
      - -1.025
    * - rx_data[4]
-     - -0.467
-     - -0.691
+     - -0.468
+     - -0.692
      - -0.770
      - -1.025
    * - rx_data[5]
@@ -113,24 +113,24 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - -1.018
    * - rx_data[6]
      - -0.442
-     - -0.648
-     - -0.738
+     - -0.649
+     - -0.737
      - -0.974
    * - rx_data[7]
      - -0.467
-     - -0.691
+     - -0.692
      - -0.768
      - -1.022
    * - rx_data[8]
-     - -0.465
+     - -0.466
      - -0.689
      - -0.762
      - -1.015
    * - rx_data[9]
      - -0.465
-     - -0.688
-     - -0.765
-     - -1.018
+     - -0.689
+     - -0.766
+     - -1.019
    * - rx_data[10]
      - -0.470
      - -0.694
@@ -148,8 +148,8 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - -1.020
    * - Spread
      - 0.028
-     - 0.046
-     - 0.034
+     - 0.045
+     - 0.035
      - 0.053
    * - Within 0.8 ns
      - yes
@@ -167,112 +167,112 @@ tx_clk rises 4.673 to 5.183 ns and falls 4.806 to 5.337 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.015
-     - -0.442
-     - +0.173
-     - -0.226
+     - -0.027
+     - -0.454
+     - +0.166
+     - -0.235
      - yes
    * - tx_data[1]
-     - +0.015
-     - -0.414
-     - +0.200
-     - -0.216
+     - +0.019
+     - -0.418
+     - +0.208
+     - -0.219
      - yes
    * - tx_data[2]
-     - +0.041
-     - -0.402
-     - +0.203
-     - -0.211
+     - +0.040
+     - -0.409
+     - +0.206
+     - -0.212
      - yes
    * - tx_data[3]
-     - +0.034
-     - -0.372
-     - +0.220
-     - -0.221
+     - +0.028
+     - -0.382
+     - +0.228
+     - -0.218
      - yes
    * - tx_data[4]
-     - +0.087
-     - -0.353
-     - +0.293
+     - +0.090
+     - -0.359
+     - +0.300
      - -0.173
      - yes
    * - tx_data[5]
-     - +0.053
-     - -0.363
-     - +0.240
-     - -0.203
+     - +0.050
+     - -0.373
+     - +0.237
+     - -0.211
      - yes
    * - tx_data[6]
-     - +0.036
-     - -0.411
-     - +0.213
-     - -0.195
+     - +0.035
+     - -0.418
+     - +0.211
+     - -0.199
      - yes
    * - tx_data[7]
-     - +0.049
-     - -0.360
-     - +0.214
-     - -0.225
+     - +0.017
+     - -0.394
+     - +0.209
+     - -0.232
      - yes
    * - tx_data[8]
-     - +0.053
-     - -0.370
-     - +0.220
-     - -0.230
+     - +0.062
+     - -0.374
+     - +0.236
+     - -0.227
      - yes
    * - tx_data[9]
-     - +0.104
-     - -0.320
-     - +0.244
-     - -0.201
+     - +0.081
+     - -0.342
+     - +0.234
+     - -0.211
      - yes
    * - tx_data[10]
-     - +0.113
-     - -0.336
-     - +0.292
-     - -0.179
+     - +0.108
+     - -0.348
+     - +0.296
+     - -0.183
      - yes
    * - tx_data[11]
-     - +0.120
-     - -0.307
-     - +0.208
-     - -0.230
+     - +0.121
+     - -0.310
+     - +0.195
+     - -0.248
      - yes
    * - tx_data[12]
-     - +0.155
-     - -0.282
-     - +0.263
-     - -0.186
+     - +0.174
+     - -0.275
+     - +0.260
+     - -0.193
      - yes
    * - tx_data[13]
-     - +0.094
-     - -0.346
-     - +0.288
-     - -0.176
+     - +0.072
+     - -0.360
+     - +0.262
+     - -0.194
      - yes
    * - tx_data[14]
-     - +0.086
-     - -0.389
-     - +0.164
-     - -0.233
+     - +0.079
+     - -0.398
+     - +0.159
+     - -0.240
      - yes
    * - tx_data[15]
-     - -0.006
-     - -0.390
-     - +0.158
-     - -0.275
+     - -0.018
+     - -0.404
+     - +0.149
+     - -0.286
      - yes
    * - tx_frame
-     - +0.007
-     - -0.425
-     - +0.209
-     - -0.200
+     - -0.011
+     - -0.441
+     - +0.198
+     - -0.210
      - yes
 
 Corner tt_025C_1v80
 -------------------
 
-tx_clk rises 2.551 to 2.828 ns and falls 2.652 to 2.946 ns after rx_clk at its pin.
+tx_clk rises 2.617 to 2.901 ns and falls 2.695 to 2.994 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, tt_025C_1v80 (ns)
    :header-rows: 1
@@ -283,18 +283,18 @@ tx_clk rises 2.551 to 2.828 ns and falls 2.652 to 2.946 ns after rx_clk at its p
      - Falling, late
      - Falling, early
    * - rx_data[0]
-     - -0.236
+     - -0.237
      - -0.350
-     - -0.420
+     - -0.421
      - -0.553
    * - rx_data[1]
      - -0.248
-     - -0.368
+     - -0.369
      - -0.433
      - -0.573
    * - rx_data[2]
      - -0.249
-     - -0.369
+     - -0.370
      - -0.435
      - -0.576
    * - rx_data[3]
@@ -318,23 +318,23 @@ tx_clk rises 2.551 to 2.828 ns and falls 2.652 to 2.946 ns after rx_clk at its p
      - -0.414
      - -0.546
    * - rx_data[7]
-     - -0.247
+     - -0.248
      - -0.368
      - -0.432
      - -0.572
    * - rx_data[8]
      - -0.247
-     - -0.366
+     - -0.367
      - -0.429
      - -0.568
    * - rx_data[9]
      - -0.247
      - -0.367
      - -0.431
-     - -0.570
+     - -0.571
    * - rx_data[10]
      - -0.249
-     - -0.369
+     - -0.370
      - -0.431
      - -0.571
    * - rx_data[11]
@@ -344,12 +344,12 @@ tx_clk rises 2.551 to 2.828 ns and falls 2.652 to 2.946 ns after rx_clk at its p
      - -0.573
    * - rx_sweep
      - -0.250
-     - -0.370
+     - -0.371
      - -0.432
      - -0.572
    * - Spread
      - 0.018
-     - 0.025
+     - 0.026
      - 0.021
      - 0.030
    * - Within 0.8 ns
@@ -368,112 +368,112 @@ tx_clk rises 2.551 to 2.828 ns and falls 2.652 to 2.946 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.031
-     - -0.258
-     - +0.090
-     - -0.130
+     - -0.036
+     - -0.264
+     - +0.087
+     - -0.134
      - yes
    * - tx_data[1]
-     - -0.014
-     - -0.250
-     - +0.105
-     - -0.124
+     - -0.012
+     - -0.253
+     - +0.109
+     - -0.125
      - yes
    * - tx_data[2]
-     - -0.002
-     - -0.236
-     - +0.107
+     - -0.003
+     - -0.238
+     - +0.108
      - -0.122
      - yes
    * - tx_data[3]
-     - -0.003
-     - -0.229
-     - +0.113
-     - -0.130
+     - -0.008
+     - -0.234
+     - +0.116
+     - -0.129
      - yes
    * - tx_data[4]
      - +0.020
-     - -0.218
-     - +0.151
-     - -0.103
+     - -0.223
+     - +0.152
+     - -0.105
      - yes
    * - tx_data[5]
-     - +0.002
-     - -0.225
-     - +0.124
-     - -0.121
+     - -0.001
+     - -0.230
+     - +0.121
+     - -0.125
      - yes
    * - tx_data[6]
-     - -0.006
-     - -0.236
-     - +0.109
-     - -0.115
-     - yes
-   * - tx_data[7]
-     - -0.001
-     - -0.225
-     - +0.109
-     - -0.134
-     - yes
-   * - tx_data[8]
-     - +0.002
-     - -0.228
-     - +0.113
-     - -0.134
-     - yes
-   * - tx_data[9]
-     - +0.025
-     - -0.205
-     - +0.125
-     - -0.120
-     - yes
-   * - tx_data[10]
-     - +0.030
-     - -0.211
-     - +0.147
-     - -0.108
-     - yes
-   * - tx_data[11]
-     - +0.034
-     - -0.193
-     - +0.108
-     - -0.134
-     - yes
-   * - tx_data[12]
-     - +0.051
-     - -0.182
-     - +0.135
-     - -0.111
-     - yes
-   * - tx_data[13]
-     - +0.021
-     - -0.216
-     - +0.145
-     - -0.107
-     - yes
-   * - tx_data[14]
-     - +0.018
-     - -0.207
-     - +0.084
-     - -0.134
-     - yes
-   * - tx_data[15]
-     - -0.014
-     - -0.238
-     - +0.082
-     - -0.158
-     - yes
-   * - tx_frame
-     - -0.019
-     - -0.250
+     - -0.008
+     - -0.237
      - +0.108
      - -0.117
+     - yes
+   * - tx_data[7]
+     - -0.014
+     - -0.242
+     - +0.106
+     - -0.137
+     - yes
+   * - tx_data[8]
+     - +0.005
+     - -0.231
+     - +0.120
+     - -0.132
+     - yes
+   * - tx_data[9]
+     - +0.014
+     - -0.216
+     - +0.119
+     - -0.126
+     - yes
+   * - tx_data[10]
+     - +0.028
+     - -0.218
+     - +0.150
+     - -0.109
+     - yes
+   * - tx_data[11]
+     - +0.036
+     - -0.195
+     - +0.102
+     - -0.143
+     - yes
+   * - tx_data[12]
+     - +0.062
+     - -0.174
+     - +0.133
+     - -0.115
+     - yes
+   * - tx_data[13]
+     - +0.011
+     - -0.223
+     - +0.134
+     - -0.115
+     - yes
+   * - tx_data[14]
+     - +0.015
+     - -0.212
+     - +0.082
+     - -0.137
+     - yes
+   * - tx_data[15]
+     - -0.019
+     - -0.244
+     - +0.078
+     - -0.163
+     - yes
+   * - tx_frame
+     - -0.028
+     - -0.259
+     - +0.103
+     - -0.121
      - yes
 
 Corner ff_n40C_1v95
 -------------------
 
-tx_clk rises 1.679 to 1.859 ns and falls 1.736 to 1.934 ns after rx_clk at its pin.
+tx_clk rises 1.712 to 1.895 ns and falls 1.760 to 1.962 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ff_n40C_1v95 (ns)
    :header-rows: 1
@@ -486,7 +486,7 @@ tx_clk rises 1.679 to 1.859 ns and falls 1.736 to 1.934 ns after rx_clk at its p
    * - rx_data[0]
      - -0.162
      - -0.236
-     - -0.266
+     - -0.267
      - -0.353
    * - rx_data[1]
      - -0.171
@@ -524,9 +524,9 @@ tx_clk rises 1.679 to 1.859 ns and falls 1.736 to 1.934 ns after rx_clk at its p
      - -0.274
      - -0.364
    * - rx_data[8]
-     - -0.169
+     - -0.170
      - -0.246
-     - -0.272
+     - -0.273
      - -0.362
    * - rx_data[9]
      - -0.170
@@ -569,104 +569,104 @@ tx_clk rises 1.679 to 1.859 ns and falls 1.736 to 1.934 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.026
-     - -0.171
-     - +0.053
-     - -0.089
+     - -0.029
+     - -0.174
+     - +0.052
+     - -0.092
      - yes
    * - tx_data[1]
-     - -0.017
-     - -0.166
-     - +0.062
+     - -0.015
+     - -0.168
+     - +0.064
      - -0.086
      - yes
    * - tx_data[2]
-     - -0.010
-     - -0.159
+     - -0.011
+     - -0.160
      - +0.063
-     - -0.084
+     - -0.085
      - yes
    * - tx_data[3]
-     - -0.000
-     - -0.151
-     - +0.065
-     - -0.091
+     - -0.003
+     - -0.155
+     - +0.066
+     - -0.090
      - yes
    * - tx_data[4]
-     - +0.008
-     - -0.145
+     - +0.006
+     - -0.147
      - +0.087
-     - -0.077
+     - -0.078
      - yes
    * - tx_data[5]
-     - +0.002
-     - -0.149
-     - +0.070
-     - -0.087
+     - -0.001
+     - -0.152
+     - +0.069
+     - -0.090
      - yes
    * - tx_data[6]
-     - -0.013
-     - -0.159
-     - +0.064
-     - -0.081
+     - -0.014
+     - -0.160
+     - +0.063
+     - -0.082
      - yes
    * - tx_data[7]
-     - +0.000
-     - -0.149
-     - +0.062
-     - -0.094
+     - -0.007
+     - -0.159
+     - +0.060
+     - -0.096
      - yes
    * - tx_data[8]
-     - +0.001
-     - -0.151
-     - +0.064
-     - -0.095
+     - +0.000
+     - -0.152
+     - +0.068
+     - -0.094
      - yes
    * - tx_data[9]
-     - +0.010
-     - -0.137
-     - +0.071
-     - -0.087
+     - +0.005
+     - -0.144
+     - +0.067
+     - -0.091
      - yes
    * - tx_data[10]
-     - +0.011
-     - -0.141
-     - +0.085
-     - -0.079
+     - +0.009
+     - -0.144
+     - +0.086
+     - -0.080
      - yes
    * - tx_data[11]
-     - +0.015
-     - -0.130
-     - +0.061
-     - -0.095
+     - +0.013
+     - -0.131
+     - +0.058
+     - -0.100
      - yes
    * - tx_data[12]
-     - +0.021
-     - -0.123
-     - +0.077
-     - -0.082
+     - +0.026
+     - -0.119
+     - +0.076
+     - -0.084
      - yes
    * - tx_data[13]
-     - +0.008
-     - -0.144
-     - +0.084
-     - -0.079
+     - +0.005
+     - -0.147
+     - +0.077
+     - -0.083
      - yes
    * - tx_data[14]
-     - +0.003
-     - -0.140
-     - +0.050
-     - -0.092
+     - +0.002
+     - -0.142
+     - +0.049
+     - -0.093
      - yes
    * - tx_data[15]
-     - -0.006
-     - -0.157
-     - +0.048
-     - -0.103
+     - -0.009
+     - -0.160
+     - +0.046
+     - -0.105
      - yes
    * - tx_frame
-     - -0.020
-     - -0.167
-     - +0.064
-     - -0.082
+     - -0.024
+     - -0.171
+     - +0.061
+     - -0.084
      - yes

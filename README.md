@@ -22,42 +22,39 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-The block is **not signed off**. The run of record is `make gds` in a clean checkout (flow stages of commit
-ac012bb, ECO and finish of commit 4551ae4), followed by `signoff run signoff/iex.toml` and `make checks`
-([runs/closure.rst](runs/closure.rst)). Sign-off printed SIGNOFF FAIL, and after the pending rows that the run
-cleared were removed, two items stayed open: slew over 0.5 ns on 582 pins at ss, and 220 ps of slew at tt on eight
-clock pins of u_tx, against 150 ps. The table below, runs/signoff.csv, runs/lane_skew.rst and
-runs/gate_latency.rst come from that run.
+The block is **not signed off**. The run of record is `make gds` in a clean checkout on the flow stages of commit
+cd4a010, then the slew and hold ECO on the routed database (`make eco`, commits 3f23233 and 549e197) and the
+finish stage, followed by `signoff run signoff/iex.toml --record` at commit 549e197 and `make checks`
+([runs/closure.rst](runs/closure.rst), section The run of record). Sign-off printed SIGNOFF FAIL: antenna, slack and
+clocks failed only on pending rows of the run before, which this run cleared and which are removed, and one item
+stays open in [signoff/pending](signoff/pending):
 
-A second closure run (commit cd4a010, section Second closure run of runs/closure.rst) repaired slew after the tree
-and on the global routes, and buffered the far clock groups and the scan_clk branches. Its sign-off cleared the
-clock-pin slew (144.5 ps at tt) and brought slew down to 97 pins at ss, on two nets' diodes and one SRAM address
-pin, but it printed SIGNOFF FAIL on three new misses: hold at tt and ff on 2 endpoints (-0.136 ns at ff), where the
-global-route slew repair strengthened a padded path; one antenna net into u_hold0; and the port skew of the
-register that starts scan chain 1 in shift mode (1.510 ns against 1.2 ns), now covered by a [[timing.offset]]
-entry. A slew and hold ECO on the routed database (flow/eco_slew.tcl, `make eco`, commit 3f23233) repaired all of
-them in its own timing and routed clean, but sign-off's extraction of its database found 36 clock nets of the
-tree's non-default rule in pieces, so it is not signed off. signoff/pending lists what is open.
+- electrical: slew over 0.5 ns on 5 pins at ss, worst 0.632 ns on a buffer that the ECO put on a long scan-in net;
+  tt and ff pass.
+
+Setup, hold, clocks, DRC, LVS, antenna, IR and power pass, and five of the six project checks pass; the sixth,
+gate-latency, had not finished when this was written, so the latency row below still comes from the first run of
+record (commit 4551ae4). The table, runs/signoff.csv and runs/lane_skew.rst come from the run of record.
 
 The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
 traced tx_clk through the old stage's falling flop.
 
 | Target (the specification's) | Measured | Run | Commit |
-|---|---|---|---|
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.506 ns registers, +0.257 ns east outputs, at ss, extracted | sign-off, run of record | 4551ae4 |
-| Hold at ss and ff, 50 ps uncertainty | +0.141 ns at ff (func), +0.089 ns at ff (shift) | sign-off, run of record | 4551ae4 |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.434 ns and 3.232 ns at ss | `make checks` (clock-report), run of record | 4551ae4 |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 4551ae4 |
-| Clock-pin slew 150 ps at tt | 220 ps on 8 of 4,683 pins (open) | sign-off, run of record | 4551ae4 |
-| Slew 0.5 ns on every net | 582 pins over at ss, 74 at tt, 8 at ff (open) | sign-off, run of record | 4551ae4 |
-| West capture delays within 0.8 ns across lanes | 0.379 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.293 to -0.442 ns at ss, +0.151 to -0.258 ns at tt, +0.087 to -0.171 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 4551ae4 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 4551ae4 (script of 9672277) |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 4551ae4 |
-| Static IR drop 3% per rail, 8 mW per SRAM | VDD 0.313% (5.64 mV), VSS 0.289% (5.20 mV); 135.2 mW at tt | sign-off, run of record | 4551ae4 |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC and LVS clean | sign-off, run of record | 4551ae4 |
-| About 38,000 placed cells | 59,118 standard cells (445,290 um2) at 16 channels, the fewest the specification allows | `make checks` (utilization), run of record | 4551ae4 |
-| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (48.6% final); die 5.112 mm2, goal at most 5.15 | sign-off, run of record | 4551ae4 |
+| --- | --- | --- | --- |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.407 ns registers, +0.250 ns east outputs, at ss, extracted | sign-off, run of record | 549e197 |
+| Hold at ss and ff, 50 ps uncertainty | +0.141 ns at ff (func), +0.080 ns at ff (shift) | sign-off, run of record | 549e197 |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.431 ns and 3.238 ns at ss | `make checks` (clock-report), run of record | 549e197 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 549e197 |
+| Clock-pin slew 150 ps at tt | 144.5 ps | sign-off, run of record | 549e197 |
+| Slew 0.5 ns on every net | 5 pins over at ss (worst 0.632 ns); tt and ff pass (open) | sign-off, run of record | 549e197 |
+| West capture delays within 0.8 ns across lanes | 0.378 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst), first run of record | 4551ae4 (script of 9672277) |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 549e197 |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 136.5 mW at tt | sign-off, run of record | 549e197 |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 549e197 |
+| About 38,000 placed cells | 463,078 um2 of standard cells at 16 channels, the fewest the specification allows | sign-off, run of record | 549e197 |
+| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.112 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 549e197 |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -101,16 +98,18 @@ names no [[rebuilt]] view yet. `make check-link-model`
 times both links from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
-`check-run-tables-fault`). Of them only the run tables have run on the layout of the run of record, and the timing
-model of one corner on the second closure run's layout. Build results go to `build/`, which is not part of the
+`check-run-tables-fault`). On the layout of the run of record, make handoff ran in full (the LEF check passed),
+and make link-timing matched the model to the flat netlist within 0.01 ns at ss, tt and ff and wrote
+[doc/link_timing.rst](doc/link_timing.rst); the planted-fault targets have not run on that layout. Build results go to `build/`, which is not part of the
 repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin, splits far groups of clock
 sinks (flow/clock_split.tcl) and buffers the scan_clk branches (flow/scan_clk_split.tcl). The global-route stage
 repairs slew on the global routes and then antennas (flow/antenna.tcl). Between routing and finish, the ECO stages
 (`make eco`) rename nets that share a name with a cell (flow/eco.tcl) and repair slew at ss and hold at ff on the
-routed wires, routing only the changed nets (flow/eco_slew.tcl). The ECO's database has not passed sign-off's
-extraction yet: 36 clock nets of the tree's non-default rule came out of its routing in pieces (runs/closure.rst).
+routed wires, routing only the changed nets, and then route the tree's non-default-rule clock nets again without
+the rule, since the ECO's routing left 36 of them in pieces that sign-off's extraction could not join
+(flow/eco_slew.tcl, runs/closure.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
