@@ -496,7 +496,7 @@ The project's checks on the same database (make checks, with sign-off's parasiti
    * - reset-fourstate
      - pass
    * - gate-latency
-     - GATE_LATENCY
+     - running when this record was written; runs/gate_latency.rst still comes from the first run of record
 
 Mutant miters
 -------------
