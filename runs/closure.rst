@@ -269,8 +269,8 @@ All six project checks pass.
 Worst paths
 -----------
 
-The five worst setup paths at ss and hold paths at ff, functional mode, from sign-off's timing of the run of
-record:
+The five worst setup paths at ss and hold paths at ff, functional mode, from sign-off's timing of the first run of
+record (commit 4551ae4); those of the run of record follow its own section:
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +474,60 @@ pending rows, and electrical stayed open. runs/signoff.csv comes from this run.
    * - design, size, structure, bench, crossings, coverage, mutants, gatesim, equiv, rtl, constrained, sdc,
        exceptions, corners, parasitics, placement, macros, goals
      - pass; die 5.112 mm2 against the goal of 5.15 mm2; 463,078 um2 of standard cells
+
+Worst paths of the run of record, functional mode, from its sign-off (register paths; the east outputs and the
+reset release paths are in the table above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Check
+     - Slack (ns)
+     - Endpoint
+     - Startpoint
+   * - setup, ss
+     - +1.407
+     - u_detector/rotate_sum[10]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.506
+     - u_detector/rotate_sum[14]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.551
+     - u_detector/rotate_sum[9]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.573
+     - u_detector/rotate_sum[8]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.589
+     - u_detector/rotate_sum[11]
+     - u_detector/rotate_first_negative
+   * - hold, ff
+     - +0.141
+     - u_tx/capture_valid (scan input)
+     - u_tx/capture_slot[2]
+   * - hold, ff
+     - +0.143
+     - u_fft/stage[1].delay_word[1][56]
+     - u_fft/stage[1].delay_word[1][40]
+   * - hold, ff
+     - +0.146
+     - u_excision/read_word[25] (scan input)
+     - u_excision/fill[116]
+   * - hold, ff
+     - +0.147
+     - u_polyphase/partial_q[58]
+     - u_polyphase/partial_q[85]
+   * - hold, ff
+     - +0.147
+     - u_fft/stage[1].delay_word[1][34]
+     - u_fft/stage[1].delay_word[1][18]
+
+In shift mode the worst hold is +0.080 ns at ff (u_regs/snapshot[3] to u_regs/lock_count[3]).
 
 The project's checks on the same database (make checks, with sign-off's parasitics):
 
