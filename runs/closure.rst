@@ -550,7 +550,10 @@ The project's checks on the same database (make checks, with sign-off's parasiti
    * - reset-fourstate
      - pass
    * - gate-latency
-     - running when this record was written; runs/gate_latency.rst still comes from the first run of record
+     - every word 1,408 rx_clk periods after its sample at eight phases at ss and ff, 16 simulations, with
+       write-pointer changes inside the synchronizer's window (`gate_latency.rst <gate_latency.rst>`_)
+
+All six project checks pass.
 
 Mutant miters
 -------------

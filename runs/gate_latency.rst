@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 4551ae4
+.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 549e197-dirty
 
 Gate-level latency
 ==================
@@ -37,7 +37,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.015
+     - 0.055
      - 144
      - 1,408 (all 144)
      - 96
@@ -45,7 +45,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.704
+     - 1.734
      - 144
      - 1,408 (all 144)
      - 96
@@ -53,15 +53,15 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.442
+     - 3.143
      - 144
      - 1,408 (all 144)
      - 96
-     - 6
      - 3
+     - 2
      - pass
    * - 3
-     - 4.832
+     - 4.862
      - 144
      - 1,408 (all 144)
      - 96
@@ -69,7 +69,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 4
-     - 6.431
+     - 6.470
      - 144
      - 1,408 (all 144)
      - 96
@@ -77,7 +77,7 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 5
-     - 7.956
+     - 7.986
      - 144
      - 1,408 (all 144)
      - 96
@@ -85,15 +85,15 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 6
-     - 9.498
+     - 9.391
      - 144
      - 1,408 (all 144)
      - 96
      - 3
-     - 2
+     - 1
      - pass
    * - 7
-     - 11.080
+     - 11.110
      - 144
      - 1,408 (all 144)
      - 96
@@ -113,7 +113,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.154
+     - 0.172
      - 144
      - 1,408 (all 144)
      - 96
@@ -121,7 +121,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.610
+     - 1.628
      - 144
      - 1,408 (all 144)
      - 96
@@ -129,7 +129,7 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.218
+     - 3.235
      - 144
      - 1,408 (all 144)
      - 96
@@ -137,7 +137,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 3
-     - 4.707
+     - 4.724
      - 144
      - 1,408 (all 144)
      - 96
@@ -145,7 +145,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 4
-     - 6.406
+     - 6.423
      - 144
      - 1,408 (all 144)
      - 96
@@ -153,7 +153,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 5
-     - 8.186
+     - 7.815
      - 144
      - 1,408 (all 144)
      - 96
@@ -161,7 +161,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 6
-     - 9.470
+     - 9.487
      - 144
      - 1,408 (all 144)
      - 96
@@ -169,7 +169,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 7
-     - 11.021
+     - 11.039
      - 144
      - 1,408 (all 144)
      - 96
@@ -193,8 +193,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 19
      - 2, rise
-     - 0.2590
-     - 0.2251 to 0.3096
+     - 0.2600
+     - 0.2259 to 0.3104
      - 87
      - no
      - no
@@ -202,8 +202,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 67
      - 2, rise
-     - 0.2630
-     - 0.2251 to 0.3096
+     - 0.2640
+     - 0.2259 to 0.3104
      - 212
      - no
      - yes
@@ -211,8 +211,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 115 (placed)
      - 2, rise
-     - 0.2670
-     - 0.2251 to 0.3096
+     - 0.2680
+     - 0.2259 to 0.3104
      - 337
      - no
      - no
@@ -220,8 +220,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 44
      - 0, rise
-     - 0.2320
-     - 0.1988 to 0.2809
+     - 0.2290
+     - 0.1965 to 0.2784
      - 152
      - no
      - yes
@@ -229,8 +229,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 92
      - 0, rise
-     - 0.2360
-     - 0.1988 to 0.2809
+     - 0.2330
+     - 0.1965 to 0.2784
      - 277
      - no
      - no
@@ -238,71 +238,44 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 140 (placed)
      - 0, rise
-     - 0.2400
-     - 0.1988 to 0.2809
+     - 0.2370
+     - 0.1965 to 0.2784
      - 402
      - no
      - yes
    * - slow
      - 2
-     - 26
-     - 0, fall
-     - 0.3290
-     - 0.2559 to 0.4686
-     - 105
-     - no
-     - no
-   * - slow
-     - 2
-     - 31
-     - 3, fall
-     - 0.3600
-     - 0.2611 to 0.4747
-     - 118
+     - 21
+     - 1, fall
+     - 0.3920
+     - 0.2922 to 0.5078
+     - 92
      - no
      - yes
    * - slow
      - 2
-     - 74
-     - 0, fall
-     - 0.3330
-     - 0.2559 to 0.4686
-     - 230
-     - no
-     - yes
-   * - slow
-     - 2
-     - 79
-     - 3, fall
-     - 0.3640
-     - 0.2611 to 0.4747
-     - 243
+     - 69
+     - 1, fall
+     - 0.3960
+     - 0.2922 to 0.5078
+     - 217
      - no
      - no
    * - slow
      - 2
-     - 122
-     - 0, fall
-     - 0.3370
-     - 0.2559 to 0.4686
-     - 355
-     - no
-     - no
-   * - slow
-     - 2
-     - 127 (placed)
-     - 3, fall
-     - 0.3680
-     - 0.2611 to 0.4747
-     - 368
+     - 117 (placed)
+     - 1, fall
+     - 0.4000
+     - 0.2922 to 0.5078
+     - 342
      - no
      - yes
    * - slow
      - 3
      - 8
      - 0, rise
-     - 0.2320
-     - 0.1988 to 0.2809
+     - 0.2290
+     - 0.1965 to 0.2784
      - 58
      - no
      - no
@@ -310,8 +283,8 @@ pointer that crosses in the same core cycle as a read.
      - 3
      - 56
      - 0, rise
-     - 0.2360
-     - 0.1988 to 0.2809
+     - 0.2330
+     - 0.1965 to 0.2784
      - 183
      - no
      - yes
@@ -319,8 +292,8 @@ pointer that crosses in the same core cycle as a read.
      - 3
      - 104 (placed)
      - 0, rise
-     - 0.2400
-     - 0.1988 to 0.2809
+     - 0.2370
+     - 0.1965 to 0.2784
      - 308
      - no
      - no
@@ -328,8 +301,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 43
      - 2, fall
-     - 0.3950
-     - 0.2952 to 0.5114
+     - 0.3960
+     - 0.2959 to 0.5121
      - 149
      - no
      - yes
@@ -337,8 +310,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 91
      - 2, fall
-     - 0.3990
-     - 0.2952 to 0.5114
+     - 0.4000
+     - 0.2959 to 0.5121
      - 274
      - no
      - no
@@ -346,8 +319,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 139 (placed)
      - 2, fall
-     - 0.4030
-     - 0.2952 to 0.5114
+     - 0.4040
+     - 0.2959 to 0.5121
      - 399
      - no
      - yes
@@ -355,8 +328,8 @@ pointer that crosses in the same core cycle as a read.
      - 5
      - 20
      - 0, rise
-     - 0.2320
-     - 0.1988 to 0.2809
+     - 0.2290
+     - 0.1965 to 0.2784
      - 89
      - no
      - yes
@@ -364,8 +337,8 @@ pointer that crosses in the same core cycle as a read.
      - 5
      - 68
      - 0, rise
-     - 0.2360
-     - 0.1988 to 0.2809
+     - 0.2330
+     - 0.1965 to 0.2784
      - 214
      - no
      - no
@@ -373,44 +346,44 @@ pointer that crosses in the same core cycle as a read.
      - 5
      - 116 (placed)
      - 0, rise
-     - 0.2400
-     - 0.1988 to 0.2809
+     - 0.2370
+     - 0.1965 to 0.2784
      - 339
      - no
      - yes
    * - slow
      - 6
-     - 7
-     - 3, rise
-     - 0.2370
-     - 0.2036 to 0.2862
-     - 55
-     - no
-     - yes
-   * - slow
-     - 6
-     - 55
-     - 3, rise
-     - 0.2410
-     - 0.2036 to 0.2862
-     - 180
+     - 45
+     - 1, fall
+     - 0.3920
+     - 0.2922 to 0.5078
+     - 154
      - no
      - no
    * - slow
      - 6
-     - 103 (placed)
-     - 3, rise
-     - 0.2450
-     - 0.2036 to 0.2862
-     - 305
+     - 93
+     - 1, fall
+     - 0.3960
+     - 0.2922 to 0.5078
+     - 279
      - no
      - yes
+   * - slow
+     - 6
+     - 141 (placed)
+     - 1, fall
+     - 0.4000
+     - 0.2922 to 0.5078
+     - 404
+     - no
+     - no
    * - slow
      - 7
      - 32
      - 0, rise
-     - 0.2320
-     - 0.1988 to 0.2809
+     - 0.2290
+     - 0.1965 to 0.2784
      - 120
      - no
      - no
@@ -418,8 +391,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 80
      - 0, rise
-     - 0.2360
-     - 0.1988 to 0.2809
+     - 0.2330
+     - 0.1965 to 0.2784
      - 245
      - no
      - yes
@@ -427,8 +400,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 128 (placed)
      - 0, rise
-     - 0.2400
-     - 0.1988 to 0.2809
+     - 0.2370
+     - 0.1965 to 0.2784
      - 370
      - no
      - no
@@ -437,7 +410,7 @@ pointer that crosses in the same core cycle as a read.
      - 29
      - 1, fall
      - 0.1150
-     - 0.1051 to 0.1403
+     - 0.1049 to 0.1401
      - 113
      - no
      - no
@@ -446,7 +419,7 @@ pointer that crosses in the same core cycle as a read.
      - 77
      - 1, fall
      - 0.1190
-     - 0.1051 to 0.1403
+     - 0.1049 to 0.1401
      - 238
      - no
      - yes
@@ -455,7 +428,7 @@ pointer that crosses in the same core cycle as a read.
      - 125 (placed)
      - 1, fall
      - 0.1230
-     - 0.1051 to 0.1403
+     - 0.1049 to 0.1401
      - 363
      - no
      - no
@@ -464,7 +437,7 @@ pointer that crosses in the same core cycle as a read.
      - 11
      - 2, fall
      - 0.1150
-     - 0.1057 to 0.1409
+     - 0.1058 to 0.1410
      - 66
      - no
      - yes
@@ -473,7 +446,7 @@ pointer that crosses in the same core cycle as a read.
      - 59
      - 2, fall
      - 0.1190
-     - 0.1057 to 0.1409
+     - 0.1058 to 0.1410
      - 191
      - no
      - no
@@ -482,7 +455,7 @@ pointer that crosses in the same core cycle as a read.
      - 107 (placed)
      - 2, fall
      - 0.1230
-     - 0.1057 to 0.1409
+     - 0.1058 to 0.1410
      - 316
      - no
      - yes
@@ -491,7 +464,7 @@ pointer that crosses in the same core cycle as a read.
      - 89
      - 1, rise
      - 0.0530
-     - 0.0494 to 0.0649
+     - 0.0493 to 0.0648
      - 269
      - no
      - no
@@ -500,7 +473,7 @@ pointer that crosses in the same core cycle as a read.
      - 137 (placed)
      - 1, rise
      - 0.0570
-     - 0.0494 to 0.0649
+     - 0.0493 to 0.0648
      - 394
      - no
      - yes
@@ -509,7 +482,7 @@ pointer that crosses in the same core cycle as a read.
      - 71
      - 3, rise
      - 0.0490
-     - 0.0453 to 0.0603
+     - 0.0452 to 0.0601
      - 222
      - no
      - no
@@ -518,7 +491,7 @@ pointer that crosses in the same core cycle as a read.
      - 119 (placed)
      - 3, rise
      - 0.0530
-     - 0.0453 to 0.0603
+     - 0.0452 to 0.0601
      - 347
      - no
      - yes
@@ -526,8 +499,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 5
      - 1, fall
-     - 0.1150
-     - 0.1051 to 0.1403
+     - 0.1140
+     - 0.1049 to 0.1401
      - 50
      - no
      - no
@@ -535,8 +508,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 53
      - 1, fall
-     - 0.1190
-     - 0.1051 to 0.1403
+     - 0.1180
+     - 0.1049 to 0.1401
      - 175
      - no
      - yes
@@ -544,35 +517,35 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 101 (placed)
      - 1, fall
-     - 0.1230
-     - 0.1051 to 0.1403
+     - 0.1220
+     - 0.1049 to 0.1401
      - 300
      - no
      - no
    * - fast
      - 5
-     - 88
-     - 0, rise
-     - 0.0480
-     - 0.0448 to 0.0596
-     - 266
-     - no
-     - no
-   * - fast
-     - 5
-     - 136 (placed)
-     - 0, rise
-     - 0.0520
-     - 0.0448 to 0.0596
-     - 391
+     - 83
+     - 2, rise
+     - 0.0530
+     - 0.0494 to 0.0650
+     - 253
      - no
      - yes
+   * - fast
+     - 5
+     - 131 (placed)
+     - 2, rise
+     - 0.0570
+     - 0.0494 to 0.0650
+     - 378
+     - no
+     - no
    * - fast
      - 6
      - 65
      - 1, rise
      - 0.0530
-     - 0.0494 to 0.0649
+     - 0.0493 to 0.0648
      - 206
      - no
      - no
@@ -581,7 +554,7 @@ pointer that crosses in the same core cycle as a read.
      - 113 (placed)
      - 1, rise
      - 0.0570
-     - 0.0494 to 0.0649
+     - 0.0493 to 0.0648
      - 331
      - no
      - yes
@@ -590,7 +563,7 @@ pointer that crosses in the same core cycle as a read.
      - 47
      - 3, fall
      - 0.1040
-     - 0.0946 to 0.1295
+     - 0.0944 to 0.1293
      - 159
      - no
      - yes
@@ -599,7 +572,7 @@ pointer that crosses in the same core cycle as a read.
      - 95
      - 3, fall
      - 0.1080
-     - 0.0946 to 0.1295
+     - 0.0944 to 0.1293
      - 284
      - no
      - no
@@ -608,7 +581,7 @@ pointer that crosses in the same core cycle as a read.
      - 143 (placed)
      - 3, fall
      - 0.1120
-     - 0.0946 to 0.1295
+     - 0.0944 to 0.1293
      - 409
      - no
      - yes

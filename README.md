@@ -32,9 +32,8 @@ stays open in [signoff/pending](signoff/pending):
 - electrical: slew over 0.5 ns on 5 pins at ss, worst 0.632 ns on a buffer that the ECO put on a long scan-in net;
   tt and ff pass.
 
-Setup, hold, clocks, DRC, LVS, antenna, IR and power pass, and five of the six project checks pass; the sixth,
-gate-latency, had not finished when this was written, so the latency row below still comes from the first run of
-record (commit 4551ae4). The table, runs/signoff.csv and runs/lane_skew.rst come from the run of record.
+Setup, hold, clocks, DRC, LVS, antenna, IR and power pass, and all six project checks pass. The table,
+runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
 
 The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
 traced tx_clk through the old stage's falling flop.
@@ -49,7 +48,7 @@ traced tx_clk through the old stage's falling flop.
 | Slew 0.5 ns on every net | 5 pins over at ss (worst 0.632 ns); tt and ff pass (open) | sign-off, run of record | 549e197 |
 | West capture delays within 0.8 ns across lanes | 0.378 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
 | East lanes within 0.6 ns of tx_clk at every corner | +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst), first run of record | 4551ae4 (script of 9672277) |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 549e197 |
 | Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 549e197 |
 | Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 136.5 mW at tt | sign-off, run of record | 549e197 |
 | Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 549e197 |
