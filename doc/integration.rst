@@ -8,13 +8,12 @@ exactly 1,408 rx_clk periods later. A host reaches its registers over a four-pha
 core_clk, its reset and the scan pins enter at the south edge. The block holds eight SRAM macros and runs its core
 at 80 MHz. Its function and ports are specified in the Cochem-IEX specification and the Cochem-IEX interface.
 
-The block is not signed off. It has a routed run of record, ``make gds`` in a clean checkout with the flow stages of
-commit ac012bb and the ECO and finish stages of commit 4551ae4, followed by the full sign-off and the project's own
-checks on that database. Its sign-off leaves two items open, slew over 0.5 ns on 582 pins at ss and clock-pin slew over
-150 ps on 8 pins at tt. A second closure run (commit cd4a010) cleared the clock-pin slew and cut the slew misses to 97
-pins, and its sign-off found hold, antenna and port-skew misses that a slew and hold ECO (commit 3f23233) repairs;
-that ECO's database is not signed off (Open items). Each figure below names the run that made it, and the run of
-record (commit 4551ae4) is the source of every figure that it measures. Where it has none, the
+The block is not signed off. Its run of record is ``make gds`` in a clean checkout on the flow stages of commit
+cd4a010, with the slew and hold ECO of commits 3f23233 and 549e197, followed by the full sign-off and the
+project's own checks. That sign-off leaves one item open, slew over 0.5 ns on 5 pins at ss (Open items). The
+figures of the sections below were taken on the first run of record (flow stages of commit ac012bb, ECO and finish
+of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on 8, unless they name the run of record;
+each figure names its commit. Where a figure is missing, the
 text says so. No figure of the first full pass, which routed an earlier layout, is kept.
 
 
@@ -658,10 +657,9 @@ the run of record, so no hand-off views exist yet.
 Open items
 ----------
 
-Two items of the run of record (commit 4551ae4) stand in signoff/pending until the full sign-off passes. The checks
-gatesim, routing and slack failed in that sign-off only on pending rows that the run showed to be cleared, and those
-rows are removed. Every other check passed. The second closure run (commit cd4a010) adds two rows, slack and antenna,
-for misses that its own sign-off found.
+One item of the run of record (commit 549e197) stands in signoff/pending until the full sign-off passes. Its
+sign-off failed antenna, slack and clocks only on the pending rows of the run before, which it cleared and which
+are removed. Every other check passed.
 
 .. list-table::
    :header-rows: 1
@@ -669,22 +667,8 @@ for misses that its own sign-off found.
 
    * - Item
      - State
-   * - iex:clocks
-     - 8 of 4,683 clock pins have 220 ps of slew at tt, against 150 ps, in the run of record: u_tx's capture flops,
-       which a level-4 buffer of the rx_clk east branch drives from 300 to 480 um away. The second closure run
-       gives such groups a buffer of their own and reads 144.5 ps, but its shift-mode port skew is 1.510 ns at ss
-       against 1.2 ns at u_tx/capture_slot[9], which starts scan chain 1. A [[timing.offset]] entry covers that
-       register, and has not been through a sign-off run.
    * - iex:electrical
-     - Slew is over 0.5 ns on 582 pins at ss, 74 at tt and 8 at ff in the run of record, worst 1.349 ns on the
-       coefficient ROMs' nor2_1 decode gates. The second closure run leaves 97 pins at ss, worst 0.676 ns on
-       u_hold0/u_macro/addr0[3] and 0.554 ns on the diodes of two long nets. Capacitance and fanout pass.
-   * - iex:slack
-     - The second closure run misses hold on 2 endpoints at tt and ff in both modes, -0.136 ns at ff on
-       u_rx/rise_data[11] to u_rx/wr_word[23]. The run of record passes.
-   * - iex:antenna
-     - The second closure run leaves one net into u_hold0 over the antenna rule on met2. The run of record passes.
-
-The slew and hold ECO (flow/eco_slew.tcl, commit 3f23233) repairs the last three in its own timing and routes
-clean, but sign-off's extraction of its database found 36 clock nets of the tree's non-default rule in pieces, so
-no figure of it is given here.
+     - Slew is over 0.5 ns on 5 pins at ss in both modes: 0.632 ns at scan_in_7_route_2_1_split_2/A and 0.502 ns
+       at scan_in_7_route_2_1_split_1/X on the scan-in net that the slew ECO cut into pieces, 0.558 ns and 0.507 ns
+       at u_hold2/u_macro/din0[28] and din0[23], and 0.526 ns at u_hold0/place18798/A. tt and ff pass, and
+       capacitance and fanout pass. The first run of record had 582 pins over.
