@@ -1,7 +1,8 @@
 # ECO on the routed database
 # The ECO reads the router's filled database, 5_3_fillcell.odb, which stays as it is. The first stage renames nets
-# that share a name with a cell (flow/eco.tcl), and the second repairs slew on the routed wires (flow/eco_slew.tcl).
-# Its result takes the place of 5_route.odb, which the finish stage reads.
+# that share a name with a cell (flow/eco.tcl), the second repairs slew on the routed wires (flow/eco_slew.tcl), and
+# the third cuts the nets still over the slew target along their routed paths (flow/eco_split.tcl). The last result
+# takes the place of 5_route.odb, which the finish stage reads.
 .PHONY: eco
 
 ECO_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -41,6 +42,22 @@ $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_
 	rm -f $(RESULTS)/5_5_eco_slew*.spef $(RESULTS)/5_5_eco_slew_repair.odb $(RESULTS)/5_5_eco_slew_func.odb \
 		$(RESULTS)/5_5_eco_slew_shift.odb $(RESULTS)/5_5_eco_slew_routed.odb
 
+# Sign-off's extraction read some pins up to a few per cent slower than this stage's, hence a target under 0.5 ns.
+ECO_SLEW_TARGET ?= 0.47
+ECO_SPLIT := SLEW_TARGET=$(ECO_SLEW_TARGET) SPLIT_LENGTH=400 SPLIT_MIN=300 CLUSTER=60
+
+$(RESULTS)/5_6_eco_split.odb: $(RESULTS)/5_5_eco_slew.odb flow/eco_split.tcl flow/eco_slew.tcl flow/slew_repair.tcl \
+		flow/padding.tcl constraints/iex_func.sdc constraints/iex_flow.sdc $(VIEWS)
+	STEP=extract CORNER=ss DATABASE=$< SPEF=$(RESULTS)/5_6_eco_split.spef RCX_RULES=$(ECO_RCX_RULES) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_6_eco_split_extract.log
+	DATABASE=$< SPEF=$(RESULTS)/5_6_eco_split.spef OUTPUT=$(RESULTS)/5_6_eco_split_placed.odb \
+		SDC=constraints/iex_flow.sdc $(ECO_SPLIT) $(HOLD_SETUP) $(OPENROAD) flow/eco_split.tcl > $(LOGS)/5_6_eco_split.log
+	grep "^eco split:" $(LOGS)/5_6_eco_split.log
+	STEP=route DATABASE=$(RESULTS)/5_6_eco_split_placed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_6_eco_split_route.log
+	grep "^eco slew:" $(LOGS)/5_6_eco_split_route.log
+	rm -f $(RESULTS)/5_6_eco_split.spef $(RESULTS)/5_6_eco_split_placed.odb
+
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_slew.odb
-	cmp -s $(RESULTS)/5_5_eco_slew.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_eco_slew.odb $(RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_split.odb
+	cmp -s $(RESULTS)/5_6_eco_split.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_6_eco_split.odb $(RESULTS)/5_route.odb
