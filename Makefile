@@ -109,6 +109,7 @@ check-faults: place
 	grep -q "FAIL pin tx_clk is on the north edge" $(WORK)/faults/check_floorplan.log
 	grep -q "lies in the halo of u_hold0" $(WORK)/faults/check_floorplan.log
 	grep -q "FAIL no soft blockage" $(WORK)/faults/check_floorplan.log
+	grep -q "FAIL signal net .* uses met5" $(WORK)/faults/check_floorplan.log
 	! DATABASE=$(WORK)/faults/floorplan.odb SDC=tests/cases/constraint_fault.sdc VIEWS=$(WORK)/views \
 		$(OPENROAD) flow/check_place.tcl > $(WORK)/faults/check_place.log
 	grep -q "FAIL macro u_hold1/u_macro is R90" $(WORK)/faults/check_place.log

@@ -19,4 +19,15 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# a signal wire on met5, which carries the grid only
+set net [[$block findInst u_tx_clear_sync/meta\$_DFF_P_] findITerm Q]
+set net [$net getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[ord::get_db] getTech] findLayer met5] ROUTED
+$encoder addPoint [expr {[$hold xMin] - 20 * $dbu}] [$hold yMin]
+$encoder addPoint [expr {[$hold xMin] - 10 * $dbu}] [$hold yMin]
+$encoder end
+
 write_db $::env(FAULT_DATABASE)
