@@ -275,7 +275,7 @@ signoff: gds handoff
 checks:
 	mkdir -p $(CHECKS)
 	status=0; \
-	for check in clock-report lane-skew utilization scan-shift reset-fourstate gate-latency; do \
+	for check in clock-report lane-skew utilization scan-shift reset-fourstate check-handoff-sdc gate-latency; do \
 		$(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 

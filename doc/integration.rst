@@ -651,7 +651,10 @@ the run of record, so no hand-off views exist yet.
    * - iex_func.sdc, iex_shift.sdc
      - the constraints of the functional mode and of the shift mode, written by flow/handoff_sdc.tcl from the
        project's SDCs on the final database at tt, with the reference pins of the port budgets written out, so
-       that they need none of sign-off's procedures
+       that they need none of sign-off's procedures. ``make check-handoff-sdc`` times the final database at tt
+       with each project SDC and with its hand-off SDC, and compares the setup and hold slack of every endpoint
+       within 1 ps. The timing of other corners under the hand-off SDCs is not compared, since their reference
+       pins are those chosen at tt
 
 
 Open items

@@ -5,7 +5,7 @@ HANDOFF ?= build/handoff
 MODEL_DIR ?= build/model
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: handoff check-lef check-lef-fault
+.PHONY: handoff check-lef check-lef-fault check-handoff-sdc check-handoff-sdc-fault
 
 CHECK_LEF = DATABASE=$(RESULTS)/6_final.odb LEF=$(HANDOFF)/iex_top.lef $(OPENROAD) flow/check_lef.tcl
 
@@ -64,3 +64,43 @@ check-lef-fault:
 		> $(LEF_FAULTS)/statement.log
 	grep -q "FAIL unparsed line [0-9]* of the LEF: SYMMETRY X Y ;" $(LEF_FAULTS)/statement.log
 	@echo "planted faults: the LEF check fails as it must"
+
+# The hand-off SDCs must time the final database as the project's SDCs do: every endpoint's setup and hold slack at
+# the corner that resolved them, within 1 ps, in both modes. Each table comes from a session of its own: the
+# project's SDC, then the hand-off SDC with the first table's pins added, then the project's SDC again with the
+# second table's pins added (flow/endpoint_slacks.tcl says why), and the last two are compared.
+HANDOFF_SDC_CHECK := build/checks/handoff_sdc
+ENDPOINT_SLACKS = CORNER=tt_025C_1v80 DATABASE=$(RESULTS)/6_final.odb SPEF=$(MODEL_PARASITICS)/tt_025C_1v80.spef \
+	VIEWS=$(WORK)/views PDK_ROOT=$(PDK_ROOT) $(MODEL_OPENROAD) flow/endpoint_slacks.tcl
+check-handoff-sdc:
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	status=0; \
+	for mode in func shift; do \
+		table=$(HANDOFF_SDC_CHECK)/$$mode; \
+		SDC=constraints/iex_$$mode.sdc TABLE=$${table}_project_first.txt ALSO= $(ENDPOINT_SLACKS) \
+			> $${table}_project_first.log || { tail -n 3 $${table}_project_first.log; exit 1; }; \
+		SDC=$(HANDOFF)/iex_$$mode.sdc TABLE=$${table}_handoff.txt ALSO=$${table}_project_first.txt $(ENDPOINT_SLACKS) \
+			> $${table}_handoff.log || { tail -n 3 $${table}_handoff.log; exit 1; }; \
+		SDC=constraints/iex_$$mode.sdc TABLE=$${table}_project.txt ALSO=$${table}_handoff.txt $(ENDPOINT_SLACKS) \
+			> $${table}_project.log || { tail -n 3 $${table}_project.log; exit 1; }; \
+		tclsh flow/compare_slacks.tcl $${table}_project.txt $${table}_handoff.txt 0.001 > $${table}_compare.log || status=1; \
+		echo "$$mode: $$(tail -n 1 $${table}_compare.log)"; \
+	done; exit $$status
+
+# The check must fail on a hand-off SDC of the functional mode whose first output delay on reg_ack is 0.5 ns
+# larger, and on a table that lacks an endpoint. It runs after check-handoff-sdc, whose tables it reuses.
+check-handoff-sdc-fault:
+	sed '0,/^set_output_delay 22.0000 \(.*\) \[get_ports {reg_ack}\]$$/s//set_output_delay 22.5000 \1 [get_ports {reg_ack}]/' \
+		$(HANDOFF)/iex_func.sdc > $(HANDOFF_SDC_CHECK)/fault_delay.sdc
+	test "$$(diff $(HANDOFF)/iex_func.sdc $(HANDOFF_SDC_CHECK)/fault_delay.sdc | grep -c '^> set_output_delay 22.5000 ')" = 1
+	SDC=$(HANDOFF_SDC_CHECK)/fault_delay.sdc TABLE=$(HANDOFF_SDC_CHECK)/fault_delay.txt \
+		ALSO=$(HANDOFF_SDC_CHECK)/func_project.txt $(ENDPOINT_SLACKS) > $(HANDOFF_SDC_CHECK)/fault_delay.log
+	! tclsh flow/compare_slacks.tcl $(HANDOFF_SDC_CHECK)/func_project.txt $(HANDOFF_SDC_CHECK)/fault_delay.txt 0.001 \
+		> $(HANDOFF_SDC_CHECK)/fault_delay_compare.log
+	grep -q "^FAIL reg_ack setup slack" $(HANDOFF_SDC_CHECK)/fault_delay_compare.log
+	sed '2d' $(HANDOFF_SDC_CHECK)/func_handoff.txt > $(HANDOFF_SDC_CHECK)/fault_missing.txt
+	! tclsh flow/compare_slacks.tcl $(HANDOFF_SDC_CHECK)/func_project.txt $(HANDOFF_SDC_CHECK)/fault_missing.txt 0.001 \
+		> $(HANDOFF_SDC_CHECK)/fault_missing_compare.log
+	grep -q "is an endpoint under the project's SDC only" $(HANDOFF_SDC_CHECK)/fault_missing_compare.log
+	@echo "planted faults: the hand-off SDC check fails as it must"
