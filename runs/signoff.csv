@@ -3,7 +3,7 @@ iex,bench_core_cycles_per_sample,2
 iex,bench_latency_rx_periods,1408
 iex,bench_power_window_end_ns,233191
 iex,bench_power_window_start_ns,199762
-iex,cell_area_um2,463078
+iex,cell_area_um2,463381
 iex,core_area_um2,5.02081e+06
 iex,die_area_um2,5.1121e+06
 iex,excepted_endpoints,5740
@@ -12,8 +12,8 @@ iex,hold_slack_ns,0.079509
 iex,max_delays_ns,32.5
 iex,multicycles,-1
 iex,period_ns,12.5
-iex,power_mw,136.53
-iex,setup_slack_ns,0.25007
+iex,power_mw,136.56
+iex,setup_slack_ns,0.250072
 iex,synth_cells,48033
 iex,timed_endpoints,26396
-iex,wire_length_um,2.07204e+06
+iex,wire_length_um,2.07232e+06

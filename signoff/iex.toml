@@ -155,3 +155,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow"
+
+# hand-off views
+# The committed timing models (views/, written by flow/timing_model.tcl through make timing-model and copied by
+# make handoff) must equal the ones that make handoff builds from the final database.
+[[rebuilt]]
+committed = "views/iex_top_*.lib"
+built = "build/handoff/iex_top_*.lib"
