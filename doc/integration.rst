@@ -8,12 +8,12 @@ exactly 1,408 rx_clk periods later. A host reaches its registers over a four-pha
 core_clk, its reset and the scan pins enter at the south edge. The block holds eight SRAM macros and runs its core
 at 80 MHz. Its function and ports are specified in the Cochem-IEX specification and the Cochem-IEX interface.
 
-The block is not signed off. Its run of record is ``make gds`` in a clean checkout on the flow stages of commit
-cd4a010, with the slew and hold ECO of commits 3f23233 and 549e197, followed by the full sign-off and the
-project's own checks. That sign-off leaves one item open, slew over 0.5 ns on 5 pins at ss (Open items). The
-figures of the sections below were taken on the first run of record (flow stages of commit ac012bb, ECO and finish
-of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on 8, unless they name the run of record;
-each figure names its commit. Where a figure is missing, the
+The block's run of record is ``make gds`` in a clean checkout on the flow stages of commit cd4a010, with the ECO
+stages of commits 3f23233, 549e197 and f843e06, followed by the full sign-off at commit 2fc4aeb and the project's
+own checks. Every check of that sign-off passed, and its one failure was a pending row with nothing left under it,
+which is removed, so no item is open (Open items). Some figures below were taken on the first run of record (flow
+stages of commit ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on
+8; each figure names its commit. Where a figure is missing, the
 text says so. No figure of the first full pass, which routed an earlier layout, is kept.
 
 
@@ -181,11 +181,11 @@ halos included. The chip should join every met5 strap at both ends and every met
 south edge. This is the feed that sign-off's drop analysis takes, with one source 1 um inside each strap end.
 
 The specification limits the static drop to 3% of 1.80 V, 54 mV on each rail, and its limit is shared with the
-chip's grid, since the drops add. Sign-off of the run of record (commit 4551ae4) measured the drop with this feed at
-135.2 mW, the power at the typical corner over the workload's window, with each SRAM macro taken at 8 mW as an
+chip's grid, since the drops add. Sign-off of the run of record (commit 2fc4aeb) measured the drop with this feed at
+136.6 mW, the power at the typical corner over the workload's window, with each SRAM macro taken at 8 mW as an
 estimate. The rest of each rail's 54 mV is left to the chip's grid.
 
-.. list-table:: Static drop, run of record (commit 4551ae4)
+.. list-table:: Static drop, run of record (commit 2fc4aeb)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -195,12 +195,12 @@ estimate. The rest of each rail's 54 mV is left to the chip's grid.
      - Left for the chip's grid
    * - VDD
      - 54 mV (3%)
-     - 5.64 mV (0.313%)
-     - 48.36 mV (2.687%)
+     - 5.67 mV (0.315%)
+     - 48.33 mV (2.685%)
    * - VSS
      - 54 mV (3%)
-     - 5.20 mV (0.289%)
-     - 48.80 mV (2.711%)
+     - 5.23 mV (0.291%)
+     - 48.77 mV (2.709%)
 
 The chip's share is the drop from its supply to the strap ends of the block. The block's figure assumes that every
 strap end is fed, and it rises if fewer are.
@@ -256,7 +256,7 @@ port that the chip reads, and its insertion concerns only the PLL's load. The re
 mean arrival of reg_clk at the block's registers, and the host sees the block's reg_clk insertion as skew on that
 port. The timing model carries it.
 
-.. list-table:: Insertion from the clock pin, run of record (commit 4551ae4)
+.. list-table:: Insertion from the clock pin, run of record (commit 2fc4aeb)
    :header-rows: 1
    :widths: 30 12 16 16 26
 
@@ -267,18 +267,18 @@ port. The timing model carries it.
      - Run
    * - core_clk, 3,743 sinks
      - ss
-     - 3.232 ns
-     - 0.434 ns
+     - 3.238 ns
+     - 0.431 ns
      - clock report
    * - core_clk, 3,743 sinks
      - tt
-     - 1.785 ns
+     - 1.787 ns
      - 0.253 ns
      - clock report
    * - core_clk, 3,743 sinks
      - ff
      - 1.191 ns
-     - 0.175 ns
+     - 0.171 ns
      - clock report
    * - rx_clk, 26 capture flops
      - ss
@@ -295,16 +295,27 @@ port. The timing model carries it.
      - 0.462 ns
      - 0.116 ns
      - clock report
-   * - reg_clk
-     - any
-     - no figure
-     - no figure
-     - none
+   * - reg_clk, 138 port registers
+     - ss
+     - 2.064 ns (mean)
+     - 0.032 ns (port registers from the mean)
+     - sign-off, clocks
+   * - reg_clk, 138 port registers
+     - tt
+     - 1.138 ns (mean)
+     - 0.021 ns (port registers from the mean)
+     - sign-off, clocks
+   * - reg_clk, 138 port registers
+     - ff
+     - 0.770 ns (mean)
+     - 0.015 ns (port registers from the mean)
+     - sign-off, clocks
 
 The clock report (``make checks``) takes each latency from the clock pin with sign-off's extracted parasitics and
-without the constraints' derates. No run has reported reg_clk's insertion.
+without the constraints' derates. reg_clk's figures are sign-off's: the mean clock arrival at the block's registers,
+with the constraints' derates, and the largest distance of a port register from that mean.
 
-.. list-table:: tx_clk edge at its pin after the same rx_clk edge at the rx_clk pin, run of record (commit 4551ae4)
+.. list-table:: tx_clk edge at its pin after the same rx_clk edge at the rx_clk pin, run of record (commit 2fc4aeb)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -312,18 +323,18 @@ without the constraints' derates. No run has reported reg_clk's insertion.
      - Rising edge
      - Falling edge
    * - ss
-     - 4.673 to 5.183 ns
-     - 4.806 to 5.337 ns
+     - 4.813 to 5.337 ns
+     - 4.906 to 5.448 ns
    * - tt
-     - 2.551 to 2.828 ns
-     - 2.652 to 2.946 ns
+     - 2.624 to 2.909 ns
+     - 2.700 to 3.000 ns
    * - ff
-     - 1.679 to 1.859 ns
-     - 1.736 to 1.934 ns
+     - 1.716 to 1.899 ns
+     - 1.763 to 1.965 ns
 
 These offsets come from the lane skew report of the run of record, early to late. In the same report every east lane
-switches within 0.6 ns of its tx_clk edge at every corner, from +0.293 to -0.442 ns at ss, +0.151 to -0.258 ns at tt
-and +0.087 to -0.171 ns at ff, and the west capture delays differ by at most 0.379 ns (ss, both edges).
+switches within 0.6 ns of its tx_clk edge at every corner, from +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt
+and +0.087 to -0.174 ns at ff, and the west capture delays differ by at most 0.378 ns (ss, both edges).
 
 tx_clk is the east leaf of rx_clk forwarded through a clkdlybuf4s25_1 and a clkbuf_1, which stand in for a lane flop's
 clock-to-output, and then through the lanes' own xor (one input tied low) and output buffer. Every arc of that path is
@@ -482,20 +493,20 @@ parasitics in functional mode. Each model gives the arcs at the block's pins, wi
 inside them. Each arc is measured from an ideal edge at its pin, without the constraints' driving cell, so the chip
 adds the delay of its own driver. scan_clk carries only its insertion, taken from a shift-mode session. Ports and
 their budgets are specified in the Cochem-IEX interface, section Ports, and derived in the Cochem-IEX specification,
-section Timing budgets. ``make timing-model`` wrote the models of the run of record (commit 549e197), which is not
-signed off, so they are not committed; ``make handoff`` writes them.
+section Timing budgets. ``make timing-model`` wrote the models of the run of record (commit 2fc4aeb), and they are
+committed under views/; sign-off compares them with the ones that ``make handoff`` builds.
 
 Link timing
 ~~~~~~~~~~~
 
 The link timing table gives each link's slacks, spreads and tx_clk offsets at every corner. ``make link-timing``
-generated it on the layout of the run of record (commit 549e197), which is not signed off, after ``make
-check-link-model`` had matched the model to the flat netlist within 0.01 ns at ss, tt and ff.
+generated it on the layout of the run of record (commit 2fc4aeb), after ``make check-link-model`` had matched the
+model to the flat netlist within 0.01 ns at ss, tt and ff.
 
 .. include:: link_timing.rst
 
-Sign-off's timing of the run of record (commit 4551ae4) passes at every corner in both modes, the ports included. The
-east outputs have +0.257 ns of setup slack (tx_data[4]) and +0.108 ns of hold slack (tx_data[0]), both at ss.
+Sign-off's timing of the run of record (commit 2fc4aeb) passes at every corner in both modes, the ports included. The
+east outputs have +0.250 ns of setup slack (tx_data[4]) and +0.096 ns of hold slack (tx_data[0]), both at ss.
 
 The model is written at the three corners at which the block is checked.
 
@@ -562,9 +573,10 @@ needs at least 0.4 ns of setup slack at ss and 0.13 ns of hold slack at ff, and 
 slack at ss, beyond what the derated view reports. This estimate rests on the cells, not on a macro view.
 
 The project's hold repair works to a margin of 0.1 ns, which is less than that estimate. In sign-off of the run of
-record (commit 4551ae4), the worst setup slack over all registers at ss is +1.506 ns and the worst hold slack at ff
-is +0.141 ns in functional mode, so every SRAM path keeps at least those margins. In shift mode the worst hold slack
-is +0.089 ns at ff.
+record (commit 2fc4aeb), the worst setup slack over all registers at ss is +1.407 ns and the worst hold slack at ff
+is +0.140 ns in functional mode, so every SRAM path keeps at least those margins in that mode. In shift mode the
+worst hold slack is +0.080 ns at ff, on a register path (u_regs/snapshot[3] to u_regs/lock_count[3]); whether every
+SRAM path keeps 0.13 ns of hold slack in shift mode was not read from the reports.
 
 
 Keep-outs
@@ -627,8 +639,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the routed database, the timing models and
-sign-off's parasitics, and then checks the abstract LEF against the database. It has not yet run on the layout of
-the run of record, so no hand-off views exist yet.
+sign-off's parasitics, and then checks the abstract LEF against the database. It ran in full on the layout of the
+run of record (commit 2fc4aeb), and the LEF check passed.
 
 .. list-table::
    :header-rows: 1
@@ -660,18 +672,6 @@ the run of record, so no hand-off views exist yet.
 Open items
 ----------
 
-One item of the run of record (commit 549e197) stands in signoff/pending until the full sign-off passes. Its
-sign-off failed antenna, slack and clocks only on the pending rows of the run before, which it cleared and which
-are removed. Every other check passed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Item
-     - State
-   * - iex:electrical
-     - Slew is over 0.5 ns on 5 pins at ss in both modes: 0.632 ns at scan_in_7_route_2_1_split_2/A and 0.502 ns
-       at scan_in_7_route_2_1_split_1/X on the scan-in net that the slew ECO cut into pieces, 0.558 ns and 0.507 ns
-       at u_hold2/u_macro/din0[28] and din0[23], and 0.526 ns at u_hold0/place18798/A. tt and ff pass, and
-       capacitance and fanout pass. The first run of record had 582 pins over.
+No item is open. The sign-off of the run of record (commit 2fc4aeb) passed every check but electrical, which failed
+only because its pending row found nothing left to fail (no pin over 0.5 ns at any corner, worst 0.463 ns at ss),
+and the row is removed.

@@ -434,22 +434,22 @@ ECO's routed database, with the script that the commit holds apart from its mess
 5_5_eco_slew_clock.log. A first attempt of the same session stopped on that padding check after the fill, before
 writing its database, and the check now comes before the fill.
 
-The run of record
------------------
+The second run of record
+------------------------
 
-The run of record is the second closure run's layout after the slew ECO: the flow stages of commit cd4a010 in a
+The second run of record was the second closure run's layout after the slew ECO: the flow stages of commit cd4a010 in a
 clean checkout, then the ECO stages of commits 3f23233 (extraction, slew and hold repair, routing of the changed
 nets) and 549e197 (the clock step), then the finish stage. ``signoff run signoff/iex.toml --record -j 7`` ran on it
 in a clean checkout at commit 549e197, and ``make checks`` after it, with sign-off's parasitics.
 
-Sign-off leaves one real miss, electrical: slew over 0.5 ns on 5 pins at ss in both modes, where the ECO's pieces
+Its sign-off left one real miss, electrical: slew over 0.5 ns on 5 pins at ss in both modes, where the ECO's pieces
 were estimated from placement. scan_in_7_route_2_1_split_2/A reads 0.632 ns and split_1/X 0.502 ns on the cut
 scan-in net, u_hold2/u_macro/din0[28] 0.558 ns, din0[23] 0.507 ns and u_hold0/place18798/A 0.526 ns. tt and ff
 pass, and capacitance and fanout pass. antenna, slack and clocks failed only on the pending rows of the run
 before, which this run cleared and which are removed.
 
 ``signoff run signoff/iex.toml --record`` printed SIGNOFF FAIL: antenna, slack and clocks failed only on the
-pending rows, and electrical stayed open. runs/signoff.csv comes from this run.
+pending rows, and electrical stayed open. runs/signoff.csv came from this run until the run of record below.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,7 @@ pending rows, and electrical stayed open. runs/signoff.csv comes from this run.
        exceptions, corners, parasitics, placement, macros, goals
      - pass; die 5.112 mm2 against the goal of 5.15 mm2; 463,078 um2 of standard cells
 
-Worst paths of the run of record, functional mode, from its sign-off (register paths; the east outputs and the
+Worst paths of the second run of record, functional mode, from its sign-off (register paths; the east outputs and the
 reset release paths are in the table above):
 
 .. list-table::
@@ -554,6 +554,167 @@ The project's checks on the same database (make checks, with sign-off's parasiti
        write-pointer changes inside the synchronizer's window (`gate_latency.rst <gate_latency.rst>`_)
 
 All six project checks pass.
+
+The route-following cuts
+------------------------
+
+The five pins that the second run of record left over the limit lie on three nets, each from a cell north of a
+south-row SRAM to an SRAM data pin or to a cell in the strip under the macro. The straight-line cut of the slew
+ECO had put its buffers where the line crosses the macro, and legalization moved them to the macro's north and
+south edges. The piece between them then ran around the macro through the channel beside it. With sign-off's
+parasitics at ss:
+
+- scan_in_7_route_2_1_piece_1, from scan_in_7_route_2_1_split_1 at (2385, 39) to split_2 at (2380, 483), across
+  u_hold2 (x 1,987 to 2,670 um, y 53 to 469 um), ran 566 um on met1 and 464 um on met2 through the channel at
+  x = 2,673 um, with 0.195 pF of wire: 0.632 ns at split_2/A;
+- u_hold0/net18797_piece_1, across u_hold0 from (2966, 480) to place18798 at (2961, 42), ran 441 um on met2 and
+  421 um on met1 (0.172 pF): 0.526 ns;
+- net22010, from wire22012 (buf_16) at (2609, 480) down the channel between u_hold2 and u_hold0 and 410 um west
+  along the strip to u_hold2/u_macro/din0[28] at (2266, 53), about 930 um with 26 antenna diodes: 0.558 ns; and
+  u_hold2/net21790 on the same route to din0[23]: 0.507 ns.
+
+flow/eco_split.tcl (make eco, commit f843e06) reads each routed wire as a graph: a node at every point of its
+paths, joined by the segments, with T junctions cut and the paths that the router joins through a cell's pin (a
+diode's) joined as well. For each net with a pin over 0.47 ns at ss on its own extraction (OpenRCX, maximum RC),
+whose loads lie within 60 um of their centroid and whose routed path to them is longer than 300 um, it places
+buf_8 cuts on that path every 400 um or less, moved along the path out of any macro, and moves the loads to the
+last piece. The drivers of the other nets go up one strength. Its first trial on the second run of record's
+database cut none of the three nets: a halo of 5 um around the macros held every point of their paths, which run
+within a micron of the macro edges, and a net whose paths the router joined through a diode's pin read as two
+pieces. With the halo taken off and pins joining paths, the stage of the commit found 34 pins over 0.47 ns, cut
+11 nets into 2 or 3 pieces (the three above among them, the scan-in net at (2670.5, 104.4) and (2672.8, 449.4)
+in the channel), raised 4 drivers, and moved cells at most 11.1 um in legalization; 29 cells were added, resized
+or moved. Detailed routing of the 51 changed nets took 1,098 s with one round of antenna repair and ended with 0
+routing and 0 antenna violations.
+
+The run of record
+-----------------
+
+The run of record is the layout of the second run of record after the route-following cuts: the flow stages of
+commit cd4a010 in a clean checkout, the ECO stages of commits 3f23233, 549e197 and f843e06, then the finish stage.
+``signoff run signoff/iex.toml --record -j 7`` ran on it in a clean checkout at commit 2fc4aeb (49 min), and
+``make checks`` after it, with the parasitics of a sign-off extraction of the same database (``make extraction``).
+
+Sign-off printed SIGNOFF FAIL for one reason: the pending row of electrical found nothing left to fail. No pin
+is over 0.5 ns at any corner in either mode; the worst is u_hold2/u_macro/addr1[5] at 0.463 ns at ss. The row is
+removed, and signoff/pending with it. runs/signoff.csv comes from this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - slack
+     - every mode and corner passes; worst register setup +1.407 ns at ss (func, u_detector/rotate_sum[10]),
+       output setup +0.250 ns at ss (tx_data[4]), hold +0.140 ns at ff (func), +0.080 ns at ff (shift), output
+       hold +0.096 ns at ss (tx_data[0]), removal +0.149 ns at ff (u_regs/cfg_ack)
+   * - electrical
+     - passes apart from the pending row: slew at most 0.463 ns at ss, 0.292 ns at tt, 0.204 ns at ff;
+       capacitance at most 12.42 fF against 27.56 fF; fanout passes
+   * - clocks
+     - pass: clock-pin slew 144.5 ps at tt against 150 ps; port skew within its limits at every corner in both
+       modes (scan_clk 0.957 ns at ss against 1.2 ns)
+   * - antenna, routing, drc, lvs
+     - pass: no antenna violation, 0 router violations, KLayout DRC clean (2,949 s), LVS clean with the SRAMs as
+       black boxes
+   * - power, ir, grid
+     - 136.6 mW at tt on the workload; static drop 0.315% (5.67 mV) on VDD, 0.291% (5.23 mV) on VSS
+   * - design, size, structure, bench, crossings, coverage, mutants, gatesim, equiv, rtl, constrained, sdc,
+       exceptions, corners, parasitics, placement, macros, goals
+     - pass; die 5.112 mm2 against the goal of 5.15 mm2; 463,381 um2 of standard cells, 59,632 placed cells
+
+Worst paths of the run of record, functional mode, from its sign-off's reports (register paths; the east
+outputs and the reset release paths are in the table above; the reports list the worst paths of each group):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Check
+     - Slack (ns)
+     - Endpoint
+     - Startpoint
+   * - setup, ss
+     - +1.407
+     - u_detector/rotate_sum[10]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.506
+     - u_detector/rotate_sum[14]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.551
+     - u_detector/rotate_sum[9]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.573
+     - u_detector/rotate_sum[8]
+     - u_detector/rotate_first_negative
+   * - setup, ss
+     - +1.589
+     - u_detector/rotate_sum[11]
+     - u_detector/rotate_first_negative
+   * - hold, ff
+     - +0.140
+     - u_tx/capture_valid (scan input)
+     - u_tx/capture_slot[2]
+   * - hold, ff
+     - +0.143
+     - u_fft/stage[1].delay_word[1][56]
+     - u_fft/stage[1].delay_word[1][40]
+   * - hold, ff
+     - +0.143
+     - u_tx/out_q[4]
+     - u_tx/read_word_2[21]
+   * - hold, ff
+     - +0.146
+     - u_excision/read_word[25] (scan input)
+     - u_excision/fill[116]
+   * - hold, ff
+     - +0.146
+     - u_tx/read_word_1[24]
+     - u_tx/read_word_1[25]
+
+In shift mode the worst hold is +0.080 ns at ff (u_regs/snapshot[3] to u_regs/lock_count[3]).
+
+The project's checks on the same database (make checks, with the parasitics of make extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - clock-report
+     - core_clk skew 0.431 ns, insertion 3.238 ns at ss; 0.253 and 1.787 ns at tt; 0.171 and 1.191 ns at ff.
+       rx_clk at the capture flops skew 0.322 ns, insertion 1.279 ns at ss; 0.200 and 0.714 ns at tt; 0.116 and
+       0.462 ns at ff
+   * - lane-skew
+     - west spread at most 0.378 ns over both edges (ss); east lanes +0.300 to -0.454 ns from tx_clk at ss,
+       +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff (`lane_skew.rst <lane_skew.rst>`_); tx_clk rises 4.813
+       to 5.337 ns after rx_clk at ss
+   * - utilization
+     - 46.0% at the start, 49.0% final, aspect 2.47 to 1
+   * - scan-shift
+     - pass
+   * - reset-fourstate
+     - pass
+   * - check-handoff-sdc
+     - the hand-off SDCs time the database at tt exactly as the project's SDCs do: 20,920 pins in func mode and
+       20,921 in shift mode, largest difference 0.0000 ns (run from a worktree of commit 2fc4aeb with the check's
+       files of commit 62f9554, since the check came after the sign-off run)
+   * - gate-latency
+     - every word 1,408 rx_clk periods after its sample at eight phases at ss and ff, 16 simulations, with
+       write-pointer changes inside the synchronizer's window (`gate_latency.rst <gate_latency.rst>`_); 74 min for
+       make checks at JOBS=4, most of it here
+
+make link-timing then matched the timing model to the flat netlist within 0.01 ns at ss, tt and ff and wrote the
+link timing table of the integration notes. On the same layout the planted-fault targets of the hand-off checks
+each failed as they must: check-lef-fault (a shifted pin, a missing ground pin, another outline, an unread
+statement), check-link-model-fault, check-run-tables-fault and check-handoff-sdc-fault. The first two and
+check-handoff-sdc-fault ran from a worktree of commit 2fc4aeb with the files of commit 62f9554, the third from the
+worktree of the sign-off run.
 
 Mutant miters
 -------------

@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 549e197
+.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 2fc4aeb
 
 Lane skew
 =========
@@ -71,7 +71,7 @@ common clock path credited. Each value is the worse of the lane's rise and fall 
 Corner ss_100C_1v60
 -------------------
 
-tx_clk rises 4.801 to 5.324 ns and falls 4.898 to 5.439 ns after rx_clk at its pin.
+tx_clk rises 4.813 to 5.337 ns and falls 4.906 to 5.448 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ss_100C_1v60 (ns)
    :header-rows: 1
@@ -272,7 +272,7 @@ tx_clk rises 4.801 to 5.324 ns and falls 4.898 to 5.439 ns after rx_clk at its p
 Corner tt_025C_1v80
 -------------------
 
-tx_clk rises 2.617 to 2.901 ns and falls 2.695 to 2.994 ns after rx_clk at its pin.
+tx_clk rises 2.624 to 2.909 ns and falls 2.700 to 3.000 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, tt_025C_1v80 (ns)
    :header-rows: 1
@@ -473,7 +473,7 @@ tx_clk rises 2.617 to 2.901 ns and falls 2.695 to 2.994 ns after rx_clk at its p
 Corner ff_n40C_1v95
 -------------------
 
-tx_clk rises 1.712 to 1.895 ns and falls 1.760 to 1.962 ns after rx_clk at its pin.
+tx_clk rises 1.716 to 1.899 ns and falls 1.763 to 1.965 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ff_n40C_1v95 (ns)
    :header-rows: 1

@@ -127,6 +127,22 @@ Runs
      - not applicable
      - sign-off's extraction failed: 36 clock nets with the tree's rule in pieces
      - 30 cells added, resized or moved
+   * - Clock step (549e197) and finish, the second run of record, sign-off at 549e197
+     - GDS, full sign-off
+     - +0.250 (ss, extracted; registers +1.407)
+     - 0
+     - +0.141 at ff (func), +0.080 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; slew over 0.5 ns on 5 pins at ss
+     - 463,078 um2 of cells
+   * - Route-following cuts (f843e06) and finish, the run of record, sign-off at 2fc4aeb
+     - GDS, full sign-off, all project checks
+     - +0.250 (ss, extracted; registers +1.407)
+     - 0
+     - +0.140 at ff (func), +0.080 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit (worst 0.463 ns at ss)
+     - 463,381 um2 of cells, 59,632 placed cells
 Records: `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

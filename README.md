@@ -22,38 +22,36 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-The block is **not signed off**. The run of record is `make gds` in a clean checkout on the flow stages of commit
-cd4a010, then the slew and hold ECO on the routed database (`make eco`, commits 3f23233 and 549e197) and the
-finish stage, followed by `signoff run signoff/iex.toml --record` at commit 549e197 and `make checks`
-([runs/closure.rst](runs/closure.rst), section The run of record). Sign-off printed SIGNOFF FAIL: antenna, slack and
-clocks failed only on pending rows of the run before, which this run cleared and which are removed, and one item
-stays open in [signoff/pending](signoff/pending):
+The full sign-off passes on the run of record, with every project check. The run of record is `make gds` in a
+clean checkout on the flow stages of commit cd4a010, then the ECO stages on the routed database (`make eco`:
+the slew and hold ECO of commits 3f23233 and 549e197, and the route-following cuts of commit f843e06) and the
+finish stage. `signoff run signoff/iex.toml --record -j 7` ran on it in a clean checkout at commit 2fc4aeb, and
+`make checks` after it ([runs/closure.rst](runs/closure.rst), section The run of record). That run printed
+SIGNOFF FAIL for one reason only: the pending row of electrical found nothing left to fail (no pin over 0.5 ns at
+any corner, worst 0.463 ns at ss), and the row is removed, so signoff/pending is empty. Every other check passed,
+and all seven project checks pass.
 
-- electrical: slew over 0.5 ns on 5 pins at ss, worst 0.632 ns on a buffer that the ECO put on a long scan-in net;
-  tt and ff pass.
-
-Setup, hold, clocks, DRC, LVS, antenna, IR and power pass, and all six project checks pass. The table,
-runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
+The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
 
 The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
 traced tx_clk through the old stage's falling flop.
 
 | Target (the specification's) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.407 ns registers, +0.250 ns east outputs, at ss, extracted | sign-off, run of record | 549e197 |
-| Hold at ss and ff, 50 ps uncertainty | +0.141 ns at ff (func), +0.080 ns at ff (shift) | sign-off, run of record | 549e197 |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.431 ns and 3.238 ns at ss | `make checks` (clock-report), run of record | 549e197 |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 549e197 |
-| Clock-pin slew 150 ps at tt | 144.5 ps | sign-off, run of record | 549e197 |
-| Slew 0.5 ns on every net | 5 pins over at ss (worst 0.632 ns); tt and ff pass (open) | sign-off, run of record | 549e197 |
-| West capture delays within 0.8 ns across lanes | 0.378 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 549e197 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 549e197 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 549e197 |
-| Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 136.5 mW at tt | sign-off, run of record | 549e197 |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 549e197 |
-| About 38,000 placed cells | 463,078 um2 of standard cells at 16 channels, the fewest the specification allows | sign-off, run of record | 549e197 |
-| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.112 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 549e197 |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.407 ns registers, +0.250 ns east outputs, at ss, extracted | sign-off, run of record | 2fc4aeb |
+| Hold at ss and ff, 50 ps uncertainty | +0.140 ns at ff (func), +0.080 ns at ff (shift) | sign-off, run of record | 2fc4aeb |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.431 ns and 3.238 ns at ss | `make checks` (clock-report), run of record | 2fc4aeb |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 2fc4aeb |
+| Clock-pin slew 150 ps at tt | 144.5 ps | sign-off, run of record | 2fc4aeb |
+| Slew 0.5 ns on every net | no pin over at any corner; worst 0.463 ns at ss | sign-off, run of record | 2fc4aeb |
+| West capture delays within 0.8 ns across lanes | 0.378 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 2fc4aeb |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 2fc4aeb |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 2fc4aeb |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 2fc4aeb |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 136.6 mW at tt | sign-off, run of record | 2fc4aeb |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 2fc4aeb |
+| About 38,000 placed cells | 463,381 um2 of standard cells at 16 channels, the fewest the specification allows | sign-off, run of record | 2fc4aeb |
+| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.112 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 2fc4aeb |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -87,19 +85,19 @@ this machine, most of it in global placement.
 `make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
 signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
 per-lane skew report, utilization against the floorplan, the scan shift simulation through all eight chains, the
-four-state reset simulation in Icarus and the gate-level latency at eight core_clk phases with delays from
+four-state reset simulation in Icarus, the comparison of the hand-off SDCs with the project's SDCs endpoint by
+endpoint (`make check-handoff-sdc`) and the gate-level latency at eight core_clk phases with delays from
 sign-off's parasitics. `make handoff` writes the hand-off views to build/handoff: the GDS, the abstract LEF checked
 against the database by `make check-lef`, one timing model per corner (`make timing-model`, on the parasitics of a
 sign-off extraction of its own, `make extraction`), the final and a simulation netlist, SPEF and both SDCs, written
 by flow/handoff_sdc.tcl with the reference pins that the project's SDCs choose on the layout, so that they need
-nothing of sign-off's. The timing models are not yet committed, since no layout is signed off, so signoff/iex.toml
-names no [[rebuilt]] view yet. `make check-link-model`
+nothing of sign-off's. The timing models of the run of record are committed under views/, and sign-off compares
+them with the ones that make handoff builds ([[rebuilt]] in signoff/iex.toml). `make check-link-model`
 times both links from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
-`check-run-tables-fault`). On the layout of the run of record, make handoff ran in full (the LEF check passed),
-and make link-timing matched the model to the flat netlist within 0.01 ns at ss, tt and ff and wrote
-[doc/link_timing.rst](doc/link_timing.rst); the planted-fault targets have not run on that layout. Build results go to `build/`, which is not part of the
+`check-run-tables-fault`, `check-handoff-sdc-fault`). The results on the run of record's layout are in
+[runs/closure.rst](runs/closure.rst), section The run of record. Build results go to `build/`, which is not part of the
 repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin, splits far groups of clock
@@ -108,7 +106,8 @@ repairs slew on the global routes and then antennas (flow/antenna.tcl). Between 
 (`make eco`) rename nets that share a name with a cell (flow/eco.tcl) and repair slew at ss and hold at ff on the
 routed wires, routing only the changed nets, and then route the tree's non-default-rule clock nets again without
 the rule, since the ECO's routing left 36 of them in pieces that sign-off's extraction could not join
-(flow/eco_slew.tcl, runs/closure.rst).
+(flow/eco_slew.tcl). A last stage cuts the nets still over 0.47 ns at ss along the paths that their wires take,
+around the macros, and routes the changed nets (flow/eco_split.tcl, runs/closure.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
@@ -123,6 +122,7 @@ with `python3 -m unittest discover -s model/tests`.
 | tests/cases/ | vectors written by model/make_cases.py |
 | constraints/ | one SDC per mode |
 | flow/ | the flow's configuration and its Tcl scripts (floorplan, power grid, taps, placement, clock) |
-| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| signoff/ | the sign-off configuration, the specification's limits and the open items (signoff/pending, when there are any) |
+| views/ | the block's timing models at ss, tt and ff, generated by flow/timing_model.tcl (make timing-model) from the run of record |
 | doc/ | specification, interface and review table |
 | runs/ | the table of runs and the record of each run that decided something |
