@@ -22,13 +22,16 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-The full sign-off passes on the run of record, with every project check. The run of record is `make gds` in a
+Every check of the full sign-off passes on the run of record, and so does every project check, but no run has yet
+printed SIGNOFF PASS: the sign-off run below printed SIGNOFF FAIL only for a stale pending row, which is now
+removed, and the release run (`signoff run signoff/iex.toml --release`) at commit 299e582 was started but stopped
+after its first checks (lock, rebuilt and design passed), so it is not recorded and v1.0 is not tagged. The run of record is `make gds` in a
 clean checkout on the flow stages of commit cd4a010, then the ECO stages on the routed database (`make eco`:
 the slew and hold ECO of commits 3f23233 and 549e197, and the route-following cuts of commit f843e06) and the
 finish stage. `signoff run signoff/iex.toml --record -j 7` ran on it in a clean checkout at commit 2fc4aeb, and
 `make checks` after it ([runs/closure.rst](runs/closure.rst), section The run of record). That run printed
 SIGNOFF FAIL for one reason only: the pending row of electrical found nothing left to fail (no pin over 0.5 ns at
-any corner, worst 0.463 ns at ss), and the row is removed, so signoff/pending is empty. Every other check passed,
+any corner, worst 0.463 ns at ss), and the row is removed, so there is no pending list. Every other check passed,
 and all seven project checks pass.
 
 The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
