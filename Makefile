@@ -275,7 +275,7 @@ signoff: gds handoff
 checks:
 	mkdir -p $(CHECKS)
 	status=0; \
-	for check in clock-report lane-skew utilization scan-shift reset-fourstate check-handoff-sdc gate-latency; do \
+	for check in clock-report lane-skew utilization scan-shift reset-fourstate check-handoff-sdc sram-margin gate-latency; do \
 		$(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
@@ -311,6 +311,36 @@ gate-latency:
 		SDF_SLOW=$(CHECKS)/gate_latency/slow.sdf SDF_FAST=$(CHECKS)/gate_latency/fast.sdf $(OPENROAD) flow/write_sdf.tcl
 	python3 tests/gate_latency.py $(RESULTS)/6_final.v --sdf-slow $(CHECKS)/gate_latency/slow.sdf \
 		--sdf-fast $(CHECKS)/gate_latency/fast.sdf --out $(CHECKS)/gate_latency --jobs $(JOBS)
+
+# worst slack out of and into each SRAM macro in both modes, against the margins that the typical-only macro views
+# call for (flow/sram_margin.tcl), one mode and corner a session
+SRAM_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SRAM_MARGIN = DATABASE=$(RESULTS)/6_final.odb VIEWS=$(WORK)/views PDK_ROOT=$(PDK_ROOT) \
+	openroad -no_init -no_splash -threads 4 -exit flow/sram_margin.tcl
+sram-margin:
+	rm -rf $(CHECKS)/sram_margin $(CHECKS)/sram_margin.txt
+	mkdir -p $(CHECKS)/sram_margin
+	status=0; \
+	for mode in func shift; do for corner in $(SRAM_CORNERS); do \
+		MODE=$$mode CORNER=$$corner SDC=constraints/iex_$$mode.sdc SPEF=$(PARASITICS)/$$corner.spef \
+			TABLE=$(CHECKS)/sram_margin/$${mode}_$$corner.txt $(SRAM_MARGIN) \
+			> $(CHECKS)/sram_margin/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|sram margin:)' $(CHECKS)/sram_margin/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	cat $(foreach mode,func shift,$(foreach corner,$(SRAM_CORNERS),$(CHECKS)/sram_margin/$(mode)_$(corner).txt)) \
+		> $(CHECKS)/sram_margin.txt || status=1; \
+	exit $$status
+
+# planted fault: 2.5 ns of setup uncertainty on core_clk takes the read paths of the hold macros below their margin
+# of 0.4 ns at ss, and the check has to fail on them
+sram-margin-fault:
+	mkdir -p $(CHECKS)/sram_margin_fault
+	{ cat constraints/iex_func.sdc; echo 'set_clock_uncertainty -setup 2.5 [get_clocks core_clk]'; } \
+		> $(CHECKS)/sram_margin_fault/fault.sdc
+	! MODE=func CORNER=ss_100C_1v60 SDC=$(CHECKS)/sram_margin_fault/fault.sdc SPEF=$(PARASITICS)/ss_100C_1v60.spef \
+		TABLE=$(CHECKS)/sram_margin_fault/fault.txt $(SRAM_MARGIN) > $(CHECKS)/sram_margin_fault/fault.log 2>&1
+	grep -q '^FAIL u_hold2/u_macro out setup: worst slack' $(CHECKS)/sram_margin_fault/fault.log
+	grep '^sram margin: ' $(CHECKS)/sram_margin_fault/fault.log
 
 reset-fourstate:
 	python3 tests/reset_fourstate.py $(RESULTS)/6_final.v --out $(CHECKS)/reset_fourstate

@@ -572,11 +572,48 @@ shows, and the setup times of the macro inputs grow by about 0.08 ns at ss. A pa
 needs at least 0.4 ns of setup slack at ss and 0.13 ns of hold slack at ff, and a path into a macro 0.1 ns of setup
 slack at ss, beyond what the derated view reports. This estimate rests on the cells, not on a macro view.
 
-The project's hold repair works to a margin of 0.1 ns, which is less than that estimate. In sign-off of the run of
-record (commit 2fc4aeb), the worst setup slack over all registers at ss is +1.407 ns and the worst hold slack at ff
-is +0.140 ns in functional mode, so every SRAM path keeps at least those margins in that mode. In shift mode the
-worst hold slack is +0.080 ns at ff, on a register path (u_regs/snapshot[3] to u_regs/lock_count[3]); whether every
-SRAM path keeps 0.13 ns of hold slack in shift mode was not read from the reports.
+The project's hold repair works to a margin of 0.1 ns, which is less than that estimate. ``make sram-margin``
+(flow/sram_margin.tcl) therefore reads, for each macro in each mode, the worst slack of the paths through its
+read-data pins and of the paths that end at its inputs, at ss and at ff, with the parasitics of make extraction,
+and fails where a path out of a macro has less than 0.4 ns of setup slack at ss or 0.13 ns of hold slack at ff, or
+a path into a macro less than 0.1 ns of setup slack at ss. On the final database of the run of record (commit
+2fc4aeb; the check came after that run, and runs/closure.rst, section The run of record, names the commit it ran
+from) every macro keeps those margins:
+
+.. list-table:: Worst SRAM path slack in ns, all eight macros, make sram-margin on the run of record's layout
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Path
+     - func, ss
+     - func, ff
+     - shift, ss
+     - shift, ff
+   * - Out of a macro, setup (margin 0.4 at ss)
+     - +2.227 (u_hold2)
+     - +4.409
+     - +16.014
+     - +18.166
+   * - Out of a macro, hold (margin 0.13 at ff)
+     - +6.795
+     - +6.615 (u_polyphase)
+     - +20.201
+     - +20.251 (u_hold0)
+   * - Into a macro, setup (margin 0.1 at ss)
+     - +3.074 (u_movsum)
+     - +8.995
+     - +14.196 (u_hold1)
+     - +17.555
+   * - Into a macro, hold (not judged)
+     - +0.663
+     - +0.214 (u_histogram)
+     - +0.663
+     - +0.214
+
+The typical view launches the read data from the falling clock edge, and the capture flops take it on the next
+rising edge, so a path out of a macro holds by about half a core period. Hold into a macro is the closest figure, +0.214 ns at ff at
+u_timing/u_histogram/u_macro/din0[24]. The estimate gives no margin for it, since the macros' hold times at ff are
+not known from a view, and the check reports it without judging it.
 
 
 Keep-outs

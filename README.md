@@ -89,7 +89,8 @@ this machine, most of it in global placement.
 signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
 per-lane skew report, utilization against the floorplan, the scan shift simulation through all eight chains, the
 four-state reset simulation in Icarus, the comparison of the hand-off SDCs with the project's SDCs endpoint by
-endpoint (`make check-handoff-sdc`) and the gate-level latency at eight core_clk phases with delays from
+endpoint (`make check-handoff-sdc`), the worst slack out of and into each SRAM macro in both modes against the
+margins that the typical-only macro views call for (`make sram-margin`), and the gate-level latency at eight core_clk phases with delays from
 sign-off's parasitics. `make handoff` writes the hand-off views to build/handoff: the GDS, the abstract LEF checked
 against the database by `make check-lef`, one timing model per corner (`make timing-model`, on the parasitics of a
 sign-off extraction of its own, `make extraction`), the final and a simulation netlist, SPEF and both SDCs, written
@@ -99,7 +100,7 @@ them with the ones that make handoff builds ([[rebuilt]] in signoff/iex.toml). `
 times both links from the timing model as a macro and compares them with the flat netlist at ss, tt and ff, and
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
-`check-run-tables-fault`, `check-handoff-sdc-fault`). The results on the run of record's layout are in
+`check-run-tables-fault`, `check-handoff-sdc-fault`, `sram-margin-fault`). The results on the run of record's layout are in
 [runs/closure.rst](runs/closure.rst), section The run of record. Build results go to `build/`, which is not part of the
 repository.
 
