@@ -19,7 +19,8 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: all ci ci-function picture picture-final bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
-	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault
+	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault \
+	sram-margin sram-margin-fault
 
 all: place
 
@@ -177,11 +178,13 @@ check-formal-fault:
 	grep -q "DONE (FAIL" $(FORMAL)/clock_fault/sby.log
 	@echo "planted faults: the east pairing proof fails as it must"
 
-# proofs that four mutants of sign-off's draw, which the bench does not catch, change no output
+# proofs that six mutants of sign-off's draw, which the bench does not catch, change no output, or for
+# timing_sweep only how early the status bit sweep_seen rises; timing_pairs proves the pairing of the timing
+# loop's edges that timing_sweep takes as given
 # Each miter holds the RTL against a copy with exactly that mutant, which the miter's .sby file reads from
 # $(MITERS)/rtl. A counterexample, an undecided proof or a time-out fails the target.
 MITERS := build/mutant_miters
-MITER_NAMES := east_root detector_reset east_reset core_seen
+MITER_NAMES := east_root detector_reset east_reset core_seen rx_run timing_sweep timing_pairs
 
 mutant-rtl:
 	mkdir -p $(MITERS)/rtl
@@ -200,10 +203,21 @@ mutant-rtl:
 		-e "/^      meta <= 1'b[01];$$/d" \
 		-e "s/^  \/\/ scan drives every reset from its pin/  always_ff @(posedge clk) begin\n    meta <= 1'b1;\n  end\n\n&/" \
 		rtl/iex_reset_sync.sv > $(MITERS)/rtl/core_seen.sv
+	sed -e 's/^module iex_rx #(/module iex_rx_mutant #(/' \
+		-e "s/^  assign run_next = !accepted ? '0 : (run == RUN_BITS'(RUN_FULL)) ? run : run + 1'b1;$$/  assign run_next = !accepted ? '0 : ((run == RUN_BITS'(RUN_FULL)) ? run : run + 1'b1) | RUN_BITS'(64);/" \
+		rtl/iex_rx.sv > $(MITERS)/rtl/rx_run.sv
+	sed -e 's/^module iex_timing_loop #(/module iex_timing_loop_mutant #(/' \
+		-e "/^      sweep_seen <= 1'b0;$$/d" -e '/^      sweep_seen <= sweep_seen || stream_sweep;$$/d' \
+		-e 's/^  \/\/ decision at the last sample of the peak bin/  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      sweep_seen <= 1'"'"'b0;\n    end else if (!phase) begin\n      sweep_seen <= sweep_seen || stream_sweep;\n    end\n  end\n\n&/' \
+		rtl/iex_timing_loop.sv > $(MITERS)/rtl/timing_sweep.sv
 	test "$$(diff rtl/iex_top.sv $(MITERS)/rtl/east_root.sv | grep -c "^> *.select   (1'b0),")" = 1
 	test "$$(diff rtl/iex_cp_detector.sv $(MITERS)/rtl/detector_reset.sv | grep -c '^[<>] .*lag_second_middle <=')" = 3
 	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/east_reset.sv | grep -c '^> .*!test_mode')" = 1
 	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/core_seen.sv | grep -c '^[<>] .*meta <= ')" = 3
+	test "$$(diff rtl/iex_rx.sv $(MITERS)/rtl/rx_run.sv | grep -c "^> .* | RUN_BITS'(64);$$")" = 1
+	test "$$(grep -c '^ *sweep_seen <= ' $(MITERS)/rtl/timing_sweep.sv)" = 2
+	test "$$(diff rtl/iex_timing_loop.sv $(MITERS)/rtl/timing_sweep.sv | grep -c '^[<>]')" = 10
+	test "$$(diff rtl/iex_timing_loop.sv $(MITERS)/rtl/timing_sweep.sv | grep -c '^> .*else if (!phase) begin')" = 1
 
 check-mutant-proofs: mutant-rtl
 	status=0; \
@@ -212,8 +226,9 @@ check-mutant-proofs: mutant-rtl
 		grep -q "DONE (PASS, rc=0)" $(MITERS)/$$miter.log && echo "PASS $$miter" || { echo "FAIL $$miter"; status=1; }; \
 	done; exit $$status
 
-# Each miter must fail on a counterexample with its planted fault: a change that does reach an output, or for
-# core_seen the assumption on test_mode left out.
+# Each miter must fail on a counterexample with its planted fault: a change that does reach an output, for
+# core_seen the assumption on test_mode left out, for rx_run bit 5 set in place of bit 6, for timing_sweep a
+# sweep_seen that falls again, and for timing_pairs the assumption on scan_en left out.
 check-mutant-proofs-fault: mutant-rtl
 	sed "/^  iex_clock_mux u_rx_east_mux (/,/^  );/s/(1'b0),/(1'b1),/" $(MITERS)/rtl/east_root.sv \
 		> $(MITERS)/rtl/east_root_fault.sv
@@ -221,9 +236,14 @@ check-mutant-proofs-fault: mutant-rtl
 		rtl/iex_cp_detector.sv > $(MITERS)/rtl/detector_reset_fault.sv
 	sed "s/^  assign rst_n = !test_mode ? arst_n : release_n;$$/  assign rst_n = test_mode ? arst_n : 1'b1;/" \
 		$(MITERS)/rtl/east_reset.sv > $(MITERS)/rtl/east_reset_fault.sv
+	sed "s/ | RUN_BITS'(64);$$/ | RUN_BITS'(32);/" $(MITERS)/rtl/rx_run.sv > $(MITERS)/rtl/rx_run_fault.sv
+	sed 's/^      sweep_seen <= sweep_seen || stream_sweep;$$/      sweep_seen <= stream_sweep;/' \
+		$(MITERS)/rtl/timing_sweep.sv > $(MITERS)/rtl/timing_sweep_fault.sv
 	grep -q "select   (1'b1)," $(MITERS)/rtl/east_root_fault.sv
 	! grep -q "tag\[stage\] <= '0;" $(MITERS)/rtl/detector_reset_fault.sv
 	grep -q "rst_n = test_mode ? arst_n : 1'b1;" $(MITERS)/rtl/east_reset_fault.sv
+	grep -q " | RUN_BITS'(32);$$" $(MITERS)/rtl/rx_run_fault.sv
+	grep -q '^      sweep_seen <= stream_sweep;$$' $(MITERS)/rtl/timing_sweep_fault.sv
 	status=0; \
 	for miter in $(MITER_NAMES); do \
 		sby -f --prefix $(MITERS)/$$miter tests/formal/miter_$$miter.sby fault > $(MITERS)/$${miter}_fault.log 2>&1; \

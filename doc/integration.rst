@@ -11,7 +11,8 @@ at 80 MHz. Its function and ports are specified in the Cochem-IEX specification 
 The block's run of record is ``make gds`` in a clean checkout on the flow stages of commit cd4a010, with the ECO
 stages of commits 3f23233, 549e197 and f843e06, followed by the full sign-off at commit 2fc4aeb and the project's
 own checks. Every check of that sign-off passed, and its one failure was a pending row with nothing left under it,
-which is removed, so no item is open (Open items). Some figures below were taken on the first run of record (flow
+which is removed. The release run (``signoff run signoff/iex.toml --release``) then printed SIGNOFF PASS on the same
+build at commit 0e44107, tagged v1.0, with figures equal to that sign-off's, so no item is open (Open items). Some figures below were taken on the first run of record (flow
 stages of commit ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on
 8; each figure names its commit. Where a figure is missing, the
 text says so. No figure of the first full pass, which routed an earlier layout, is kept.
@@ -711,4 +712,5 @@ Open items
 
 No item is open. The sign-off of the run of record (commit 2fc4aeb) passed every check but electrical, which failed
 only because its pending row found nothing left to fail (no pin over 0.5 ns at any corner, worst 0.463 ns at ss),
-and the row is removed.
+and the row is removed. The release run at commit 0e44107 (tag v1.0) printed SIGNOFF PASS with nothing pending;
+the Cochem-IEX release 1.0 record (runs/release_1.0.rst) gives its figures and the notes that it printed.

@@ -804,3 +804,68 @@ Weaknesses of the miters:
 * Both copies start from zeros, not from any equal state.
 * Macro read data and the FIFO flags are free, which covers every value the design can give, but the miters prove
   nothing about the macros themselves.
+
+The last two survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fresh draw left two more survivors in control logic, 98 and 100, and the release run printed the same six.
+Neither changes what a port shows in a way that the specification fixes, and each now has a proof of exactly what it
+changes, run by `make check-mutant-proofs` beside the four above, with a planted fault in
+`make check-mutant-proofs-fault`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 24 12 12
+
+   * - Mutant
+     - Miter
+     - Compared
+     - Assumptions
+     - Result (sby)
+     - Planted fault
+   * - 100, bit 6 of the held or incremented run set before the accept mux of u_rx.run_next
+       (rtl/iex_rx.sv:87)
+     - miter_rx_run.sv: two iex_rx, every input free, abc pdr
+     - wr_valid, wr_word, rd_slot, rd_valid, rd_first, the frame table, and the run: the mutant's run is the gold
+       run plus 64 while the gold run lies between 1 and 63, and equal otherwise
+     - none
+     - proved
+     - bit 5 set in place of bit 6, fails at step 5 on the run
+   * - 98, sweep_seen updated on the other core phase (rtl/iex_timing_loop.sv:176)
+     - miter_timing_sweep.sv: two iex_timing_loop on a free clock and reset, the pair phase toggled at the loop's
+       own edges, the histogram macro shared, smtbmc with yices, 3-step induction
+     - every output but sweep_seen, and every register; sweep_seen equal after the second edge of each pair, and
+       equal to the gold bit or the flag waiting in the stream after the first
+     - the pair phase, proved by miter_timing_pairs
+     - proved
+     - a sweep_seen that falls again, fails at step 13 on sweep_seen
+   * - (the pairing that 98's miter takes as given)
+     - miter_timing_pairs.sv: core root, stream reset synchronizer, sequencer and the timing loop's clock gate,
+       abc pdr
+     - at every edge of the timing loop's clock, the sequencer's phase equals a phase that starts at 0 in reset and
+       toggles at each of the loop's own edges
+     - scan_en is static in each mode (the Cochem-IEX interface, section Pins)
+     - proved
+     - the assumption left out, fails at step 3
+
+Mutant 100 sets bit 6 of a 7-bit run whose full value, RUN_FULL = 64, is bit 6 alone. From reset the mutant's run
+goes 65, 66, up to 127, and wraps to 64 at the 64th accepted sample, where the gold run reaches 64 too, so both
+mark the frame valid at the same edge. The mutant is equal on every output.
+
+Mutant 98 moves the update of sweep_seen from the second core_clk edge of a sample pair to the first. The bit then
+rises one core_clk cycle early, and out_enabled, which reads it together with the flag in the stream, is equal. The
+only signal that differs is the sweep_seen output, which goes to the status capture alone. The Cochem-IEX interface,
+section Configuration and status transfers, says that STATUS shows one consistent state of the core, a few cycles
+old, and fixes no cycle at which the capture takes it, so no check at a capture cycle that the specification fixes
+can tell the mutant from the design. It stays listed as a weakness of the bench: the bench does not see sweep_seen
+one cycle early, and the proof shows that this is all the mutant does.
+
+Weaknesses of these miters:
+
+* miter_timing_sweep takes the pair phase from its own register, and miter_timing_pairs proves that iex_top's
+  sequencer and clock gate give the timing loop that phase at its edges. The two proofs are joined by that
+  argument, not in one model: one miter of the whole chain (abc pdr) did not finish within 10 minutes and was
+  stopped.
+* miter_timing_pairs holds scan_en static. The Cochem-IEX interface asks for that, and with scan_en changing
+  inside a pair the gate can pass one edge of it (the planted fault).
+* Both copies start from zeros; the histogram macro's read data are free and equal in both.

@@ -143,6 +143,14 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit (worst 0.463 ns at ss)
      - 463,381 um2 of cells, 59,632 placed cells
-Records: `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+   * - Release run, --release at 0e44107 (tag v1.0) on the run of record's build
+     - SIGNOFF PASS, 31 checks passed, nothing pending
+     - +0.250 (ss, extracted)
+     - 0
+     - +0.140 at ff (func), +0.080 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
+     - 463,381 um2 of cells, 59,632 placed cells
+Records: `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

@@ -35,4 +35,5 @@ rtl/iex_sine_table.sv
 rtl/iex_cp_detector.sv
 prove: mutant.sv build/mutant_miters/rtl/detector_reset.sv
 fault: mutant.sv build/mutant_miters/rtl/detector_reset_fault.sv
+tests/formal/miter_macro_port.sv
 tests/formal/miter_detector_reset.sv

@@ -22,19 +22,19 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-Every check of the full sign-off passes on the run of record, and so does every project check, but no run has yet
-printed SIGNOFF PASS: the sign-off run below printed SIGNOFF FAIL only for a stale pending row, which is now
-removed, and the release run (`signoff run signoff/iex.toml --release`) at commit 299e582 was started but stopped
-after its first checks (lock, rebuilt and design passed), so it is not recorded and v1.0 is not tagged. The run of record is `make gds` in a
-clean checkout on the flow stages of commit cd4a010, then the ECO stages on the routed database (`make eco`:
-the slew and hold ECO of commits 3f23233 and 549e197, and the route-following cuts of commit f843e06) and the
-finish stage. `signoff run signoff/iex.toml --record -j 7` ran on it in a clean checkout at commit 2fc4aeb, and
-`make checks` after it ([runs/closure.rst](runs/closure.rst), section The run of record). That run printed
-SIGNOFF FAIL for one reason only: the pending row of electrical found nothing left to fail (no pin over 0.5 ns at
-any corner, worst 0.463 ns at ss), and the row is removed, so there is no pending list. Every other check passed,
-and all seven project checks pass.
+Release 1.0 is signed off. `signoff run signoff/iex.toml --release -j 7` printed SIGNOFF PASS in a clean
+worktree of commit 0e44107, tagged v1.0, with 31 checks passed, nothing pending and three checks with nothing to
+judge (frozen, levels, faults); see [runs/release_1.0.rst](runs/release_1.0.rst). No item is open. The release
+run judged the build of the run of record: `make gds` in a clean checkout on the flow stages of commit cd4a010,
+then the ECO stages on the routed database (`make eco`: the slew and hold ECO of commits 3f23233 and 549e197, and
+the route-following cuts of commit f843e06) and the finish stage. `signoff run signoff/iex.toml --record -j 7` ran
+on the same build at commit 2fc4aeb and wrote runs/signoff.csv; it printed SIGNOFF FAIL for one reason only, a
+pending row of electrical that found nothing left to fail, and that row was then removed. The release run's
+figures equal that record. `make checks` passes on the same build ([runs/closure.rst](runs/closure.rst), section
+The run of record).
 
-The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
+The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record; the release
+run's figures equal them.
 
 The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
 traced tx_clk through the old stage's falling flop.
@@ -82,8 +82,10 @@ an unconstrained endpoint, an unmatched constraint, an illegal macro or an uncon
 (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took 33 minutes on
 this machine, most of it in global placement.
 
-`make check-mutant-proofs` proves that four surviving mutants change no output (about 12 minutes, outside CI), and
-`make check-mutant-proofs-fault` shows each of those miters failing on a planted change.
+`make check-mutant-proofs` proves that five of the six surviving mutants change no output, and that the sixth
+(98) only makes the status bit sweep_seen rise one core_clk cycle early, which the specification leaves open (about
+12 minutes, outside CI; runs/closure.rst, section Mutant miters). `make check-mutant-proofs-fault` shows each of
+those miters failing on a planted change.
 
 `make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
 signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
