@@ -704,6 +704,12 @@ The project's checks on the same database (make checks, with the parasitics of m
      - the hand-off SDCs time the database at tt exactly as the project's SDCs do: 20,920 pins in func mode and
        20,921 in shift mode, largest difference 0.0000 ns (run from a worktree of commit 2fc4aeb with the check's
        files of commit 62f9554, since the check came after the sign-off run)
+   * - sram-margin
+     - every SRAM path keeps the margins that the typical-only views call for, in both modes: out of a macro
+       +2.227 ns setup at ss (u_hold2) and +6.615 ns hold at ff (u_polyphase) in func mode, +20.251 ns hold at ff
+       in shift mode; into a macro +3.074 ns setup at ss (u_movsum); hold into a macro, not judged, +0.214 ns at
+       ff (u_histogram); run at commit 1540563, which added the check (doc/integration.rst, section SRAM timing
+       views)
    * - gate-latency
      - every word 1,408 rx_clk periods after its sample at eight phases at ss and ff, 16 simulations, with
        write-pointer changes inside the synchronizer's window (`gate_latency.rst <gate_latency.rst>`_); 74 min for
@@ -715,6 +721,12 @@ each failed as they must: check-lef-fault (a shifted pin, a missing ground pin, 
 statement), check-link-model-fault, check-run-tables-fault and check-handoff-sdc-fault. The first two and
 check-handoff-sdc-fault ran from a worktree of commit 2fc4aeb with the files of commit 62f9554, the third from the
 worktree of the sign-off run.
+
+After the release run, ``make checks PARASITICS=build/signoff/extraction/parasitics JOBS=4`` ran again on the same
+build from a worktree of commit 1540563, with all eight checks in the list, check-handoff-sdc and sram-margin among
+them. All eight passed, with the figures above. It took about 100 minutes, beside the release run and the mutant
+proofs. ``make sram-margin-fault`` (2.5 ns of setup uncertainty on core_clk) failed on u_hold2's read path as it
+must.
 
 Mutant miters
 -------------
@@ -773,8 +785,12 @@ reaches is a free input. The results below come from commit e2a3ca5 with a clean
      - proved, 19 s
      - the assumption left out, fails at step 5
 
-`make check-mutant-proofs` took 11 min 53 s and `make check-mutant-proofs-fault` 18 s. The detector's induction
-takes nearly all of it, so the targets are not part of `make ci`.
+`make check-mutant-proofs` took 11 min 53 s and `make check-mutant-proofs-fault` 18 s at commit e2a3ca5. With the
+three miters below added (commit d4b541b), the seven proofs took 29 minutes and the faults 29 s, while make checks
+ran beside them. The detector's induction took 28 minutes of that, and the same induction from the files of commit
+1540563, run once beside it, took 26, so the time follows the machine's load and not the miters' new file layout.
+Its time-out is now 3,600 s. The detector's induction takes nearly all of the time, so the targets are not part of
+`make ci`.
 
 The miters of mutants 24 and 107 carry extra assertions on internal state, the equality of every register of the
 two copies and the order in which the synchronizers release, because the proofs do not close on the outputs alone.

@@ -118,4 +118,6 @@ The project's checks
 --------------------
 
 ``make checks`` ran on the same build from a worktree of commit 1540563, which adds the SRAM margin check to the
-list (runs/closure.rst, section The run of record).
+list, and all eight checks passed: clock-report, lane-skew, utilization, scan-shift, reset-fourstate,
+check-handoff-sdc, sram-margin and gate-latency (runs/closure.rst, section The run of record). The release run does
+not run them; they are the project's own checks.

@@ -7,7 +7,8 @@ mode prove
 multiclock on
 prove: depth 3
 fault: depth 30
-timeout 1800
+# The induction took 11 minutes on an idle machine and 28 beside make checks; a time-out fails the target.
+timeout 3600
 
 [engines]
 smtbmc yices

@@ -84,7 +84,7 @@ this machine, most of it in global placement.
 
 `make check-mutant-proofs` proves that five of the six surviving mutants change no output, and that the sixth
 (98) only makes the status bit sweep_seen rise one core_clk cycle early, which the specification leaves open (about
-12 minutes, outside CI; runs/closure.rst, section Mutant miters). `make check-mutant-proofs-fault` shows each of
+30 minutes here, nearly all in the detector's induction, outside CI; runs/closure.rst, section Mutant miters). `make check-mutant-proofs-fault` shows each of
 those miters failing on a planted change.
 
 `make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
