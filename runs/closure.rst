@@ -434,6 +434,13 @@ ECO's routed database, with the script that the commit holds apart from its mess
 5_5_eco_slew_clock.log. A first attempt of the same session stopped on that padding check after the fill, before
 writing its database, and the check now comes before the fill.
 
+The ECO stages were later rebuilt by make alone. In a worktree of commit d4b541b, with a copy of the run of record's
+build up to 5_4_eco.odb and the tracked files dated before it, ``make
+build/flow/results/sky130hd/iex/base/5_6_eco_split.odb`` ran the whole slew stage (extraction, repair, hold in both
+modes, routing and the clock step at 12 threads) and the route-following cuts, in 62 minutes. Its
+5_5_eco_slew_routed.odb, 5_5_eco_slew.odb and 5_6_eco_split.odb are byte for byte equal to the run of record's
+(cmp), so the clock step's database is the one that make writes. The finish stage was not rerun there.
+
 The second run of record
 ------------------------
 

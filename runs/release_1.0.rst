@@ -30,7 +30,9 @@ of commit cd4a010, the ECO stages of commits 3f23233, 549e197 and f843e06, then 
 at 0e44107. Between cd4a010 and 0e44107 the RTL, the bench, the constraints and design.json are unchanged, and the
 flow's changes are the ECO stages that made this build, the hand-off and model targets that wrote the views,
 and the project's checks. The tracked files of the worktree were dated 2026-01-01, before the build, so that no
-built file looks older than its sources.
+built file looks older than its sources. After the release run, make rebuilt the ECO stages from 5_4_eco.odb at
+commit d4b541b, and their three databases are byte for byte equal to this build's (runs/closure.rst, section The
+slew ECO).
 
 The run read these files, with the SHA-256 digests that report.json gives:
 

@@ -30,7 +30,8 @@ then the ECO stages on the routed database (`make eco`: the slew and hold ECO of
 the route-following cuts of commit f843e06) and the finish stage. `signoff run signoff/iex.toml --record -j 7` ran
 on the same build at commit 2fc4aeb and wrote runs/signoff.csv; it printed SIGNOFF FAIL for one reason only, a
 pending row of electrical that found nothing left to fail, and that row was then removed. The release run's
-figures equal that record. `make checks` passes on the same build ([runs/closure.rst](runs/closure.rst), section
+figures equal that record. Rebuilt by make alone at commit d4b541b from 5_4_eco.odb, the ECO stages wrote
+databases byte for byte equal to the run of record's. `make checks` passes on the same build ([runs/closure.rst](runs/closure.rst), section
 The run of record).
 
 The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record; the release
