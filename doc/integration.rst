@@ -611,9 +611,9 @@ from) every macro keeps those margins:
      - +0.663
      - +0.214
 
-The typical view launches the read data from the falling clock edge, and the capture flops take it on the next
-rising edge, so a path out of a macro holds by about half a core period. Hold into a macro is the closest figure, +0.214 ns at ff at
-u_timing/u_histogram/u_macro/din0[24]. The estimate gives no margin for it, since the macros' hold times at ff are
+Hold out of a macro has about half a core period to spare, as the typical view's read data after the falling
+clock edge (above) would give; the paths themselves were not printed. Hold into a macro is the closest figure,
++0.214 ns at ff at u_timing/u_histogram/u_macro/din0[24]. The estimate gives no margin for it, since the macros' hold times at ff are
 not known from a view, and the check reports it without judging it.
 
 
