@@ -49,7 +49,8 @@ set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
 
 # resets
 # The tester holds the resets inactive while the chains shift. They reach every register's asynchronous
-# reset in this mode, so their paths are bounded to half a period, not timed against scan_clk. The input
+# reset in this mode and the first flops of the level synchronizers, so their paths are bounded to half a
+# period, not timed against scan_clk. The input
 # delay only gives them a launch.
 set resets [get_ports {rx_rst_n core_rst_n reg_rst_n}]
 set_input_delay 0.0 -clock scan_clk $resets

@@ -109,8 +109,10 @@ module iex_polyphase #(
     .partial(partial)
   );
 
-  // No saturation: every branch's absolute coefficient sum is at most 32767, so the scaled
-  // sum of four 12-bit samples stays within 16 bits.
+  // No saturation: every branch's absolute coefficient sum is at most 32768 (branches 7 and 8 at 16 channels).
+  // The scaled sum of four 12-bit samples still stays within 16 bits: -2048 on every tap reaches -32768 at most,
+  // and +2^26 would need the whole sum on negative taps, while each branch's positive taps sum to over 30,000,
+  // so the largest result is +32752.
   assign total = partial_q[0] + partial_q[1] + partial_q[2] + partial_q[3] + partial_q[4] + partial_q[5];
 
   always_ff @(posedge clk) begin

@@ -2,8 +2,11 @@ module iex_regs #(
   parameter int CHANNELS = 32
 ) (
   input  logic        reg_clk,
-  input  logic        reg_rst_n,
-  input  logic        reg_hs_rst_n,
+  input  logic        reg_port_rst_n,
+  input  logic        reg_core_rst_n,
+  input  logic        reg_status_rst_n,
+  input  logic        reg_clear_n,
+  input  logic        reg_core_clear_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -12,7 +15,8 @@ module iex_regs #(
   output logic [31:0] reg_rdata,
   input  logic        core_clk,
   input  logic        core_cfg_rst_n,
-  input  logic        core_hs_rst_n,
+  input  logic        core_reg_clear_n,
+  input  logic        core_status_rst_n,
   output logic        excise_enable,
   output logic [15:0] tone_step,
   output logic [31:0] threshold,
@@ -55,6 +59,7 @@ module iex_regs #(
   logic [3:0]  host_lock_count;
 
   logic [5:0]  word;
+  logic        busy;
   logic        take;
   logic        write_take;
   logic        config_write;
@@ -66,6 +71,7 @@ module iex_regs #(
   logic                   cfg_ack;
   logic                   cfg_ack_sync;
   logic                   cfg_start;
+  logic                   status_read;
   logic                   config_pending;
   logic [CONFIG_BITS-1:0] snapshot;
 
@@ -75,12 +81,21 @@ module iex_regs #(
   logic        status_ack_sync;
   logic [26:0] status_capture;
   logic [26:0] status_word;
+  logic [31:0] rdata_word;
+  logic [26:0] rdata_status;
+
+  // The register file and the reg side of both handshakes take reg_rst_n and core_rst_n as levels through a
+  // two-flop synchronizer (reg_clear_n, reg_core_clear_n), and the core side takes reg_rst_n the same way
+  // (core_reg_clear_n), so that no reset assertion reaches an enable or a data input of a flop that it does not
+  // clear. Resets that act at once do so only on the flops that they clear (the STATUS fields, status_word and
+  // rdata_status, with the core state that they copy; the configuration registers with their acknowledge) and on
+  // the port's outputs (reg_port_rst_n, reg_core_rst_n).
 
   // host port
   assign word = reg_addr[7:2];
-  assign take = reg_req && !reg_ack;
+  assign take = reg_req && !busy && reg_clear_n;
+  assign config_write = take && reg_write && word >= WORD_CONTROL && word <= WORD_LOOP;
   assign write_take = take && reg_write;
-  assign config_write = write_take && word >= WORD_CONTROL && word <= WORD_LOOP;
 
   always_comb begin
     case (word)
@@ -92,27 +107,48 @@ module iex_regs #(
       WORD_TRACK_SLOPE: read_word = {16'd0, host_track_slope};
       WORD_TRACK_WIDTH: read_word = {16'd0, host_track_width};
       WORD_LOOP: read_word = {20'd0, host_lock_count, 5'd0, host_decay};
-      WORD_STATUS: read_word = {status_word[26:11], status_word[10:3], 4'd0, config_pending, status_word[2:0]};
+      WORD_STATUS: read_word = {28'd0, config_pending, 3'd0};
       default: read_word = 32'd0;
     endcase
   end
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n) begin
+      busy <= 1'b0;
+      status_read <= 1'b0;
+      rdata_word <= 32'd0;
     end else if (take) begin
-      reg_ack <= 1'b1;
-      reg_rdata <= reg_write ? 32'd0 : read_word;
+      busy <= 1'b1;
+      status_read <= !reg_write && word == WORD_STATUS;
+      rdata_word <= reg_write ? 32'd0 : read_word;
     end else if (!reg_req) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+      busy <= 1'b0;
+      status_read <= 1'b0;
+      rdata_word <= 32'd0;
     end
   end
 
+  // the STATUS fields of a read, cleared with status_word
+  always_ff @(posedge reg_clk or negedge reg_status_rst_n) begin
+    if (!reg_status_rst_n) begin
+      rdata_status <= 27'd0;
+    end else if (take) begin
+      rdata_status <= (!reg_write && word == WORD_STATUS) ? status_word : 27'd0;
+    end else if (!reg_req) begin
+      rdata_status <= 27'd0;
+    end
+  end
+
+  // reg_rst_n holds the port's outputs at 0 from its assertion, and core_rst_n shows config_pending at 1 in a
+  // STATUS read from its assertion, before the synchronized levels reach the register file.
+  assign reg_ack = busy && reg_port_rst_n;
+  assign reg_rdata = {32{reg_port_rst_n}}
+                   & (rdata_word
+                      | {rdata_status[26:11], rdata_status[10:3], 4'd0, status_read && !reg_core_rst_n, rdata_status[2:0]});
+
   // register file
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n) begin
       host_excise_enable <= 1'b0;
       host_tone_step <= 16'd0;
       host_threshold <= THRESHOLD_RESET;
@@ -139,11 +175,17 @@ module iex_regs #(
   end
 
   // configuration transfer, reg side
-  assign cfg_start = dirty && !cfg_req && !cfg_ack_sync;
+  // Either reset marks the configuration dirty, ends the request and holds the snapshot. The core holds its
+  // acknowledge high from at most three core_clk cycles after either reset's assertion until its release, and
+  // both reset pins stay low for at least four reg_clk periods, so every acknowledge that the reg side samples
+  // after its clear was driven after that hold began. A transfer of the reset values then starts only once the
+  // core is out of reset, and a transfer in progress ends with the core having loaded its snapshot whole or not
+  // at all.
+  assign cfg_start = dirty && !cfg_req && !cfg_ack_sync && reg_clear_n && reg_core_clear_n;
   assign config_pending = dirty || cfg_req || cfg_ack_sync;
 
-  always_ff @(posedge reg_clk or negedge reg_hs_rst_n) begin
-    if (!reg_hs_rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n || !reg_core_clear_n) begin
       dirty <= 1'b1;
       cfg_req <= 1'b0;
     end else begin
@@ -161,16 +203,20 @@ module iex_regs #(
   end
 
   // status transfer, reg side
-  always_ff @(posedge reg_clk or negedge reg_hs_rst_n) begin
-    if (!reg_hs_rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n || !reg_core_clear_n)
       status_req <= 1'b0;
-      status_word <= 27'd0;
-    end else if (status_req && status_ack_sync) begin
+    else if (status_req && status_ack_sync)
       status_req <= 1'b0;
-      status_word <= status_capture;
-    end else if (!status_req && !status_ack_sync) begin
+    else if (!status_req && !status_ack_sync)
       status_req <= 1'b1;
-    end
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_status_rst_n) begin
+    if (!reg_status_rst_n)
+      status_word <= 27'd0;
+    else if (status_req && status_ack_sync)
+      status_word <= status_capture;
   end
 
   iex_sync #(
@@ -190,10 +236,14 @@ module iex_regs #(
     .q({cfg_req_sync, status_req_sync})
   );
 
-  // Both acknowledges are held high in reset. The reg side then starts no transfer before the core side
-  // is out of reset, and a request still in the synchronizer when a reset arrives loads nothing.
-  always_ff @(posedge core_clk or negedge core_hs_rst_n) begin
-    if (!core_hs_rst_n) begin
+  // Both acknowledges are held high while either reset is low: at once for core_rst_n, which clears the
+  // configuration registers with them, and from the synchronized level for reg_rst_n. A request still in the
+  // synchronizer when a reset arrives is then either loaded whole or not at all.
+  always_ff @(posedge core_clk or negedge core_cfg_rst_n) begin
+    if (!core_cfg_rst_n) begin
+      cfg_ack <= 1'b1;
+      status_ack <= 1'b1;
+    end else if (!core_reg_clear_n) begin
       cfg_ack <= 1'b1;
       status_ack <= 1'b1;
     end else begin
@@ -209,8 +259,11 @@ module iex_regs #(
       {excise_enable, tone_step, threshold, track_start, track_slope, track_width, decay, lock_count} <= snapshot;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (status_req_sync && !status_ack)
+  // The capture is cleared with the core state that it copies (core_rst_n or rx_rst_n).
+  always_ff @(posedge core_clk or negedge core_status_rst_n) begin
+    if (!core_status_rst_n)
+      status_capture <= 27'd0;
+    else if (status_req_sync && !status_ack)
       status_capture <= {active_count, peak_bin, excision_active, sweep_seen, locked};
   end
 

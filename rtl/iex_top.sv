@@ -37,9 +37,12 @@ module iex_top #(
   logic        tx_clear_n;
   logic        stream_rst_n;
   logic        core_config_rst_n;
-  logic        core_handshake_rst_n;
-  logic        reg_rst_sync_n;
-  logic        reg_handshake_rst_n;
+  logic        core_reg_clear_n;
+  logic        reg_port_rst_n;
+  logic        reg_core_rst_n;
+  logic        reg_status_rst_n;
+  logic        reg_clear_n;
+  logic        reg_core_clear_n;
 
   logic        wr_valid;
   logic [35:0] wr_word;
@@ -189,26 +192,43 @@ module iex_top #(
     .rst_n     (core_config_rst_n)
   );
 
-  iex_reset_sync u_core_handshake_rst_sync (
-    .clk       (core_clk_root),
-    .arst_n    (core_rst_n & reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_handshake_rst_n)
+  // reg_rst_n as a level in core_clk, for the core side of both handshakes
+  iex_sync u_core_reg_level_sync (
+    .clk (core_clk_root),
+    .d   (reg_rst_n),
+    .q   (core_reg_clear_n)
   );
 
   // reg resets
+  // The register file and the reg side of both handshakes take reg_rst_n and core_rst_n as levels. The port's
+  // outputs and the STATUS fields are cleared at once.
   iex_reset_sync u_reg_rst_sync (
     .clk       (reg_clk_root),
     .arst_n    (reg_rst_n),
     .test_mode (test_mode),
-    .rst_n     (reg_rst_sync_n)
+    .rst_n     (reg_port_rst_n)
   );
 
-  iex_reset_sync u_reg_handshake_rst_sync (
+  iex_reset_sync u_reg_core_rst_sync (
     .clk       (reg_clk_root),
-    .arst_n    (reg_rst_n & core_rst_n),
+    .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (reg_handshake_rst_n)
+    .rst_n     (reg_core_rst_n)
+  );
+
+  iex_reset_sync u_reg_status_rst_sync (
+    .clk       (reg_clk_root),
+    .arst_n    (reg_rst_n & core_rst_n & rx_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (reg_status_rst_n)
+  );
+
+  iex_sync #(
+    .WIDTH(2)
+  ) u_reg_level_sync (
+    .clk (reg_clk_root),
+    .d   ({reg_rst_n, core_rst_n}),
+    .q   ({reg_clear_n, reg_core_clear_n})
   );
 
   // receiver
@@ -442,8 +462,11 @@ module iex_top #(
   // register port
   iex_regs #(.CHANNELS(CHANNELS)) u_regs (
     .reg_clk         (reg_clk_root),
-    .reg_rst_n       (reg_rst_sync_n),
-    .reg_hs_rst_n    (reg_handshake_rst_n),
+    .reg_port_rst_n   (reg_port_rst_n),
+    .reg_core_rst_n   (reg_core_rst_n),
+    .reg_status_rst_n (reg_status_rst_n),
+    .reg_clear_n      (reg_clear_n),
+    .reg_core_clear_n (reg_core_clear_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -452,7 +475,8 @@ module iex_top #(
     .reg_rdata       (reg_rdata),
     .core_clk        (core_clk_root),
     .core_cfg_rst_n  (core_config_rst_n),
-    .core_hs_rst_n   (core_handshake_rst_n),
+    .core_reg_clear_n  (core_reg_clear_n),
+    .core_status_rst_n (stream_rst_n),
     .excise_enable   (excise_enable),
     .tone_step       (tone_step),
     .threshold       (threshold),

@@ -32,6 +32,15 @@ module iex_tx #(
   logic [31:0] data_word;
   logic [15:0] out_q;
   logic        out_valid;
+  logic        restart;
+  logic        frame_rise;
+
+  // The read slot leaves reset at 131 (iex_rx), so slots 128, 129 and 130, which leave at the first three
+  // rising edges after the release, come from the reset state of this pipeline. Of them only slot 128 can be
+  // channel 0; its marker comes from restart, which the reset sets and the first rising edge after the release
+  // clears. The reset gates it, so that tx_frame stays 0 while the reset is low.
+  localparam int FIRST_SLOT = 128;
+  localparam logic FIRST_MARK = (FIRST_SLOT % CHANNELS) == 0;
 
   // west bus, half a period after its launch
   always_ff @(negedge clk or negedge rst_n) begin
@@ -106,6 +115,16 @@ module iex_tx #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b1;
+    end else begin
+      restart <= 1'b0;
+    end
+  end
+
+  assign frame_rise = data_first | (FIRST_MARK & restart & rst_n);
+
   // output stages
   iex_clock_forward u_clk_out (
     .clk (clk),
@@ -115,7 +134,7 @@ module iex_tx #(
   iex_ddr_out u_frame_out (
     .clk     (clk),
     .clear_n (clear_n),
-    .d_rise  (data_first),
+    .d_rise  (frame_rise),
     .d_fall  (out_valid),
     .q       (tx_frame)
   );
