@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 .PHONY: all ci ci-function picture picture-final bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault \
-	sram-margin sram-margin-fault
+	sram-margin sram-margin-fault check-reset-crossings check-reset-crossings-fault
 
 all: place
 
@@ -269,7 +269,25 @@ ci-function:
 	python3 model/make_cases.py --check
 	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: ci-function check-formal check-formal-fault check-place early check-floorplan check-scan check-faults
+ci: ci-function check-reset-crossings check-reset-crossings-fault check-formal check-formal-fault check-place early \
+	check-floorplan check-scan check-faults
+
+# reset assertions into holding flops that the reset does not clear, on the elaborated RTL
+check-reset-crossings:
+	mkdir -p build/reset_crossings
+	python3 tests/reset_crossings.py --report build/reset_crossings/report.txt | tail -n 2
+
+# The fault restores the register file's reset structure of release 1.0, in which reg_rst_n set the core's
+# acknowledge at once and so reached the configuration registers' load enable.
+check-reset-crossings-fault:
+	rm -rf build/reset_crossings/fault && mkdir -p build/reset_crossings/fault
+	cp -r rtl design.json build/reset_crossings/fault/
+	patch -s -p1 -d build/reset_crossings/fault < tests/cases/reset_crossings_fault.patch
+	! python3 tests/reset_crossings.py --rtl-dir build/reset_crossings/fault > build/reset_crossings/fault/check.log
+	grep -q "FAIL: reg_rst_n reaches threshold\[0\]" build/reset_crossings/fault/check.log
+	grep -q "FAIL: rx_rst_n reaches u_regs.status_capture" build/reset_crossings/fault/check.log
+	grep -q "FAIL: core_rst_n reaches reg_rdata" build/reset_crossings/fault/check.log
+	grep "crossings into holding flops" build/reset_crossings/fault/check.log
 
 # placement view for the README
 picture: place
