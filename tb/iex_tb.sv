@@ -7,7 +7,6 @@ module iex_tb;
   localparam int LINES = 1 << 16;
   localparam int HISTORY = 1 << 17;
   localparam int MARGIN = 8;
-  localparam int FIRST_GRACE = 8;
   localparam int ERROR_LIMIT = 10;
   localparam int ZONES = 64;
   localparam int REG_TIMEOUT = 64;
@@ -426,8 +425,8 @@ module iex_tb;
     slot = read_edge - stream_edge0 - LATENCY;
     first = slot_channel(slot) == 0;
     if (!word[32] && word[31:0] != 32'h0) fail($sformatf("invalid word carries data %08h at rx edge %0d", word[31:0], read_edge));
-    if (read_edge >= rx_release_edge + FIRST_GRACE && word[33] != first)
-      fail($sformatf("first marker %0d at slot %0d", word[33], slot));
+    if (word[33] != first)
+      fail($sformatf("first marker %0d at slot %0d, rx edge %0d after the release", word[33], slot, read_edge - rx_release_edge));
 
     // validity inside a frame
     if (word[33]) begin
@@ -1288,7 +1287,7 @@ module iex_tb;
       if (high_half[15:0] !== 16'h0 || low_half[15:0] !== 16'h0)
         fail($sformatf("tx_data %04h %04h in scan_clk period %0d", high_half[15:0], low_half[15:0], edge_number));
       if (low_half[16] !== 1'b0) fail($sformatf("valid word in scan_clk period %0d", edge_number));
-      if (edge_number >= FIRST_GRACE && high_half[16] !== first)
+      if (high_half[16] !== first)
         fail($sformatf("first marker %0d in scan_clk period %0d", high_half[16], edge_number));
     end
 
@@ -1332,8 +1331,8 @@ module iex_tb;
     wait_rx_edge(rx_assert_edge + RX_MIN_PERIODS);
     rx_reset_release();
 
-    // the lane stages leave their clear at the third rising edge after the release
-    lanes_checked_from = rx_release_edge + 3;
+    // every word after the release
+    lanes_checked_from = rx_release_edge + 1;
     latency_after_start();
     finish_stream();
     finish_run();
