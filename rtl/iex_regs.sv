@@ -176,11 +176,12 @@ module iex_regs #(
 
   // configuration transfer, reg side
   // Either reset marks the configuration dirty, ends the request and holds the snapshot. The core holds its
-  // acknowledge high from at most three core_clk cycles after either reset's assertion until its release, and
+  // acknowledge high from at most four core_clk cycles after either reset's assertion until its release, and
   // both reset pins stay low for at least four reg_clk periods, so every acknowledge that the reg side samples
   // after its clear was driven after that hold began. A transfer of the reset values then starts only once the
   // core is out of reset, and a transfer in progress ends with the core having loaded its snapshot whole or not
-  // at all.
+  // at all. A write that the port takes after the assertion starts its transfer a reg_clk period later, when
+  // the core already holds its acknowledge.
   assign cfg_start = dirty && !cfg_req && !cfg_ack_sync && reg_clear_n && reg_core_clear_n;
   assign config_pending = dirty || cfg_req || cfg_ack_sync;
 
