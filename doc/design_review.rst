@@ -49,8 +49,8 @@ run on the routed layout, and the run records in runs/ give their results.
        +test=restart +case=workload,silence +seed=8 (a restart into silence after the emission, which shows a
        stale moving-sum window), +test=shift +seed=9 (leaving shift mode through a reset of every domain),
        +test=core_reset +seed=2, +test=reg_reset +seed=3, and +test=resets +seed=5 and +seed=6 (minimum-length
-       resets alone and together from random states). Sign-off gatesim from random starts and the scan shift
-       simulation are planned with the full layout run and have not been run yet.
+       resets alone and together from random states), sign-off gatesim from random starts on the final netlist,
+       and make scan-shift.
    * - R4
      - A toggle handshake for the configuration breaks when one side is reset alone. The core loads reset values
        on a spurious toggle or misses a later write, depending on the parity of earlier writes.
@@ -226,3 +226,23 @@ run on the routed layout, and the run records in runs/ give their results.
      - low
      - The arms take any signal layer, at double width and spacing.
      - sign-off routing, and the project's clock report
+   * - R28
+     - The read slot leaves an rx reset at 131, so slots 128 to 130, which leave at the first three rising edges
+       after the release, come from the read pipeline's reset state, and slot 128 (channel 0) lost its first-word
+       marker.
+     - medium
+     - A flag that the east reset sets and the first rising edge after the release clears marks that word.
+     - the sign-off bench, which checks the marker on every word after each rx release
+   * - R29
+     - A reset's assertion reached, through logic and at a time unrelated to the clock, flops that the reset does
+       not clear: reg_rst_n the configuration registers' load enable through the core's acknowledge, rx_rst_n the
+       status capture through the timing loop's state, and core_rst_n reg_rdata through status_word. Such a flop
+       can load a mix of old and new values, so the core could run a configuration that no host wrote and STATUS
+       could show two states at once.
+     - high
+     - The register file and both sides of its handshakes take reg_rst_n and core_rst_n as synchronized levels.
+       Only flops that a reset clears see its assertion at once: the configuration registers with their
+       acknowledge, the status capture with the timing loop, and status_word and the STATUS fields of a read with
+       both. The port's outputs are gated at once.
+     - make check-reset-crossings, which lists every reset crossing into a holding flop of the elaborated RTL and
+       fails on the register file of release 1.0

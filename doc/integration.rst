@@ -351,7 +351,9 @@ Resets
 ------
 
 All three resets are active low and asynchronous. Each asserts at once and is released through a synchronizer in
-each domain that it clears, and the chip may drive them from any clock. A shorter pulse than the minimum below is
+each domain that it clears, and the chip may drive them from any clock. The register file and its handshakes take
+reg_rst_n and core_rst_n through two-flop synchronizers, a few clock cycles after the assertion, while reg_ack and
+reg_rdata fall at once. A shorter pulse than the minimum below is
 not allowed, because each length covers the clocks and handshakes that the reset must clear. rx_rst_n must be
 released between a falling and a rising edge of rx_clk, since the sample index counts the rising edges after the
 release. A reset of every domain at once, at these lengths or longer, is allowed from any state. No port accepts a
@@ -368,7 +370,8 @@ transfer while the logic behind it is in reset.
      - 4 rx_clk periods (130.2 ns)
      - restarts the sample index, the FIFO and the core's stream. The east lanes send zero words with tx_frame at 0
        while tx_clk keeps running. After the release the east sends invalid words until the first valid frame,
-       1,456 rx_clk periods after index 0 entered. Registers and the core's configuration are kept.
+       1,456 rx_clk periods after index 0 entered. Registers and the core's configuration are kept, and STATUS
+       reads 0 until the first status transfer after the release.
    * - core_rst_n
      - 4 reg_clk periods (200 ns)
      - resets the core, the FIFO and the sequencer, and samples that arrive meanwhile are lost. The index keeps
@@ -378,8 +381,9 @@ transfer while the logic behind it is in reset.
    * - reg_rst_n
      - 4 reg_clk periods (200 ns)
      - returns the registers to their reset values. The port takes no request until the second rising reg_clk
-       edge after the release. The core keeps its configuration until the transfer of the reset values, which
-       clears EXCISE_ENABLE. The stream, frame validity and latency are not affected.
+       edge after the release. The core keeps its configuration, or a snapshot in flight that it loads whole,
+       until the transfer of the reset values, which clears EXCISE_ENABLE. The stream, frame validity and
+       latency are not affected.
 
 The exact behaviour of each reset is given in the Cochem-IEX specification, section Resets and stream restart, and
 at the pins in the Cochem-IEX interface, section Requests that meet.

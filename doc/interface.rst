@@ -28,7 +28,8 @@ Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 10 fF. D
      - 1
      - clock, 32.552 ns
      - west
-     - forwarded by the AFE, asynchronous to core_clk and reg_clk
+     - forwarded by the AFE, asynchronous to core_clk and reg_clk; any period from 25.0 to 32.552 ns at 50% duty
+       cycle, and the link timing is given at 32.552 ns
    * - rx_rst_n
      - in
      - 1
@@ -217,7 +218,8 @@ The port is synchronous to reg_clk and follows a four-phase handshake.
 
 1. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four stable until it sees
    reg_ack.
-2. The block raises reg_ack one or more cycles later. For a read, reg_rdata is valid while reg_ack is high.
+2. The block raises reg_ack at the first rising edge of reg_clk that samples reg_req high. For a read, reg_rdata
+   is valid while reg_ack is high.
 3. The host lowers reg_req after it has seen reg_ack.
 4. The block lowers reg_ack once it sees reg_req low. The host may start a new request once reg_ack is low.
 
@@ -327,8 +329,11 @@ shows.
 
 STATUS is refreshed by back-to-back transfers from the core. Each transfer captures locked, sweep_seen,
 excision_active, peak_bin and active_count in one core_clk cycle, and the register file loads them in one reg_clk
-cycle. STATUS therefore always shows one consistent state of the core, a few cycles old. config_pending is not
-part of the capture and is read as it stands at the edge that takes the read.
+cycle. STATUS therefore always shows one consistent state of the core. A sample reaches the timing loop's state
+within 24 rx_clk periods of its entry, and STATUS reflects every sample that entered at least 1.5 us before the
+reg_clk edge that takes the read. At the sample that closes a fold, peak_bin and locked can change before
+active_count counts the decision made at that sample. config_pending is not part of the capture and is read as it
+stands at the edge that takes the read.
 
 
 Requests that meet
@@ -369,13 +374,16 @@ Requests that meet
        Once both sides are out of reset a full transfer carries the register file to the core, and
        config_pending reads 1 until then.
    * - reg_rst_n or core_rst_n in the middle of a configuration transfer
-     - The transfer is dropped and the core loads nothing from it. After reg_rst_n the core keeps its old
-       configuration until the transfer of the reset values. After core_rst_n the core holds its reset values
+     - The core loads the snapshot in flight whole or not at all. After reg_rst_n the core keeps the configuration
+       that it then has until the transfer of the reset values. After core_rst_n the core holds its reset values
        until the full transfer that follows the release. rx_rst_n alone does not touch the core's
        configuration, so no transfer is needed.
    * - STATUS read during or after reg_rst_n or core_rst_n
      - Every STATUS field reads 0 and config_pending reads 1 from the assertion of either reset until the first
        status transfer after both sides are out of reset. No read is taken during reg_rst_n itself.
+   * - STATUS read during or after rx_rst_n
+     - Every STATUS field reads 0 from the assertion until the first status transfer after the release, since the
+       status capture is cleared with the timing loop. config_pending is not affected.
    * - Read of an unmapped address
      - Acknowledged, reg_rdata = 0.
    * - Write to an RO or unmapped address
@@ -391,7 +399,8 @@ Requests that meet
        tx_frame at 0, except that in the high half after the third rising edge a data or frame lane can show a
        stray level once. Every lane then stays at 0 until the release. After the release the lanes carry invalid
        zero words, which still carry their first-word marker, until the first valid frame arrives. An assertion
-       that meets an rx_clk edge at the east synchronizers can move each of these edges one period later.
+       that meets an rx_clk edge at the east synchronizers can move each of these edges one period later. At
+       power-up the stray level can come after any of the first three rising edges.
    * - East lanes while core_rst_n is low
      - tx_clk keeps running and the latency is unchanged. Every word not yet sent when the reset is seen, at most
        four rx_clk periods after core_rst_n falls, is sent as an invalid zero word.

@@ -142,8 +142,8 @@ Polyphase filter
     y.im = sat16((H[k]*x_0.Q + H[C+k]*x_1.Q + H[2C+k]*x_2.Q + H[3C+k]*x_3.Q) >>> 11)
 
 H is a table of 4C signed 16-bit coefficients (Q1.15). It is a Hann-windowed sinc lowpass with its cutoff at
-fs/(2C), scaled so that the sum over t of \|H[tC + k]\| is at most 32767 for every k, which keeps the sum inside
-the shift from overflowing. model/gen_coefficients.py computes the table for each of C = 16, 32 and 64 and
+fs/(2C), scaled so that the sum over t of \|H[tC + k]\| is at most 32,768 (branches 7 and 8 at C = 16), which keeps
+the sum inside the shift from overflowing. model/gen_coefficients.py computes the table for each of C = 16, 32 and 64 and
 writes all three into the ROM module iex_pfb_coefficients, whose CHANNELS parameter selects one, as in
 iex_fft_twiddles.
 
@@ -184,7 +184,7 @@ Detector
     pr = pi = 0 for n < 1024
     q = (sat16(pr >>> 7), sat16(pi >>> 7))
 
-    phi = (n * TONE_STEP) mod 65536,   a = phi >> 6,   qd = a >> 8,   r = a & 255
+    a = phi >> 6,   qd = a >> 8,   r = a & 255
     T[i] = round(16384*sin(2*pi*i/1024)),   i = 0 .. 256
     qd = 0:  cs =  T[256-r],  sn =  T[r]
     qd = 1:  cs = -T[r],      sn =  T[256-r]
@@ -194,6 +194,9 @@ Detector
 
     S(n) = S(n-1) + p(n) - p(n-72),   S(-1) = 0,   p(n-72) = 0 for n < 72      24 bits each, wrapping
     m(n) = |S.re(n)| + |S.im(n)|                                              24 bits, unsigned
+
+phi = (1,024 * TONE_STEP) mod 65536 at n = 1,024 and phi(n + 1) = (phi(n) + TONE_STEP) mod 65536 after it, so
+phi = n * TONE_STEP while TONE_STEP is unchanged.
 
 The lag line keeps x(n) in u_lag_lo when n mod 1024 < 512 and in u_lag_hi otherwise, at address n mod 512. Its
 port 0 reads x(n - 1024) in cycle A and writes x(n) at the same address in cycle B. The moving-sum window keeps
@@ -247,7 +250,8 @@ longest symbol plus one bin. A decision must reach the excision unit's frame tab
 last sample of its symbol.
 
 For every processed sample the loop passes on its index, its sweep flag and
-``enabled = EXCISE_ENABLE and locked and sweep_seen``.
+``enabled = EXCISE_ENABLE and locked and sweep_seen``. sweep_seen includes the sample's own flag, and locked is the
+value before the sample's own fold end.
 
 Excision
 ~~~~~~~~
@@ -425,8 +429,10 @@ Resets and stream restart
 -------------------------
 
 Each reset pin asserts asynchronously and is released in every domain that it clears through an iex_reset_sync
-(two flops with asynchronous clear). In test_mode each iex_reset_sync passes its pin through, so the tester
-controls the resets. The block leaves shift mode only through a reset of every domain, because shifting leaves
+(two flops with asynchronous clear). The register file and both sides of its handshakes take reg_rst_n and
+core_rst_n as levels through an iex_sync instead, so that a reset assertion never reaches the enable or the data
+of a flop that it does not clear (make check-reset-crossings). In test_mode each iex_reset_sync passes its pin
+through, so the tester controls the resets. The block leaves shift mode only through a reset of every domain, because shifting leaves
 every flop in an arbitrary state.
 
 .. list-table::
@@ -441,11 +447,11 @@ every flop in an arbitrary state.
      - rx_clk west
      - rx_rst_n
      - u_rx
-   * - FIFO write reset
+   * - fifo_wr_rst_n
      - rx_clk west
      - rx_rst_n and core_rst_n
      - write side of u_fifo
-   * - core_reset_seen (inverted)
+   * - core_reset_seen (core_seen_n inverted)
      - rx_clk west
      - core_rst_n
      - run and the valid bits, while asserted
@@ -453,30 +459,42 @@ every flop in an arbitrary state.
      - rx_clk east
      - rx_rst_n
      - east read pipeline
-   * - clear_n (iex_sync, a level)
+   * - tx_clear_n (iex_sync, a level)
      - rx_clk east
      - rx_rst_n
      - DDR output stages, synchronously
    * - stream_rst_n
      - core_clk
      - core_rst_n and rx_rst_n
-     - core units, u_seq, read side of u_fifo
-   * - core_cfg_rst_n
-     - core_clk
-     - core_rst_n and reg_rst_n
-     - core side of both handshakes
-   * - configuration reset
+     - core units, u_seq, read side of u_fifo, status capture
+   * - core_config_rst_n
      - core_clk
      - core_rst_n
-     - the core's configuration registers
-   * - reg_rst_sync_n
+     - the core's configuration registers and the core side of both handshakes
+   * - core_reg_clear_n (iex_sync, a level)
+     - core_clk
+     - reg_rst_n
+     - core side of both handshakes, synchronously
+   * - reg_port_rst_n
      - reg_clk
      - reg_rst_n
-     - register file and register port
-   * - reg handshake reset
+     - reg_ack and reg_rdata, at the outputs
+   * - reg_core_rst_n
      - reg_clk
-     - reg_rst_n and core_rst_n
-     - reg side of both handshakes
+     - core_rst_n
+     - sets config_pending in a STATUS read, at the output
+   * - reg_status_rst_n
+     - reg_clk
+     - reg_rst_n, core_rst_n and rx_rst_n
+     - status_word and the STATUS fields of a read
+   * - reg_clear_n (iex_sync, a level)
+     - reg_clk
+     - reg_rst_n
+     - register file, register port and reg side of both handshakes, synchronously
+   * - reg_core_clear_n (iex_sync, a level)
+     - reg_clk
+     - core_rst_n
+     - reg side of both handshakes, synchronously
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +520,9 @@ any state.
 Stream restart
 ~~~~~~~~~~~~~~
 
-The stream restarts when the later of rx_rst_n and core_rst_n is released. The FIFO's write side and read side
-leave reset together, so both pointers start at 0, and words written while the read side is still leaving reset
+The stream restarts when the later of rx_rst_n and core_rst_n is released. After core_rst_n, n = 0 is the sample
+whose I half is captured at the first rising edge of rx_clk after the release, or at the next one when the release
+meets that edge, and never one before index 0. The FIFO's write side and read side leave reset together, so both pointers start at 0, and words written while the read side is still leaving reset
 are read afterwards. The macros keep their contents through a reset and start at random in gate-level simulation,
 so no stale word may reach a valid output. The following rules ensure this.
 
@@ -524,8 +543,11 @@ east read pipeline is reset at once, so the lanes carry zero words with tx_frame
 clear_n reaches the lane stages at the second rising edge after the assertion and clears them at the third, after
 which a lane can show one stray level in that high half. After the release the east sends invalid words until the
 first valid frame of the new stream arrives, 1,408 + 3C periods (1,456 at C = 16) after index 0 entered. The
-register file, the configuration in the core and both handshakes are not affected, so no configuration transfer is
-needed. STATUS shows the restarted timing loop from the next status transfer on.
+first of these words, slot 128 at the third rising edge after the release, comes from the read pipeline's reset
+state and carries its first-word marker from a flag that the east reset sets. The register file, the
+configuration in the core and both handshakes are not affected, so no configuration transfer is needed. The status
+capture and the STATUS fields are cleared with the timing loop, so STATUS reads 0 apart from config_pending from
+the assertion until the first status transfer after the release, and shows the restarted loop from then on.
 
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
@@ -533,20 +555,24 @@ core_rst_n alone
 The core units, the FIFO and the sequencer are reset, and samples that arrive meanwhile are lost. The index keeps
 counting. Within four rx_clk periods run and every valid bit are cleared, so every frame not yet read leaves as
 zero words with validity 0, and tx_clk keeps running. The latency is unchanged. The core's configuration returns
-to the reset values, and both handshakes are cleared on both sides. The register file keeps its RW registers, and
-STATUS reads 0 apart from config_pending until the first status transfer after the release. After the release a
+to the reset values, the core side holds both acknowledges high, and the reg side ends both requests from the
+synchronized level. The register file keeps its RW registers, and STATUS reads 0, with config_pending at 1, from
+the assertion until the first status transfer after the release. After the release a
 full configuration transfer brings the register file's values to the core, and the stream restarts. Frames become
 valid again once four frames in a row have been accepted in full.
 
 reg_rst_n alone
 ~~~~~~~~~~~~~~~
 
-The register file returns to its reset values, and the register port takes no request until the release
-synchronizer has let go, at the second rising edge of reg_clk after the release. Both handshakes are cleared on
-both sides, and a transfer in progress is dropped. STATUS reads 0 apart from config_pending until the first status
-transfer after the release. The core keeps its configuration until the transfer after the release brings it the
-reset values, so EXCISE_ENABLE is then 0 and frames that enter afterwards are not excised. The stream, the frame
-validity and the latency are not affected.
+reg_ack and reg_rdata fall at the assertion, and the register file returns to its reset values from the
+synchronized level, at the third or fourth rising edge of reg_clk. The register port acknowledges no request until
+both synchronizers have let go, at the second rising edge of reg_clk after the release. The core side holds both
+acknowledges high from its own synchronized level, within four core_clk cycles of the assertion, so the core loads
+a transfer in progress whole or not at all, and a write that the port takes after the assertion never reaches it.
+STATUS reads 0 apart from config_pending from the assertion until the first status transfer after the release. The
+core keeps its configuration until the transfer after the release brings it the reset values, so EXCISE_ENABLE is
+then 0 and frames that enter afterwards are not excised. The stream, the frame validity and the latency are not
+affected.
 
 
 Clocks and modes
@@ -792,7 +818,7 @@ Clock-domain crossings
    * - pins
      - every domain
      - rx_rst_n, core_rst_n, reg_rst_n
-     - reset synchronizers, and one level synchronizer for clear_n
+     - reset synchronizers, and level synchronizers for tx_clear_n and the register file's handshakes
 
 Each crossing path has a set_max_delay -ignore_clock_latency bound and a set_false_path -hold, each with a written
 reason. A Gray pointer's bound is shorter than one period of the faster clock, so a synchronizer never sees two
