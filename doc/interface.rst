@@ -330,8 +330,8 @@ shows.
 STATUS is refreshed by back-to-back transfers from the core. Each transfer captures locked, sweep_seen,
 excision_active, peak_bin and active_count in one core_clk cycle, and the register file loads them in one reg_clk
 cycle. STATUS therefore always shows one consistent state of the core. A sample reaches the timing loop's state
-within 24 rx_clk periods of its entry, and STATUS reflects every sample that entered at least 1.5 us before the
-reg_clk edge that takes the read. At the sample that closes a fold, peak_bin and locked can change before
+within 24 rx_clk periods of its entry, and locked, sweep_seen, peak_bin and active_count in STATUS reflect every
+sample that entered at least 1.5 us before the reg_clk edge that takes the read. At the sample that closes a fold, peak_bin and locked can change before
 active_count counts the decision made at that sample. config_pending is not part of the capture and is read as it
 stands at the edge that takes the read.
 
