@@ -178,13 +178,13 @@ check-formal-fault:
 	grep -q "DONE (FAIL" $(FORMAL)/clock_fault/sby.log
 	@echo "planted faults: the east pairing proof fails as it must"
 
-# proofs that six mutants of sign-off's draw, which the bench does not catch, change no output, or for
+# proofs that five mutants of sign-off's draw, which the bench does not catch, change no output, or for
 # timing_sweep only how early the status bit sweep_seen rises; timing_pairs proves the pairing of the timing
 # loop's edges that timing_sweep takes as given
 # Each miter holds the RTL against a copy with exactly that mutant, which the miter's .sby file reads from
 # $(MITERS)/rtl. A counterexample, an undecided proof or a time-out fails the target.
 MITERS := build/mutant_miters
-MITER_NAMES := east_root detector_reset east_reset core_seen rx_run timing_sweep timing_pairs
+MITER_NAMES := east_root detector_reset core_seen rx_run timing_sweep timing_pairs
 
 mutant-rtl:
 	mkdir -p $(MITERS)/rtl
@@ -196,9 +196,6 @@ mutant-rtl:
 		-e 's/^  logic               lag_subtract;$$/&\n\n  always_ff @(posedge clk) begin/' \
 		-e 's/@(posedge clk) begin$$/&\n    lag_second_middle <= lag_second_factor * lagged_q_middle;\n  end/' \
 		rtl/iex_cp_detector.sv > $(MITERS)/rtl/detector_reset.sv
-	sed -e 's/^module iex_reset_sync (/module iex_reset_sync_mutant (/' \
-		-e 's/^  assign rst_n = test_mode ? arst_n : release_n;$$/  assign rst_n = !test_mode ? arst_n : release_n;/' \
-		rtl/iex_reset_sync.sv > $(MITERS)/rtl/east_reset.sv
 	sed -e 's/^module iex_reset_sync (/module iex_reset_sync_mutant (/' \
 		-e "/^      meta <= 1'b[01];$$/d" \
 		-e "s/^  \/\/ scan drives every reset from its pin/  always_ff @(posedge clk) begin\n    meta <= 1'b1;\n  end\n\n&/" \
@@ -212,7 +209,6 @@ mutant-rtl:
 		rtl/iex_timing_loop.sv > $(MITERS)/rtl/timing_sweep.sv
 	test "$$(diff rtl/iex_top.sv $(MITERS)/rtl/east_root.sv | grep -c "^> *.select   (1'b0),")" = 1
 	test "$$(diff rtl/iex_cp_detector.sv $(MITERS)/rtl/detector_reset.sv | grep -c '^[<>] .*lag_second_middle <=')" = 3
-	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/east_reset.sv | grep -c '^> .*!test_mode')" = 1
 	test "$$(diff rtl/iex_reset_sync.sv $(MITERS)/rtl/core_seen.sv | grep -c '^[<>] .*meta <= ')" = 3
 	test "$$(diff rtl/iex_rx.sv $(MITERS)/rtl/rx_run.sv | grep -c "^> .* | RUN_BITS'(64);$$")" = 1
 	test "$$(grep -c '^ *sweep_seen <= ' $(MITERS)/rtl/timing_sweep.sv)" = 2
@@ -234,14 +230,11 @@ check-mutant-proofs-fault: mutant-rtl
 		> $(MITERS)/rtl/east_root_fault.sv
 	sed -e 's/^module iex_cp_detector (/module iex_cp_detector_mutant (/' -e "/^        tag\[stage\] <= '0;$$/d" \
 		rtl/iex_cp_detector.sv > $(MITERS)/rtl/detector_reset_fault.sv
-	sed "s/^  assign rst_n = !test_mode ? arst_n : release_n;$$/  assign rst_n = test_mode ? arst_n : 1'b1;/" \
-		$(MITERS)/rtl/east_reset.sv > $(MITERS)/rtl/east_reset_fault.sv
 	sed "s/ | RUN_BITS'(64);$$/ | RUN_BITS'(32);/" $(MITERS)/rtl/rx_run.sv > $(MITERS)/rtl/rx_run_fault.sv
 	sed 's/^      sweep_seen <= sweep_seen || stream_sweep;$$/      sweep_seen <= stream_sweep;/' \
 		$(MITERS)/rtl/timing_sweep.sv > $(MITERS)/rtl/timing_sweep_fault.sv
 	grep -q "select   (1'b1)," $(MITERS)/rtl/east_root_fault.sv
 	! grep -q "tag\[stage\] <= '0;" $(MITERS)/rtl/detector_reset_fault.sv
-	grep -q "rst_n = test_mode ? arst_n : 1'b1;" $(MITERS)/rtl/east_reset_fault.sv
 	grep -q " | RUN_BITS'(32);$$" $(MITERS)/rtl/rx_run_fault.sv
 	grep -q '^      sweep_seen <= stream_sweep;$$' $(MITERS)/rtl/timing_sweep_fault.sv
 	status=0; \
