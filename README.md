@@ -75,18 +75,25 @@ The test command is
     make ci
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
-lock,design,bench,coverage,mutants` (eleven bench runs of about 11 s together; 99.9% of lines and 99.6% of branches;
-28 of 30 mutants caught over all modules and 16 of 20 in control logic), the proof of the east lanes' edge pairing
-(tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement with scan (which stops on
-an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and the floorplan, scan and utilization checks, each also run on planted faults
-(tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took 33 minutes on
-this machine, most of it in global placement.
+lock,design,bench,coverage,mutants` (eleven bench runs; 99.9% of lines and 99.6% of branches; 28 of 30 mutants
+caught over all modules and 17 of 20 in control logic), the reset-domain check of the RTL (`make
+check-reset-crossings`, below, also run on the register file of release 1.0, where it must fail), the proof of the
+east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement
+with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
+supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
+run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took
+53 minutes on this machine at release 1.0, most of it in global placement.
 
-`make check-mutant-proofs` proves that five of the six surviving mutants change no output, and that the sixth
-(98) only makes the status bit sweep_seen rise one core_clk cycle early, which the specification leaves open (about
-30 minutes here, nearly all in the detector's induction, outside CI; runs/closure.rst, section Mutant miters). `make check-mutant-proofs-fault` shows each of
-those miters failing on a planted change.
+`make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value and that a
+reset pin's assertion reaches through logic, from flops that the pin clears, while the pin does not clear the flop
+itself. Each such crossing must stand in tests/reset_crossings.txt with its reason; flops without an enable reload
+at every edge and are counted, not judged. At present 1,653 crossings are listed, all into words of the core stream
+and the east read registers, none in the register file.
+
+`make check-mutant-proofs` proves that four of the five surviving mutants (16, 25, 100, 108) change no output, and
+that the fifth (98) only makes the status bit sweep_seen rise one core_clk cycle early, which the specification
+leaves open (11.5 minutes at commit 57107d5, nearly all in the detector's induction, outside CI; runs/closure.rst,
+section Mutant miters). `make check-mutant-proofs-fault` shows each of those miters failing on a planted change.
 
 `make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
 signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
