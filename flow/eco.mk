@@ -33,8 +33,8 @@ $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_
 		SPEF=$(RESULTS)/5_5_eco_slew_fast.spef OUTPUT=$(RESULTS)/5_5_eco_slew_shift.odb SDC=constraints/iex_shift.sdc \
 		$(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_hold_shift.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_hold_shift.log
-	STEP=route DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$(RESULTS)/5_5_eco_slew_routed.odb REPORTS_DIR=$(REPORTS) \
-		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
+	STEP=route ANTENNAS_LEFT=1 DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$(RESULTS)/5_5_eco_slew_routed.odb \
+		REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_route.log
 	STEP=clock DATABASE=$(RESULTS)/5_5_eco_slew_routed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
 		$(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_clock.log

@@ -123,7 +123,10 @@ if {$::env(STEP) eq "route"} {
   check_placement
   global_connect
   write_db $::env(OUTPUT)
-  if {$violations || $antennas} {
+  # The clock step after the slew ECO's routing routes again and repairs antennas, so ANTENNAS_LEFT=1 leaves
+  # antenna violations to it. The split stage's routing has no such step after it.
+  set antennas_left [expr {[info exists ::env(ANTENNAS_LEFT)] && $::env(ANTENNAS_LEFT)}]
+  if {$violations || ($antennas && !$antennas_left)} {
     error "eco slew: the routing has violations"
   }
   exit
