@@ -28,8 +28,8 @@ Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 10 fF. D
      - 1
      - clock, 32.552 ns
      - west
-     - forwarded by the AFE, asynchronous to core_clk and reg_clk; any period from 25.0 to 32.552 ns at 50% duty
-       cycle, and the link timing is given at 32.552 ns
+     - forwarded by the AFE, asynchronous to core_clk and reg_clk. Any period from 25.0 to 32.552 ns at 50% duty
+       cycle is allowed, and the link timing is given at 32.552 ns.
    * - rx_rst_n
      - in
      - 1

@@ -81,8 +81,9 @@ check-reset-crossings`, below, also run on the register file of release 1.0, whe
 east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
-run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; it took
-53 minutes on this machine at release 1.0, most of it in global placement.
+run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; a local run
+with an empty HOME on a clean clone of commit 0fa7007 took 41 minutes on this machine, beside a layout run, most of
+it in global placement.
 
 `make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value and that a
 reset pin's assertion reaches through logic, from flops that the pin clears, while the pin does not clear the flop
