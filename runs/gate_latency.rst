@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 2fc4aeb
+.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit e13c500
 
 Gate-level latency
 ==================
@@ -37,7 +37,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.055
+     - 0.032
      - 144
      - 1,408 (all 144)
      - 96
@@ -45,7 +45,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.734
+     - 1.602
      - 144
      - 1,408 (all 144)
      - 96
@@ -53,15 +53,15 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.143
+     - 3.371
      - 144
      - 1,408 (all 144)
      - 96
      - 3
-     - 2
+     - 1
      - pass
    * - 3
-     - 4.862
+     - 4.890
      - 144
      - 1,408 (all 144)
      - 96
@@ -69,23 +69,23 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 4
-     - 6.470
+     - 6.445
      - 144
      - 1,408 (all 144)
      - 96
      - 3
-     - 2
+     - 1
      - pass
    * - 5
-     - 7.986
+     - 7.836
      - 144
      - 1,408 (all 144)
      - 96
-     - 3
+     - 6
      - 2
      - pass
    * - 6
-     - 9.391
+     - 9.623
      - 144
      - 1,408 (all 144)
      - 96
@@ -93,12 +93,12 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 7
-     - 11.110
+     - 11.138
      - 144
      - 1,408 (all 144)
      - 96
      - 3
-     - 1
+     - 2
      - pass
 
 .. list-table:: Latency at the fast corner
@@ -113,7 +113,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.172
+     - 0.047
      - 144
      - 1,408 (all 144)
      - 96
@@ -121,7 +121,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.628
+     - 1.610
      - 144
      - 1,408 (all 144)
      - 96
@@ -129,15 +129,15 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.235
+     - 3.417
      - 144
      - 1,408 (all 144)
      - 96
-     - 2
+     - 3
      - 1
      - pass
    * - 3
-     - 4.724
+     - 4.775
      - 144
      - 1,408 (all 144)
      - 96
@@ -145,7 +145,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 4
-     - 6.423
+     - 6.299
      - 144
      - 1,408 (all 144)
      - 96
@@ -153,7 +153,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 5
-     - 7.815
+     - 8.040
      - 144
      - 1,408 (all 144)
      - 96
@@ -161,15 +161,15 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 6
-     - 9.487
+     - 9.669
      - 144
      - 1,408 (all 144)
      - 96
-     - 2
+     - 3
      - 1
      - pass
    * - 7
-     - 11.039
+     - 11.096
      - 144
      - 1,408 (all 144)
      - 96
@@ -193,8 +193,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 19
      - 2, rise
-     - 0.2600
-     - 0.2259 to 0.3104
+     - 0.2500
+     - 0.2161 to 0.2996
      - 87
      - no
      - no
@@ -202,8 +202,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 67
      - 2, rise
-     - 0.2640
-     - 0.2259 to 0.3104
+     - 0.2540
+     - 0.2161 to 0.2996
      - 212
      - no
      - yes
@@ -211,206 +211,233 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 115 (placed)
      - 2, rise
-     - 0.2680
-     - 0.2259 to 0.3104
+     - 0.2580
+     - 0.2161 to 0.2996
      - 337
      - no
      - no
    * - slow
      - 1
-     - 44
-     - 0, rise
-     - 0.2290
-     - 0.1965 to 0.2784
-     - 152
+     - 1
+     - 1, rise
+     - 0.2520
+     - 0.2178 to 0.3014
+     - 40
      - no
      - yes
    * - slow
      - 1
-     - 92
-     - 0, rise
-     - 0.2330
-     - 0.1965 to 0.2784
-     - 277
+     - 49
+     - 1, rise
+     - 0.2560
+     - 0.2178 to 0.3014
+     - 165
      - no
      - no
    * - slow
      - 1
-     - 140 (placed)
-     - 0, rise
-     - 0.2370
-     - 0.1965 to 0.2784
-     - 402
+     - 97 (placed)
+     - 1, rise
+     - 0.2600
+     - 0.2178 to 0.3014
+     - 290
      - no
      - yes
    * - slow
      - 2
-     - 21
+     - 36
+     - 0, rise
+     - 0.2380
+     - 0.2044 to 0.2869
+     - 131
+     - no
+     - no
+   * - slow
+     - 2
+     - 84
+     - 0, rise
+     - 0.2420
+     - 0.2044 to 0.2869
+     - 256
+     - no
+     - yes
+   * - slow
+     - 2
+     - 132 (placed)
+     - 0, rise
+     - 0.2460
+     - 0.2044 to 0.2869
+     - 381
+     - no
+     - no
+   * - slow
+     - 3
+     - 13
+     - 1, fall
+     - 0.3840
+     - 0.2849 to 0.4995
+     - 71
+     - no
+     - no
+   * - slow
+     - 3
+     - 61
+     - 1, fall
+     - 0.3880
+     - 0.2849 to 0.4995
+     - 196
+     - no
+     - yes
+   * - slow
+     - 3
+     - 109 (placed)
      - 1, fall
      - 0.3920
-     - 0.2922 to 0.5078
-     - 92
-     - no
-     - yes
-   * - slow
-     - 2
-     - 69
-     - 1, fall
-     - 0.3960
-     - 0.2922 to 0.5078
-     - 217
-     - no
-     - no
-   * - slow
-     - 2
-     - 117 (placed)
-     - 1, fall
-     - 0.4000
-     - 0.2922 to 0.5078
-     - 342
-     - no
-     - yes
-   * - slow
-     - 3
-     - 8
-     - 0, rise
-     - 0.2290
-     - 0.1965 to 0.2784
-     - 58
-     - no
-     - no
-   * - slow
-     - 3
-     - 56
-     - 0, rise
-     - 0.2330
-     - 0.1965 to 0.2784
-     - 183
-     - no
-     - yes
-   * - slow
-     - 3
-     - 104 (placed)
-     - 0, rise
-     - 0.2370
-     - 0.1965 to 0.2784
-     - 308
+     - 0.2849 to 0.4995
+     - 321
      - no
      - no
    * - slow
      - 4
      - 43
      - 2, fall
-     - 0.3960
-     - 0.2959 to 0.5121
+     - 0.3820
+     - 0.2830 to 0.4974
      - 149
      - no
-     - yes
+     - no
    * - slow
      - 4
      - 91
      - 2, fall
-     - 0.4000
-     - 0.2959 to 0.5121
+     - 0.3860
+     - 0.2830 to 0.4974
      - 274
      - no
-     - no
+     - yes
    * - slow
      - 4
      - 139 (placed)
      - 2, fall
-     - 0.4040
-     - 0.2959 to 0.5121
+     - 0.3900
+     - 0.2830 to 0.4974
      - 399
      - no
-     - yes
+     - no
    * - slow
      - 5
-     - 20
-     - 0, rise
-     - 0.2290
-     - 0.1965 to 0.2784
-     - 89
+     - 15
+     - 3, fall
+     - 0.3470
+     - 0.2490 to 0.4602
+     - 76
+     - no
+     - no
+   * - slow
+     - 5
+     - 25
+     - 1, rise
+     - 0.2380
+     - 0.2178 to 0.3014
+     - 102
+     - no
+     - no
+   * - slow
+     - 5
+     - 63
+     - 3, fall
+     - 0.3510
+     - 0.2490 to 0.4602
+     - 201
      - no
      - yes
    * - slow
      - 5
+     - 73
+     - 1, rise
+     - 0.2420
+     - 0.2178 to 0.3014
+     - 227
+     - no
+     - yes
+   * - slow
+     - 5
+     - 111 (placed)
+     - 3, fall
+     - 0.3550
+     - 0.2490 to 0.4602
+     - 326
+     - no
+     - no
+   * - slow
+     - 5
+     - 121
+     - 1, rise
+     - 0.2460
+     - 0.2178 to 0.3014
+     - 352
+     - no
+     - no
+   * - slow
+     - 6
+     - 12
+     - 0, rise
+     - 0.2380
+     - 0.2044 to 0.2869
      - 68
-     - 0, rise
-     - 0.2330
-     - 0.1965 to 0.2784
-     - 214
      - no
      - no
    * - slow
-     - 5
-     - 116 (placed)
+     - 6
+     - 60
      - 0, rise
-     - 0.2370
-     - 0.1965 to 0.2784
-     - 339
+     - 0.2420
+     - 0.2044 to 0.2869
+     - 193
      - no
      - yes
    * - slow
      - 6
-     - 45
+     - 108 (placed)
+     - 0, rise
+     - 0.2460
+     - 0.2044 to 0.2869
+     - 318
+     - no
+     - no
+   * - slow
+     - 7
+     - 37
+     - 1, fall
+     - 0.3840
+     - 0.2849 to 0.4995
+     - 133
+     - no
+     - yes
+   * - slow
+     - 7
+     - 85
+     - 1, fall
+     - 0.3880
+     - 0.2849 to 0.4995
+     - 258
+     - no
+     - no
+   * - slow
+     - 7
+     - 133 (placed)
      - 1, fall
      - 0.3920
-     - 0.2922 to 0.5078
-     - 154
-     - no
-     - no
-   * - slow
-     - 6
-     - 93
-     - 1, fall
-     - 0.3960
-     - 0.2922 to 0.5078
-     - 279
+     - 0.2849 to 0.4995
+     - 383
      - no
      - yes
-   * - slow
-     - 6
-     - 141 (placed)
-     - 1, fall
-     - 0.4000
-     - 0.2922 to 0.5078
-     - 404
-     - no
-     - no
-   * - slow
-     - 7
-     - 32
-     - 0, rise
-     - 0.2290
-     - 0.1965 to 0.2784
-     - 120
-     - no
-     - no
-   * - slow
-     - 7
-     - 80
-     - 0, rise
-     - 0.2330
-     - 0.1965 to 0.2784
-     - 245
-     - no
-     - yes
-   * - slow
-     - 7
-     - 128 (placed)
-     - 0, rise
-     - 0.2370
-     - 0.1965 to 0.2784
-     - 370
-     - no
-     - no
    * - fast
      - 0
      - 29
      - 1, fall
-     - 0.1150
-     - 0.1049 to 0.1401
+     - 0.1130
+     - 0.1032 to 0.1383
      - 113
      - no
      - no
@@ -418,8 +445,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 77
      - 1, fall
-     - 0.1190
-     - 0.1049 to 0.1401
+     - 0.1170
+     - 0.1032 to 0.1383
      - 238
      - no
      - yes
@@ -427,8 +454,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 125 (placed)
      - 1, fall
-     - 0.1230
-     - 0.1049 to 0.1401
+     - 0.1210
+     - 0.1032 to 0.1383
      - 363
      - no
      - no
@@ -436,8 +463,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 11
      - 2, fall
-     - 0.1150
-     - 0.1058 to 0.1410
+     - 0.1130
+     - 0.1030 to 0.1381
      - 66
      - no
      - yes
@@ -445,8 +472,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 59
      - 2, fall
-     - 0.1190
-     - 0.1058 to 0.1410
+     - 0.1170
+     - 0.1030 to 0.1381
      - 191
      - no
      - no
@@ -454,53 +481,62 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 107 (placed)
      - 2, fall
-     - 0.1230
-     - 0.1058 to 0.1410
+     - 0.1210
+     - 0.1030 to 0.1381
      - 316
      - no
      - yes
    * - fast
      - 2
-     - 89
-     - 1, rise
-     - 0.0530
-     - 0.0493 to 0.0648
-     - 269
+     - 46
+     - 0, fall
+     - 0.1090
+     - 0.0995 to 0.1346
+     - 157
      - no
      - no
    * - fast
      - 2
-     - 137 (placed)
-     - 1, rise
-     - 0.0570
-     - 0.0493 to 0.0648
-     - 394
+     - 94
+     - 0, fall
+     - 0.1130
+     - 0.0995 to 0.1346
+     - 282
      - no
      - yes
+   * - fast
+     - 2
+     - 142 (placed)
+     - 0, fall
+     - 0.1170
+     - 0.0995 to 0.1346
+     - 407
+     - no
+     - no
    * - fast
      - 3
      - 71
      - 3, rise
-     - 0.0490
-     - 0.0452 to 0.0601
+     - 0.0450
+     - 0.0421 to 0.0562
      - 222
      - no
-     - no
+     - yes
    * - fast
      - 3
      - 119 (placed)
      - 3, rise
-     - 0.0530
-     - 0.0452 to 0.0601
+     - 0.0490
+     - 0.0421 to 0.0562
      - 347
      - no
-     - yes
+     - no
    * - fast
      - 4
      - 5
      - 1, fall
-     - 0.1140
-     - 0.1049 to 0.1401
+     - 0.1130
+     - 0.1032 to 0.1383
      - 50
      - no
      - no
@@ -508,8 +544,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 53
      - 1, fall
-     - 0.1180
-     - 0.1049 to 0.1401
+     - 0.1170
+     - 0.1032 to 0.1383
      - 175
      - no
      - yes
@@ -517,53 +553,62 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 101 (placed)
      - 1, fall
-     - 0.1220
-     - 0.1049 to 0.1401
+     - 0.1210
+     - 0.1032 to 0.1383
      - 300
      - no
      - no
    * - fast
      - 5
-     - 83
-     - 2, rise
-     - 0.0530
-     - 0.0494 to 0.0650
-     - 253
+     - 88
+     - 0, rise
+     - 0.0500
+     - 0.0465 to 0.0614
+     - 266
      - no
-     - yes
+     - no
    * - fast
      - 5
-     - 131 (placed)
-     - 2, rise
-     - 0.0570
-     - 0.0494 to 0.0650
-     - 378
-     - no
-     - no
-   * - fast
-     - 6
-     - 65
-     - 1, rise
-     - 0.0530
-     - 0.0493 to 0.0648
-     - 206
-     - no
-     - no
-   * - fast
-     - 6
-     - 113 (placed)
-     - 1, rise
-     - 0.0570
-     - 0.0493 to 0.0648
-     - 331
+     - 136 (placed)
+     - 0, rise
+     - 0.0540
+     - 0.0465 to 0.0614
+     - 391
      - no
      - yes
+   * - fast
+     - 6
+     - 22
+     - 0, fall
+     - 0.1090
+     - 0.0995 to 0.1346
+     - 94
+     - no
+     - no
+   * - fast
+     - 6
+     - 70
+     - 0, fall
+     - 0.1130
+     - 0.0995 to 0.1346
+     - 219
+     - no
+     - yes
+   * - fast
+     - 6
+     - 118 (placed)
+     - 0, fall
+     - 0.1170
+     - 0.0995 to 0.1346
+     - 344
+     - no
+     - no
    * - fast
      - 7
      - 47
      - 3, fall
-     - 0.1040
-     - 0.0944 to 0.1293
+     - 0.1010
+     - 0.0921 to 0.1269
      - 159
      - no
      - yes
@@ -571,8 +616,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 95
      - 3, fall
-     - 0.1080
-     - 0.0944 to 0.1293
+     - 0.1050
+     - 0.0921 to 0.1269
      - 284
      - no
      - no
@@ -580,8 +625,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 143 (placed)
      - 3, fall
-     - 0.1120
-     - 0.0944 to 0.1293
+     - 0.1090
+     - 0.0921 to 0.1269
      - 409
      - no
      - yes
@@ -589,7 +634,7 @@ pointer that crosses in the same core cycle as a read.
 Not checked
 -----------
 
-Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,911 TIMINGCHECK
+Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,941 TIMINGCHECK
 entries of the SDF, so a setup, hold or pulse width violation neither is reported nor makes a flop unknown. A flop
 whose D changes inside its window takes the new value at the clock edge, so the simulation shows one outcome of a
 marginal capture and never a metastable one. The kit's synchronizer flop has a negative hold time, so a change between

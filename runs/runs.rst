@@ -151,6 +151,15 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 463,381 um2 of cells, 59,632 placed cells
-Records: `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+   * - Reset repair, clean checkout of e13c500 (slew ECO's antenna check of 8b4f7ce), sign-off at a44027a
+     - GDS, full sign-off, all project checks; SIGNOFF FAIL
+     - +0.404 (ss, extracted; registers +1.523)
+     - 0
+     - +0.136 at ff (func), +0.111 (shift); east outputs -0.158 at ss, 16 endpoints
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; slew 0.544 ns on 2 pins at ss; clock-pin slew 199.6 ps
+       at tt on 15 pins
+     - 464,716 um2 of cells, 59,833 placed cells
+Records: `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

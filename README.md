@@ -22,40 +22,51 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-Release 1.0 is signed off. `signoff run signoff/iex.toml --release -j 7` printed SIGNOFF PASS in a clean
-worktree of commit 0e44107, tagged v1.0, with 31 checks passed, nothing pending and three checks with nothing to
-judge (frozen, levels, faults); see [runs/release_1.0.rst](runs/release_1.0.rst). No item is open. The release
-run judged the build of the run of record: `make gds` in a clean checkout on the flow stages of commit cd4a010,
-then the ECO stages on the routed database (`make eco`: the slew and hold ECO of commits 3f23233 and 549e197, and
-the route-following cuts of commit f843e06) and the finish stage. `signoff run signoff/iex.toml --record -j 7` ran
-on the same build at commit 2fc4aeb and wrote runs/signoff.csv; it printed SIGNOFF FAIL for one reason only, a
-pending row of electrical that found nothing left to fail, and that row was then removed. The release run's
-figures equal that record. Rebuilt by make alone at commit d4b541b from 5_4_eco.odb, the ECO stages wrote
-databases byte for byte equal to the run of record's. `make checks` passes on the same build ([runs/closure.rst](runs/closure.rst), section
-The run of record).
+The block is not signed off at present. Release 1.0 (tag v1.0, commit 0e44107) was signed off
+([runs/release_1.0.rst](runs/release_1.0.rst)), but its RTL left the first word after an rx reset without its
+first-word marker and let reset assertions reach flops that they do not clear. Commit e13c500 mends both, and the
+run of record is now a new layout of that RTL ([runs/reset_repair.rst](runs/reset_repair.rst)): `make gds` in a
+clean checkout of commit e13c500 with an empty build folder, whose slew ECO stopped on one antenna violation that
+the clock step after it repaired (commit 8b4f7ce leaves such violations to that step, which was run by hand).
+`signoff run signoff/iex.toml --record -j 7` ran on it in a clean worktree of commit a44027a (45 min), wrote
+runs/signoff.csv and printed SIGNOFF FAIL: 27 checks passed, and slack, clocks and electrical failed, all three in
+the forwarded clock and the east read pipeline. `make checks` on the same layout, with the parasitics of a sign-off
+extraction of its own, passes except lane-skew. The four misses stand in signoff/pending:
 
-The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record; the release
-run's figures equal them.
+- electrical: slew 0.544 ns at ss on the forwarded clock's net from u_tx/u_clk_out/u_buffer (clkbuf_1) to its
+  xor2_4, which placement left 54 um away and which the east stages keep from repair;
+- slack: output hold at ss on 16 east lanes, worst -0.158 ns (tx_data[2]), from the late tx_clk that this net
+  causes; tt and ff pass;
+- lane-skew: the same lanes switch up to 0.708 ns before tx_clk at ss against 0.6 ns;
+- clocks: clock-pin slew 199.6 ps at tt against 150 ps on 15 pins, the falling-edge read-slot flops of u_tx on one
+  split leaf of the rx_clk east tree, spread over 375 um.
+
+No ECO has been run on this layout for them yet. The next step is a scripted ECO stage on the routed database
+that puts the forwarded clock's xor beside its buffer and splits that leaf. Everything else of the sign-off passes on
+this layout, DRC, LVS, antenna, routing, equivalence, gate-level simulation, power and IR drop among them.
+
+The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
 
 The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
-traced tx_clk through the old stage's falling flop.
+traced tx_clk through the old stage's falling flop, and after release 1.0 in the east read pipeline, the register
+file and the reset synchronizers (commit e13c500).
 
 | Target (the specification's) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.407 ns registers, +0.250 ns east outputs, at ss, extracted | sign-off, run of record | 2fc4aeb |
-| Hold at ss and ff, 50 ps uncertainty | +0.140 ns at ff (func), +0.080 ns at ff (shift) | sign-off, run of record | 2fc4aeb |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.431 ns and 3.238 ns at ss | `make checks` (clock-report), run of record | 2fc4aeb |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.322 ns and 1.279 ns at ss | `make checks` (clock-report), run of record | 2fc4aeb |
-| Clock-pin slew 150 ps at tt | 144.5 ps | sign-off, run of record | 2fc4aeb |
-| Slew 0.5 ns on every net | no pin over at any corner; worst 0.463 ns at ss | sign-off, run of record | 2fc4aeb |
-| West capture delays within 0.8 ns across lanes | 0.378 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 2fc4aeb |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.300 to -0.454 ns at ss, +0.152 to -0.264 ns at tt, +0.087 to -0.174 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 2fc4aeb |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 2fc4aeb |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 2fc4aeb |
-| Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 136.6 mW at tt | sign-off, run of record | 2fc4aeb |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 2fc4aeb |
-| About 38,000 placed cells | 463,381 um2 of standard cells at 16 channels, the fewest the specification allows | sign-off, run of record | 2fc4aeb |
-| Outline about 2.5:1 at 46% starting utilization | core 3,522.68 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.112 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 2fc4aeb |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.523 ns registers, +0.404 ns east outputs, at ss, extracted | sign-off, run of record | a44027a |
+| Hold at ss and ff, 50 ps uncertainty | registers +0.136 ns at ff (func), +0.111 ns at ff (shift); east outputs -0.158 ns at ss (func), missed | sign-off, run of record | a44027a |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.496 ns and 3.275 ns at ss | `make checks` (clock-report), run of record | e13c500 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.273 ns at ss | `make checks` (clock-report), run of record | e13c500 |
+| Clock-pin slew 150 ps at tt | 199.6 ps on 15 pins of u_tx's read-slot flops, missed | sign-off, run of record | a44027a |
+| Slew 0.5 ns on every net | 0.544 ns on the forwarded clock's net at ss, missed; tt and ff pass (worst 0.281 ns at tt) | sign-off, run of record | a44027a |
+| West capture delays within 0.8 ns across lanes | 0.338 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | e13c500 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.146 to -0.708 ns at ss, missed by 16 stages on the rising edge; +0.075 to -0.389 ns at tt, +0.039 to -0.250 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | e13c500 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | e13c500 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | a44027a |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.314% (5.65 mV) on the worse rail; 136.2 mW at tt | sign-off, run of record | a44027a |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | a44027a |
+| About 38,000 placed cells | 59,833 placed standard cells at 16 channels, above the figure (464,716 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | e13c500 |
+| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | a44027a |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -112,7 +123,7 @@ times both links from the timing model as a macro and compares them with the fla
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
 `check-run-tables-fault`, `check-handoff-sdc-fault`, `sram-margin-fault`). The results on the run of record's layout are in
-[runs/closure.rst](runs/closure.rst), section The run of record. Build results go to `build/`, which is not part of the
+[runs/reset_repair.rst](runs/reset_repair.rst), section Project checks. Build results go to `build/`, which is not part of the
 repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin, splits far groups of clock
