@@ -8,15 +8,17 @@ exactly 1,408 rx_clk periods later. A host reaches its registers over a four-pha
 core_clk, its reset and the scan pins enter at the south edge. The block holds eight SRAM macros and runs its core
 at 80 MHz. Its function and ports are specified in the Cochem-IEX specification and the Cochem-IEX interface.
 
-The block's run of record is ``make gds`` in a clean checkout on the flow stages of commit cd4a010, with the ECO
-stages of commits 3f23233, 549e197 and f843e06, followed by the full sign-off at commit 2fc4aeb and the project's
-own checks. Every check of that sign-off passed, and its one failure was a pending row with nothing left under it,
-which is removed. The release run (``signoff run signoff/iex.toml --release``) then printed SIGNOFF PASS on the same
-build at commit 0e44107, tagged v1.0, with figures equal to that sign-off's, so no item is open (Open items). Some figures below were taken on the first run of record (flow
-stages of commit ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on
-8; each figure names its commit. Where a figure is missing, the
-text says so. No figure of the first full pass, which routed an earlier layout, is kept.
+The figures below belong to the layout of release 1.0: ``make gds`` in a clean checkout on the flow stages of
+commit cd4a010, with the ECO stages of commits 3f23233, 549e197 and f843e06, signed off at commit 2fc4aeb and by
+the release run at commit 0e44107 (tag v1.0). Some were taken on the first run of record (flow stages of commit
+ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and clock-pin slew on 8; each figure
+names its commit. Where a figure is missing, the text says so. No figure of the first full pass, which routed an
+earlier layout, is kept.
 
+The RTL has changed since release 1.0 (the first-word marker after an rx reset and the register file's resets),
+and the present run of record is a new layout of it, which is not signed off (Open items). Its figures are in the
+Cochem-IEX reset repair record (runs/reset_repair.rst), and the hand-off views that ``make handoff`` builds come
+from it. The figures below are to be taken again from its signed-off successor.
 
 Outline and pins
 ----------------
@@ -498,15 +500,17 @@ parasitics in functional mode. Each model gives the arcs at the block's pins, wi
 inside them. Each arc is measured from an ideal edge at its pin, without the constraints' driving cell, so the chip
 adds the delay of its own driver. scan_clk carries only its insertion, taken from a shift-mode session. Ports and
 their budgets are specified in the Cochem-IEX interface, section Ports, and derived in the Cochem-IEX specification,
-section Timing budgets. ``make timing-model`` wrote the models of the run of record (commit 2fc4aeb), and they are
-committed under views/; sign-off compares them with the ones that ``make handoff`` builds.
+section Timing budgets. ``make timing-model`` wrote the committed models under views/ from the present run of
+record (layout of commit e13c500, not signed off); sign-off compares them with the ones that ``make handoff``
+builds.
 
 Link timing
 ~~~~~~~~~~~
 
 The link timing table gives each link's slacks, spreads and tx_clk offsets at every corner. ``make link-timing``
-generated it on the layout of the run of record (commit 2fc4aeb), after ``make check-link-model`` had matched the
-model to the flat netlist within 0.01 ns at ss, tt and ff.
+generated it on the layout of the present run of record (commit e13c500, not signed off), after ``make
+check-link-model`` had matched the model to the flat netlist within 0.01 ns at ss, tt and ff. Unlike the rest of
+these notes, it therefore shows the late tx_clk of that layout at ss (Open items).
 
 .. include:: link_timing.rst
 
@@ -714,7 +718,10 @@ run of record (commit 2fc4aeb), and the LEF check passed.
 Open items
 ----------
 
-No item is open. The sign-off of the run of record (commit 2fc4aeb) passed every check but electrical, which failed
-only because its pending row found nothing left to fail (no pin over 0.5 ns at any corner, worst 0.463 ns at ss),
-and the row is removed. The release run at commit 0e44107 (tag v1.0) printed SIGNOFF PASS with nothing pending;
-the Cochem-IEX release 1.0 record (runs/release_1.0.rst) gives its figures and the notes that it printed.
+Release 1.0 (tag v1.0, commit 0e44107) printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst). The
+present run of record, the new layout of commit e13c500, fails sign-off on four items, which stand in
+signoff/pending: slew of 0.544 ns at ss on the forwarded clock's net inside u_tx/u_clk_out, output hold of -0.158 ns
+at ss on 16 east lanes and their lane skew (up to 0.708 ns before tx_clk at ss against 0.6 ns), both from the late
+tx_clk that this net causes, and clock-pin slew of 199.6 ps at tt on u_tx's read-slot flops. The east link's
+timing in this layout therefore does not meet the interface at ss, and its hand-off views must not be used for
+the chip's sign-off until a repaired layout passes.

@@ -161,8 +161,11 @@ The three failures have two causes, both in the layout's east corner:
   to 199.6 ps at tt.
 
 The fix is a scripted ECO stage on the routed database, not yet written: move the forwarded clock's xor beside
-its buffer, and split that leaf in two, west and east of the hold buffer's read channel. No such run has been
-made.
+its buffer, and split that leaf in two, west and east of the hold buffer's read channel. In a trial session on the
+final database, with placement parasitics at ss, moving the xor to (3520.0, 546.7) took the slew at its input from
+0.548 to 0.363 ns. In another, at tt, a second clkbuf_8 at (2480, 690) for the sinks east of x = 2,300 um, with
+the leaf's own buffer moved to (2185, 660), took the worst sink's clock slew from 211 to 99 ps. Neither change was
+legalized or routed, and no other figure was taken. No ECO run has been made.
 
 Project checks
 --------------

@@ -41,7 +41,8 @@ extraction of its own, passes except lane-skew. The four misses stand in signoff
 - clocks: clock-pin slew 199.6 ps at tt against 150 ps on 15 pins, the falling-edge read-slot flops of u_tx on one
   split leaf of the rx_clk east tree, spread over 375 um.
 
-No ECO has been run on this layout for them yet. The next step is a scripted ECO stage on the routed database
+The causes are read from the reports, and no repaired layout has confirmed them yet. No ECO has been run on this
+layout for them. The next step is a scripted ECO stage on the routed database
 that puts the forwarded clock's xor beside its buffer and splits that leaf. Everything else of the sign-off passes on
 this layout, DRC, LVS, antenna, routing, equivalence, gate-level simulation, power and IR drop among them.
 
