@@ -160,6 +160,7 @@ Runs
      - 0 router violations, DRC, LVS and antenna clean; slew 0.544 ns on 2 pins at ss; clock-pin slew 199.6 ps
        at tt on 15 pins
      - 464,716 um2 of cells, 59,833 placed cells
+
 Records: `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.
