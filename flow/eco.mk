@@ -1,8 +1,9 @@
 # ECO on the routed database
 # The ECO reads the router's filled database, 5_3_fillcell.odb, which stays as it is. The first stage renames nets
 # that share a name with a cell (flow/eco.tcl), the second repairs slew on the routed wires (flow/eco_slew.tcl), and
-# the third cuts the nets still over the slew target along their routed paths (flow/eco_split.tcl). The last result
-# takes the place of 5_route.odb, which the finish stage reads.
+# the third cuts the nets still over the slew target along their routed paths (flow/eco_split.tcl), and the fourth
+# moves an east stage's xor beside its driver and splits clock leaves over the clock slew target (flow/eco_east.tcl).
+# The last result takes the place of 5_route.odb, which the finish stage reads.
 .PHONY: eco
 
 ECO_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -58,6 +59,23 @@ $(RESULTS)/5_6_eco_split.odb: $(RESULTS)/5_5_eco_slew.odb flow/eco_split.tcl flo
 	grep "^eco slew:" $(LOGS)/5_6_eco_split_route.log
 	rm -f $(RESULTS)/5_6_eco_split.spef $(RESULTS)/5_6_eco_split_placed.odb
 
+ECO_RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# Sign-off judges clock pins at tt against 150 ps; the target leaves room for its own extraction. An xor of an east
+# stage within 10 um of its driver is left where it is.
+ECO_EAST := CLOCK_SLEW_TARGET=0.13 XOR_REACH=10
+
+$(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow/eco_slew.tcl flow/padding.tcl \
+		constraints/iex_func.sdc $(VIEWS)
+	STEP=extract CORNER=tt DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef RCX_RULES=$(ECO_RCX_RULES_TYPICAL) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_extract.log
+	DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef OUTPUT=$(RESULTS)/5_7_eco_east_placed.odb \
+		SDC=constraints/iex_func.sdc $(ECO_EAST) $(HOLD_SETUP) $(OPENROAD) flow/eco_east.tcl > $(LOGS)/5_7_eco_east.log
+	grep "^eco east:" $(LOGS)/5_7_eco_east.log
+	STEP=route DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_route.log
+	grep "^eco slew:" $(LOGS)/5_7_eco_east_route.log
+	rm -f $(RESULTS)/5_7_eco_east.spef $(RESULTS)/5_7_eco_east_placed.odb
+
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_split.odb
-	cmp -s $(RESULTS)/5_6_eco_split.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_6_eco_split.odb $(RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_7_eco_east.odb
+	cmp -s $(RESULTS)/5_7_eco_east.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_7_eco_east.odb $(RESULTS)/5_route.odb
