@@ -60,9 +60,11 @@ $(RESULTS)/5_6_eco_split.odb: $(RESULTS)/5_5_eco_slew.odb flow/eco_split.tcl flo
 	rm -f $(RESULTS)/5_6_eco_split.spef $(RESULTS)/5_6_eco_split_placed.odb
 
 ECO_RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-# Sign-off judges clock pins at tt against 150 ps; the target leaves room for its own extraction. An xor of an east
-# stage within 10 um of its driver is left where it is.
-ECO_EAST := CLOCK_SLEW_TARGET=0.13 XOR_REACH=10
+# Sign-off judges clock pins at tt against 150 ps; the target leaves room for its own extraction. The forwarded
+# clock's clkbuf_1 stays where its xor lies within 10 um. The route step's routing can leave an antenna violation
+# on a neighbour that it reroutes (a trial on 5_4_eco.odb left one on a scan_clk branch after two rounds of
+# repair); the clock step of flow/eco_slew.tcl, whose global route and two rounds of repair follow, then takes it.
+ECO_EAST := CLOCK_SLEW_TARGET=0.13 XOR_REACH=10 LEAF_GAP=60
 
 $(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow/eco_slew.tcl flow/padding.tcl \
 		constraints/iex_func.sdc $(VIEWS)
@@ -71,10 +73,17 @@ $(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow
 	DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef OUTPUT=$(RESULTS)/5_7_eco_east_placed.odb \
 		SDC=constraints/iex_func.sdc $(ECO_EAST) $(HOLD_SETUP) $(OPENROAD) flow/eco_east.tcl > $(LOGS)/5_7_eco_east.log
 	grep "^eco east:" $(LOGS)/5_7_eco_east.log
-	STEP=route DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
-		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_route.log
+	STEP=route ANTENNAS_LEFT=1 DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$(RESULTS)/5_7_eco_east_routed.odb \
+		REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_route.log
 	grep "^eco slew:" $(LOGS)/5_7_eco_east_route.log
-	rm -f $(RESULTS)/5_7_eco_east.spef $(RESULTS)/5_7_eco_east_placed.odb
+	if grep -q "^eco slew: 0 routing violations, 0 antenna violations" $(LOGS)/5_7_eco_east_route.log; then \
+		cp $(RESULTS)/5_7_eco_east_routed.odb $@; \
+	else \
+		STEP=clock DATABASE=$(RESULTS)/5_7_eco_east_routed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
+			$(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_clock.log; \
+		grep "^eco slew:" $(LOGS)/5_7_eco_east_clock.log; \
+	fi
+	rm -f $(RESULTS)/5_7_eco_east.spef $(RESULTS)/5_7_eco_east_placed.odb $(RESULTS)/5_7_eco_east_routed.odb
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_7_eco_east.odb

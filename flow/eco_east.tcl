@@ -1,24 +1,31 @@
-# east ECO on the routed database: the forwarded clock's output stage and the slow clock leaves
+# east ECO on the routed database: the forwarded clock's driver and the slow clock leaves
 # Sign-off of the layout of commit e13c500 found two faults that the earlier stages leave:
-#   - placement put the forwarded clock's xor2_4 (u_tx/u_clk_out/u_out_xor) 54 um from the clkbuf_1 that drives it,
-#     which the east stages keep from repair, so that the xor's input reached 0.544 ns of slew at ss and tx_clk came
-#     late enough that 16 east lanes switched more than 0.6 ns before it;
+#   - placement put the forwarded clock's xor2_4 (u_tx/u_clk_out/u_out_xor) 54 um from the clkbuf_1 (u_buffer) that
+#     drives it, both kept from repair by the east stages, so that the xor's input reached 0.544 ns of slew at ss and
+#     tx_clk came late enough that 16 east lanes switched more than 0.6 ns before it;
 #   - one leaf of the rx_clk tree drove 15 falling-edge flops of u_tx spread over 375 um, whose clock pins reached
 #     199.6 ps of slew at tt against the 150 ps limit.
 # This stage, on the extracted typical-corner parasitics of the routed wires (STEP=extract of flow/eco_slew.tcl):
-#   - moves the forwarded clock's xor, with the tie cell that holds its other input, beside the clkbuf_1 that drives
-#     it, where the two lie more than XOR_REACH um apart;
-#   - gives every clock leaf whose clock pins exceed CLOCK_SLEW_TARGET ns at tt a second buffer of the same cell: the
-#     sinks are cut in two at the median of their x, and each buffer goes to the centroid of its half;
-#   - legalizes the moved and new cells with every other cell locked, and leaves their nets without wires for the
+#   - makes the forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies more than XOR_REACH um away. The xor itself
+#     cannot come nearer: the east corner is full of output buffers and antenna diodes, and with the other cells
+#     locked, legalization put it back on its own site. On the routed database of that layout, with this stage's
+#     extraction, clkbuf_2 took the slew at the xor's input from 0.547 to 0.251 ns at ss and moved every lane's
+#     switching to between 0.451 ns before and 0.250 ns after tx_clk at ss (0.713 before to 0.142 after with
+#     clkbuf_1); clkbuf_4 does not fit in place;
+#   - cuts every clock leaf whose clock pins exceed CLOCK_SLEW_TARGET ns at tt into clusters of sinks within LEAF_GAP
+#     um of each other, each with a buffer of the leaf's cell at its centroid. Cut in two at the median x of its
+#     sinks, the leaf above kept 167 ps on the half whose sinks lay 320 um apart;
+#   - legalizes the resized and new cells with every other cell locked, and leaves their nets without wires for the
 #     route step of flow/eco_slew.tcl.
+# The procedures that find the changed cells are the same as in flow/eco_slew.tcl and flow/eco_split.tcl, which stay
+# as they are, so that the databases of their stages stand.
 
 foreach name {DATABASE SPEF SDC VIEWS PDK_ROOT PLATFORM_DIR OUTPUT} {
   if {![info exists ::env($name)] || ($name ne "OUTPUT" && ![file exists $::env($name)])} {
     error "eco east: input $name is missing"
   }
 }
-foreach name {XOR_REACH CLOCK_SLEW_TARGET} {
+foreach name {XOR_REACH CLOCK_SLEW_TARGET LEAF_GAP} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "eco east: $name is not set to a number"
   }
@@ -111,8 +118,7 @@ proc unroute_changed {block cells} {
 
 # east stages
 # Each lane's xor is driven by a flop, the forwarded clock's by the clkbuf_1 that stands in for one, the weakest
-# driver of the 18 stages, so only that stage's wire is judged. Moving a lane's xor toward its flop would make that
-# lane switch earlier, and the lanes already switch before tx_clk at ss. The distances of every stage are logged.
+# driver of the 18 stages, so only that stage's wire is judged. The distances of every stage are logged.
 set far_xors {}
 set stages 0
 foreach inst [$block getInsts] {
@@ -132,6 +138,9 @@ foreach inst [$block getInsts] {
   puts [format "eco east: %s/A %.1f um from %s, %.3f ns of slew at tt" [$inst getName] [um $reach] \
     [[$driver getInst] getName] $slew]
   if {[$inst getName] eq "u_tx/u_clk_out/u_out_xor" && $reach > $::env(XOR_REACH) * $micron} {
+    if {[[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_1"} {
+      error "eco east: the forwarded clock's xor is driven by [[[$driver getInst] getMaster] getName], not clkbuf_1"
+    }
     lappend far_xors $inst
   }
 }
@@ -167,7 +176,7 @@ foreach net [$block getNets] {
     lappend leaves [list $net $sinks $slew]
   }
 }
-puts "eco east: [llength $far_xors] forwarded clock xor over $::env(XOR_REACH) um from its driver,\
+puts "eco east: [llength $far_xors] forwarded clock xor over $::env(XOR_REACH) um from its clkbuf_1,\
   [llength $leaves] clock leaves over $::env(CLOCK_SLEW_TARGET) ns at tt"
 if {![llength $far_xors] && ![llength $leaves]} {
   puts "eco east: nothing to change"
@@ -185,28 +194,18 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
-# Each far xor goes to its driver's row, beside the driver on the side that faces the xor's output load, and the
-# tie cell that holds its other input follows it, where it holds that input alone.
+# The forwarded clock's clkbuf_1 becomes a clkbuf_2 in place. The east stages keep it from repair, so its flag is
+# lifted for the swap and set again.
+set db [ord::get_db]
 foreach inst $far_xors {
-  set driver_inst [[[$inst findITerm A] getNet] getFirstOutput]
-  set driver_inst [$driver_inst getInst]
-  set box [$driver_inst getBBox]
-  lassign [iterm_point [lindex [input_iterms [[$inst findITerm X] getNet]] 0]] lx ly
-  set east_side [expr {$lx >= [$box xMax]}]
-  set width [[$inst getMaster] getWidth]
-  set x [expr {$east_side ? [$box xMax] : [$box xMin] - $width}]
-  $inst setLocation $x [$box yMin]
-  $inst setOrient [$driver_inst getOrient]
-  lappend moved $inst
-  set tie [[[$inst findITerm B] getNet] getFirstOutput]
-  if {$tie ne "NULL" && [[[$tie getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" &&
-      [llength [[$tie getNet] getITerms]] == 2} {
-    set tie_inst [$tie getInst]
-    set tx [expr {$east_side ? $x + $width : $x - [[$tie_inst getMaster] getWidth]}]
-    $tie_inst setLocation $tx [$box yMin]
-    $tie_inst setOrient [$driver_inst getOrient]
-    lappend moved $tie_inst
+  set buffer [[[$inst findITerm A] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  $buffer setDoNotTouch 0
+  if {![$buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_2]]} {
+    error "eco east: [$buffer getName] cannot take clkbuf_2"
   }
+  $buffer setDoNotTouch 1
+  lappend moved $buffer
 }
 
 proc centroid {iterms} {
@@ -220,12 +219,40 @@ proc centroid {iterms} {
   return [list [expr {round($sx / double([llength $iterms]))}] [expr {round($sy / double([llength $iterms]))}]]
 }
 
-proc by_x {a b} {
-  return [expr {[lindex [iterm_point $a] 0] - [lindex [iterm_point $b] 0]}]
+# clusters of sinks by single linkage: two sinks within gap (database units, Manhattan) share a cluster
+proc sink_clusters {sinks gap} {
+  set points [lmap iterm $sinks {iterm_point $iterm}]
+  set count [llength $sinks]
+  set label {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend label $k
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set a 0} {$a < $count} {incr a} {
+      lassign [lindex $points $a] ax ay
+      for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+        lassign [lindex $points $b] bx by
+        if {abs($ax - $bx) + abs($ay - $by) <= $gap && [lindex $label $a] != [lindex $label $b]} {
+          set low [expr {min([lindex $label $a], [lindex $label $b])}]
+          lset label $a $low
+          lset label $b $low
+          set changed 1
+        }
+      }
+    }
+  }
+  set clusters {}
+  foreach iterm $sinks name $label {
+    dict lappend clusters $name $iterm
+  }
+  return [dict values $clusters]
 }
 
-# Each slow leaf is cut at the median x of its sinks. The east half moves to a new buffer of the same cell on the
-# same input net, and each buffer goes to the centroid of its half.
+# Each slow leaf is cut into clusters of sinks that lie within LEAF_GAP um of each other. The leaf's own buffer
+# keeps the largest cluster, each other cluster gets a new buffer of the same cell on the same input net, and every
+# buffer goes to the centroid of its cluster.
 foreach leaf $leaves {
   lassign $leaf net sinks slew
   set driver [$net getFirstOutput]
@@ -233,22 +260,24 @@ foreach leaf $leaves {
   set master [$buffer getMaster]
   set input [lindex [lsearch -all -inline -not -exact [lmap iterm [$buffer getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
-  set sorted [lsort -command by_x $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set west [lrange $sorted 0 [expr {$half - 1}]]
-  set east [lrange $sorted $half end]
+  set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+    [sink_clusters $sinks [expr {$::env(LEAF_GAP) * $micron}]]]
   set name [$net getName]
-  set clone [odb::dbInst_create $block $master [$buffer getName]_east]
-  set piece [odb::dbNet_create $block ${name}_east]
-  $piece setSigType CLOCK
-  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$clone findITerm [[$driver getMTerm] getName]] connect $piece
-  foreach iterm $east {
-    $iterm disconnect
-    $iterm connect $piece
+  set buffers [list $buffer]
+  for {set k 1} {$k < [llength $clusters]} {incr k} {
+    set clone [odb::dbInst_create $block $master [$buffer getName]_part_$k]
+    set piece [odb::dbNet_create $block ${name}_part_$k]
+    $piece setSigType CLOCK
+    [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$clone findITerm [[$driver getMTerm] getName]] connect $piece
+    foreach iterm [lindex $clusters $k] {
+      $iterm disconnect
+      $iterm connect $piece
+    }
+    lappend buffers $clone
   }
-  foreach inst [list $buffer $clone] group [list $west $east] {
-    lassign [centroid $group] x y
+  foreach inst $buffers cluster $clusters {
+    lassign [centroid $cluster] x y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend moved $inst
@@ -258,9 +287,8 @@ foreach leaf $leaves {
       odb::dbWire_destroy [$wired getWire]
     }
   }
-  lassign [iterm_point [lindex $east 0]] split_x
-  puts [format "eco east: %s, %d sinks at %.1f ps, cut at x %.1f um into %d and %d, new buffer %s" $name \
-    [llength $sinks] [expr {$slew * 1e3}] [um $split_x] [llength $west] [llength $east] [$clone getName]]
+  puts [format "eco east: %s, %d sinks at %.1f ps, cut into clusters of %s sinks" $name [llength $sinks] \
+    [expr {$slew * 1e3}] [join [lmap cluster $clusters {llength $cluster}] ", "]]
 }
 
 # Only the moved and new cells are legalized: every other placed cell is locked meanwhile.
@@ -278,27 +306,16 @@ foreach inst $locked {
 check_placement
 global_route -end_incremental
 global_connect
-puts "eco east: [unroute_changed $block $cells] cells added or moved"
+puts "eco east: [unroute_changed $block $cells] cells added, resized or moved"
 foreach inst $moved {
   lassign [$inst getLocation] x y
   puts [format "eco east: %s at (%.1f, %.1f)" [$inst getName] [um $x] [um $y]]
 }
 
-# figures on the placement estimate of the changed nets
+# The slew at the xor's input on the extracted wires of the old route, with the new driver
 foreach inst $far_xors {
   set input [$inst findITerm A]
-  set driver [[$input getNet] getFirstOutput]
-  lassign [iterm_point $driver] dx dy
-  lassign [iterm_point $input] ax ay
-  puts [format "eco east: %s/A %.1f um from %s, %.3f ns of slew at tt, estimated" [$inst getName] \
-    [um [expr {abs($ax - $dx) + abs($ay - $dy)}]] [[$driver getInst] getName] [worst_slew [list $input]]]
-}
-foreach leaf $leaves {
-  set net [lindex $leaf 0]
-  foreach wired [list $net [$block findNet [$net getName]_east]] {
-    set sinks [input_iterms $wired]
-    puts [format "eco east: %s, %d sinks at %.1f ps at tt, estimated" [$wired getName] [llength $sinks] \
-      [expr {[worst_slew $sinks] * 1e3}]]
-  }
+  puts [format "eco east: %s/A at %.3f ns of slew at tt with %s, on the old route's wires" [$inst getName] \
+    [worst_slew [list $input]] [[[[[$input getNet] getFirstOutput] getInst] getMaster] getName]]
 }
 write_db $::env(OUTPUT)
