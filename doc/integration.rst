@@ -15,10 +15,12 @@ ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and
 names its commit. Where a figure is missing, the text says so. No figure of the first full pass, which routed an
 earlier layout, is kept.
 
-The RTL has changed since release 1.0 (the first-word marker after an rx reset and the register file's resets),
-and the present run of record is a new layout of it, which is not signed off (Open items). Its figures are in the
-Cochem-IEX reset repair record (runs/reset_repair.rst), and the hand-off views that ``make handoff`` builds come
-from it. The figures below are to be taken again from its signed-off successor.
+The RTL has changed since release 1.0 (the first-word marker after an rx reset and the register file's resets).
+The present run of record is a new layout of it (commit a64f1d2), signed off by the release run at commit 8274ded.
+Its figures are in the Cochem-IEX reset repair record (runs/reset_repair.rst), and the hand-off views that ``make
+handoff`` builds come from it. The timing model, the link timing table and the sign-off timing under Timing model
+are this layout's; every other figure below that names a commit of release 1.0 was taken on that layout and not
+again on this one.
 
 Outline and pins
 ----------------
@@ -184,7 +186,7 @@ halos included. The chip should join every met5 strap at both ends and every met
 south edge. This is the feed that sign-off's drop analysis takes, with one source 1 um inside each strap end.
 
 The specification limits the static drop to 3% of 1.80 V, 54 mV on each rail, and its limit is shared with the
-chip's grid, since the drops add. Sign-off of the run of record (commit 2fc4aeb) measured the drop with this feed at
+chip's grid, since the drops add. Sign-off of release 1.0's layout (commit 2fc4aeb) measured the drop with this feed at
 136.6 mW, the power at the typical corner over the workload's window, with each SRAM macro taken at 8 mW as an
 estimate. The rest of each rail's 54 mV is left to the chip's grid.
 
@@ -259,7 +261,7 @@ port that the chip reads, and its insertion concerns only the PLL's load. The re
 mean arrival of reg_clk at the block's registers, and the host sees the block's reg_clk insertion as skew on that
 port. The timing model carries it.
 
-.. list-table:: Insertion from the clock pin, run of record (commit 2fc4aeb)
+.. list-table:: Insertion from the clock pin, release 1.0's layout (commit 2fc4aeb)
    :header-rows: 1
    :widths: 30 12 16 16 26
 
@@ -318,7 +320,7 @@ The clock report (``make checks``) takes each latency from the clock pin with si
 without the constraints' derates. reg_clk's figures are sign-off's: the mean clock arrival at the block's registers,
 with the constraints' derates, and the largest distance of a port register from that mean.
 
-.. list-table:: tx_clk edge at its pin after the same rx_clk edge at the rx_clk pin, run of record (commit 2fc4aeb)
+.. list-table:: tx_clk edge at its pin after the same rx_clk edge at the rx_clk pin, release 1.0's layout (commit 2fc4aeb)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -501,21 +503,20 @@ inside them. Each arc is measured from an ideal edge at its pin, without the con
 adds the delay of its own driver. scan_clk carries only its insertion, taken from a shift-mode session. Ports and
 their budgets are specified in the Cochem-IEX interface, section Ports, and derived in the Cochem-IEX specification,
 section Timing budgets. ``make timing-model`` wrote the committed models under views/ from the present run of
-record (layout of commit e13c500, not signed off); sign-off compares them with the ones that ``make handoff``
-builds.
+record (layout of commit a64f1d2); sign-off compares them with the ones that ``make handoff`` builds.
 
 Link timing
 ~~~~~~~~~~~
 
 The link timing table gives each link's slacks, spreads and tx_clk offsets at every corner. ``make link-timing``
-generated it on the layout of the present run of record (commit e13c500, not signed off), after ``make
-check-link-model`` had matched the model to the flat netlist within 0.01 ns at ss, tt and ff. Unlike the rest of
-these notes, it therefore shows the late tx_clk of that layout at ss (Open items).
+generated it on the layout of the present run of record (commit a64f1d2), after ``make check-link-model`` had
+matched the model to the flat netlist within 0.01 ns at ss, tt and ff.
 
 .. include:: link_timing.rst
 
-Sign-off's timing of the run of record (commit 2fc4aeb) passes at every corner in both modes, the ports included. The
-east outputs have +0.250 ns of setup slack (tx_data[4]) and +0.096 ns of hold slack (tx_data[0]), both at ss.
+Sign-off's timing of the present run of record (release run at commit 8274ded) passes at every corner in both
+modes, the ports included. The east outputs have +0.304 ns of setup slack (tx_data[10]) and +0.098 ns of hold
+slack (tx_data[2]), both at ss.
 
 The model is written at the three corners at which the block is checked.
 
@@ -585,7 +586,7 @@ The project's hold repair works to a margin of 0.1 ns, which is less than that e
 (flow/sram_margin.tcl) therefore reads, for each macro in each mode, the worst slack of the paths through its
 read-data pins and of the paths that end at its inputs, at ss and at ff, with the parasitics of make extraction,
 and fails where a path out of a macro has less than 0.4 ns of setup slack at ss or 0.13 ns of hold slack at ff, or
-a path into a macro less than 0.1 ns of setup slack at ss. On the final database of the run of record (commit
+a path into a macro less than 0.1 ns of setup slack at ss. On the final database of release 1.0's layout (commit
 2fc4aeb; the check came after that run, and runs/closure.rst, section The run of record, names the commit it ran
 from) every macro keeps those margins:
 
@@ -685,8 +686,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the routed database, the timing models and
-sign-off's parasitics, and then checks the abstract LEF against the database. It ran in full on the layout of the
-run of record (commit 2fc4aeb), and the LEF check passed.
+sign-off's parasitics, and then checks the abstract LEF against the database. It ran in full on release 1.0's
+layout (commit 2fc4aeb) and on the present run of record (commit a64f1d2), and the LEF check passed on both.
 
 .. list-table::
    :header-rows: 1
@@ -718,10 +719,5 @@ run of record (commit 2fc4aeb), and the LEF check passed.
 Open items
 ----------
 
-Release 1.0 (tag v1.0, commit 0e44107) printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst). The
-present run of record, the new layout of commit e13c500, fails sign-off on four items, which stand in
-signoff/pending: slew of 0.544 ns at ss on the forwarded clock's net inside u_tx/u_clk_out, output hold of -0.158 ns
-at ss on 16 east lanes and their lane skew (up to 0.708 ns before tx_clk at ss against 0.6 ns), both from the late
-tx_clk that this net causes, and clock-pin slew of 199.6 ps at tt on u_tx's read-slot flops. The east link's
-timing in this layout therefore does not meet the interface at ss, and its hand-off views must not be used for
-the chip's sign-off until a repaired layout passes.
+None. Release 1.0 (tag v1.0, commit 0e44107) and the present run of record (release run at commit 8274ded) each
+printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst, runs/reset_repair.rst).

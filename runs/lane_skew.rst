@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit e13c500
+.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit a64f1d2
 
 Lane skew
 =========
@@ -9,44 +9,7 @@ build/flow/results/sky130hd/iex/base/6_final.odb (extracted parasitics), one cor
 allows the capture delays of the west lanes to differ by at most 0.8 ns at any corner, and every east lane to switch
 within 0.6 ns of the tx_clk edge at the pins at every corner.
 
-16 values miss the limits. They are marked no in the tables:
-
-- east ss_100C_1v60 rising tx_data[0] late -0.246 ns, early -0.654 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[1] late -0.252 ns, early -0.703 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[2] late -0.252 ns, early -0.708 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[3] late -0.224 ns, early -0.641 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[4] late -0.197 ns, early -0.622 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[5] late -0.258 ns, early -0.707 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[6] late -0.180 ns, early -0.614 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[7] late -0.224 ns, early -0.641 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[8] late -0.230 ns, early -0.695 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[9] late -0.226 ns, early -0.688 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[11] late -0.191 ns, early -0.628 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[12] late -0.178 ns, early -0.645 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[13] late -0.206 ns, early -0.665 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[14] late -0.157 ns, early -0.614 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_data[15] late -0.207 ns, early -0.637 ns, outside +/-0.6 ns
-- east ss_100C_1v60 rising tx_frame late -0.230 ns, early -0.646 ns, outside +/-0.6 ns
-
-The tables are incomplete or in doubt, because the generator found these faults in its inputs:
-
-- lane skew log line 66: FAIL east ss_100C_1v60 rising tx_data[0] switches 0.654 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 68: FAIL east ss_100C_1v60 rising tx_data[1] switches 0.703 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 70: FAIL east ss_100C_1v60 rising tx_data[2] switches 0.708 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 72: FAIL east ss_100C_1v60 rising tx_data[3] switches 0.641 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 74: FAIL east ss_100C_1v60 rising tx_data[4] switches 0.622 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 76: FAIL east ss_100C_1v60 rising tx_data[5] switches 0.707 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 78: FAIL east ss_100C_1v60 rising tx_data[6] switches 0.614 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 80: FAIL east ss_100C_1v60 rising tx_data[7] switches 0.641 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 82: FAIL east ss_100C_1v60 rising tx_data[8] switches 0.695 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 84: FAIL east ss_100C_1v60 rising tx_data[9] switches 0.688 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 87: FAIL east ss_100C_1v60 rising tx_data[11] switches 0.628 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 89: FAIL east ss_100C_1v60 rising tx_data[12] switches 0.645 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 91: FAIL east ss_100C_1v60 rising tx_data[13] switches 0.665 ns before tx_clk (rise at the pin), limit 0.6 ns
-- lane skew log line 93: FAIL east ss_100C_1v60 rising tx_data[14] switches 0.614 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 95: FAIL east ss_100C_1v60 rising tx_data[15] switches 0.637 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 97: FAIL east ss_100C_1v60 rising tx_frame switches 0.646 ns before tx_clk (fall at the pin), limit 0.6 ns
-- lane skew log line 120: lane skew: 16 failures at ss_100C_1v60
+Every lane is within the limits at every corner and on both edges.
 
 .. list-table:: Spread of the west capture delays and east extremes (ns)
    :header-rows: 1
@@ -68,9 +31,9 @@ The tables are incomplete or in doubt, because the generator found these faults 
      - 0.012
      - 0.307
      - 0.338
-     - +0.146
-     - -0.708
-     - no
+     - +0.246
+     - -0.452
+     - yes
    * - tt_025C_1v80
      - 0.004
      - 0.005
@@ -78,8 +41,8 @@ The tables are incomplete or in doubt, because the generator found these faults 
      - 0.008
      - 0.189
      - 0.210
-     - +0.075
-     - -0.389
+     - +0.114
+     - -0.268
      - yes
    * - ff_n40C_1v95
      - 0.003
@@ -88,8 +51,8 @@ The tables are incomplete or in doubt, because the generator found these faults 
      - 0.005
      - 0.108
      - 0.121
-     - +0.039
-     - -0.250
+     - +0.062
+     - -0.181
      - yes
 
 Method
@@ -108,7 +71,7 @@ common clock path credited. Each value is the worse of the lane's rise and fall 
 Corner ss_100C_1v60
 -------------------
 
-tx_clk rises 5.044 to 5.591 ns and falls 5.033 to 5.604 ns after rx_clk at its pin.
+tx_clk rises 4.814 to 5.335 ns and falls 4.940 to 5.486 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ss_100C_1v60 (ns)
    :header-rows: 1
@@ -204,112 +167,112 @@ tx_clk rises 5.044 to 5.591 ns and falls 5.033 to 5.604 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.246
-     - -0.654
-     - +0.019
-     - -0.441
-     - no
+     - -0.016
+     - -0.398
+     - +0.112
+     - -0.324
+     - yes
    * - tx_data[1]
-     - -0.252
-     - -0.703
-     - +0.043
-     - -0.385
-     - no
+     - -0.021
+     - -0.448
+     - +0.136
+     - -0.267
+     - yes
    * - tx_data[2]
-     - -0.252
-     - -0.708
-     - +0.026
-     - -0.395
-     - no
+     - -0.021
+     - -0.452
+     - +0.119
+     - -0.278
+     - yes
    * - tx_data[3]
-     - -0.224
-     - -0.641
-     - +0.067
-     - -0.401
-     - no
+     - +0.006
+     - -0.386
+     - +0.160
+     - -0.283
+     - yes
    * - tx_data[4]
-     - -0.197
-     - -0.622
-     - +0.073
-     - -0.394
-     - no
+     - +0.033
+     - -0.367
+     - +0.167
+     - -0.277
+     - yes
    * - tx_data[5]
+     - -0.028
+     - -0.451
+     - +0.148
      - -0.258
-     - -0.707
-     - +0.055
-     - -0.375
-     - no
+     - yes
    * - tx_data[6]
-     - -0.180
-     - -0.614
-     - +0.104
-     - -0.368
-     - no
+     - +0.050
+     - -0.358
+     - +0.197
+     - -0.251
+     - yes
    * - tx_data[7]
-     - -0.224
-     - -0.641
-     - +0.069
-     - -0.400
-     - no
+     - +0.006
+     - -0.385
+     - +0.162
+     - -0.282
+     - yes
    * - tx_data[8]
-     - -0.230
-     - -0.695
-     - +0.063
-     - -0.365
-     - no
+     - -0.000
+     - -0.439
+     - +0.156
+     - -0.247
+     - yes
    * - tx_data[9]
-     - -0.226
-     - -0.688
-     - +0.074
-     - -0.360
-     - no
+     - +0.004
+     - -0.432
+     - +0.167
+     - -0.243
+     - yes
    * - tx_data[10]
-     - +0.015
-     - -0.545
-     - +0.082
-     - -0.363
+     - +0.246
+     - -0.290
+     - +0.175
+     - -0.245
      - yes
    * - tx_data[11]
-     - -0.191
-     - -0.628
-     - +0.130
-     - -0.347
-     - no
+     - +0.039
+     - -0.372
+     - +0.223
+     - -0.229
+     - yes
    * - tx_data[12]
-     - -0.178
-     - -0.645
-     - +0.135
-     - -0.327
-     - no
+     - +0.052
+     - -0.390
+     - +0.228
+     - -0.209
+     - yes
    * - tx_data[13]
-     - -0.206
-     - -0.665
-     - +0.110
-     - -0.342
-     - no
+     - +0.024
+     - -0.409
+     - +0.203
+     - -0.225
+     - yes
    * - tx_data[14]
-     - -0.157
-     - -0.614
-     - +0.146
-     - -0.343
-     - no
-   * - tx_data[15]
-     - -0.207
-     - -0.637
-     - +0.089
-     - -0.379
-     - no
-   * - tx_frame
-     - -0.230
-     - -0.646
      - +0.073
-     - -0.395
-     - no
+     - -0.359
+     - +0.239
+     - -0.226
+     - yes
+   * - tx_data[15]
+     - +0.023
+     - -0.382
+     - +0.183
+     - -0.262
+     - yes
+   * - tx_frame
+     - +0.001
+     - -0.390
+     - +0.166
+     - -0.277
+     - yes
 
 Corner tt_025C_1v80
 -------------------
 
-tx_clk rises 2.744 to 3.038 ns and falls 2.770 to 3.086 ns after rx_clk at its pin.
+tx_clk rises 2.635 to 2.917 ns and falls 2.731 to 3.032 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, tt_025C_1v80 (ns)
    :header-rows: 1
@@ -405,112 +368,112 @@ tx_clk rises 2.744 to 3.038 ns and falls 2.770 to 3.086 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.134
-     - -0.367
-     - +0.012
-     - -0.242
+     - -0.025
+     - -0.246
+     - +0.051
+     - -0.188
      - yes
    * - tx_data[1]
-     - -0.147
-     - -0.384
-     - +0.025
-     - -0.211
+     - -0.038
+     - -0.263
+     - +0.064
+     - -0.157
      - yes
    * - tx_data[2]
-     - -0.148
-     - -0.381
-     - +0.015
-     - -0.217
+     - -0.039
+     - -0.260
+     - +0.054
+     - -0.163
      - yes
    * - tx_data[3]
-     - -0.127
-     - -0.361
-     - +0.036
-     - -0.222
+     - -0.018
+     - -0.240
+     - +0.076
+     - -0.168
      - yes
    * - tx_data[4]
-     - -0.121
-     - -0.352
-     - +0.039
-     - -0.220
+     - -0.012
+     - -0.231
+     - +0.078
+     - -0.166
      - yes
    * - tx_data[5]
-     - -0.151
-     - -0.389
-     - +0.030
-     - -0.206
+     - -0.042
+     - -0.268
+     - +0.069
+     - -0.153
      - yes
    * - tx_data[6]
-     - -0.117
-     - -0.350
-     - +0.053
-     - -0.208
+     - -0.008
+     - -0.229
+     - +0.092
+     - -0.154
      - yes
    * - tx_data[7]
-     - -0.128
-     - -0.362
-     - +0.036
-     - -0.223
+     - -0.020
+     - -0.241
+     - +0.075
+     - -0.169
      - yes
    * - tx_data[8]
-     - -0.139
-     - -0.374
-     - +0.033
-     - -0.202
+     - -0.030
+     - -0.253
+     - +0.072
+     - -0.148
      - yes
    * - tx_data[9]
-     - -0.137
-     - -0.375
-     - +0.039
-     - -0.199
+     - -0.028
+     - -0.254
+     - +0.078
+     - -0.146
      - yes
    * - tx_data[10]
-     - -0.008
-     - -0.284
-     - +0.044
-     - -0.200
+     - +0.100
+     - -0.164
+     - +0.083
+     - -0.147
      - yes
    * - tx_data[11]
-     - -0.118
-     - -0.355
-     - +0.067
-     - -0.195
+     - -0.009
+     - -0.234
+     - +0.107
+     - -0.141
      - yes
    * - tx_data[12]
-     - -0.112
-     - -0.362
-     - +0.069
-     - -0.182
+     - -0.003
+     - -0.242
+     - +0.108
+     - -0.128
      - yes
    * - tx_data[13]
-     - -0.125
-     - -0.372
-     - +0.058
-     - -0.189
+     - -0.016
+     - -0.252
+     - +0.097
+     - -0.135
      - yes
    * - tx_data[14]
-     - -0.102
-     - -0.347
-     - +0.075
-     - -0.191
+     - +0.007
+     - -0.226
+     - +0.114
+     - -0.138
      - yes
    * - tx_data[15]
-     - -0.124
-     - -0.359
-     - +0.047
-     - -0.212
+     - -0.015
+     - -0.239
+     - +0.086
+     - -0.158
      - yes
    * - tx_frame
-     - -0.127
-     - -0.363
-     - +0.040
-     - -0.219
+     - -0.018
+     - -0.243
+     - +0.079
+     - -0.165
      - yes
 
 Corner ff_n40C_1v95
 -------------------
 
-tx_clk rises 1.789 to 1.979 ns and falls 1.811 to 2.023 ns after rx_clk at its pin.
+tx_clk rises 1.726 to 1.911 ns and falls 1.787 to 1.989 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ff_n40C_1v95 (ns)
    :header-rows: 1
@@ -606,104 +569,104 @@ tx_clk rises 1.789 to 1.979 ns and falls 1.811 to 2.023 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.077
-     - -0.234
-     - +0.003
-     - -0.158
+     - -0.015
+     - -0.166
+     - +0.027
+     - -0.124
      - yes
    * - tx_data[1]
-     - -0.095
-     - -0.247
-     - +0.012
-     - -0.142
+     - -0.033
+     - -0.178
+     - +0.036
+     - -0.108
      - yes
    * - tx_data[2]
-     - -0.096
-     - -0.246
-     - +0.006
-     - -0.145
+     - -0.034
+     - -0.177
+     - +0.030
+     - -0.111
      - yes
    * - tx_data[3]
-     - -0.074
-     - -0.231
-     - +0.016
-     - -0.147
+     - -0.011
+     - -0.162
+     - +0.040
+     - -0.113
      - yes
    * - tx_data[4]
-     - -0.069
-     - -0.225
-     - +0.018
-     - -0.146
+     - -0.007
+     - -0.157
+     - +0.041
+     - -0.112
      - yes
    * - tx_data[5]
-     - -0.098
-     - -0.250
-     - +0.014
-     - -0.140
+     - -0.036
+     - -0.181
+     - +0.038
+     - -0.106
      - yes
    * - tx_data[6]
-     - -0.068
-     - -0.224
-     - +0.025
-     - -0.141
+     - -0.006
+     - -0.155
+     - +0.049
+     - -0.107
      - yes
    * - tx_data[7]
-     - -0.075
-     - -0.232
-     - +0.015
-     - -0.147
+     - -0.013
+     - -0.163
+     - +0.039
+     - -0.113
      - yes
    * - tx_data[8]
-     - -0.091
-     - -0.242
-     - +0.015
-     - -0.138
+     - -0.029
+     - -0.173
+     - +0.039
+     - -0.104
      - yes
    * - tx_data[9]
-     - -0.090
-     - -0.243
-     - +0.019
-     - -0.136
+     - -0.028
+     - -0.174
+     - +0.043
+     - -0.102
      - yes
    * - tx_data[10]
-     - -0.013
-     - -0.171
-     - +0.022
-     - -0.136
+     - +0.049
+     - -0.102
+     - +0.046
+     - -0.102
      - yes
    * - tx_data[11]
-     - -0.068
-     - -0.227
-     - +0.033
-     - -0.134
+     - -0.006
+     - -0.158
+     - +0.057
+     - -0.100
      - yes
    * - tx_data[12]
-     - -0.076
-     - -0.235
-     - +0.036
-     - -0.125
+     - -0.014
+     - -0.166
+     - +0.060
+     - -0.091
      - yes
    * - tx_data[13]
-     - -0.083
-     - -0.240
-     - +0.030
-     - -0.129
+     - -0.020
+     - -0.171
+     - +0.054
+     - -0.095
      - yes
    * - tx_data[14]
-     - -0.063
-     - -0.222
-     - +0.039
-     - -0.133
+     - -0.001
+     - -0.153
+     - +0.062
+     - -0.099
      - yes
    * - tx_data[15]
-     - -0.071
-     - -0.230
-     - +0.022
-     - -0.144
+     - -0.009
+     - -0.161
+     - +0.046
+     - -0.109
      - yes
    * - tx_frame
-     - -0.073
-     - -0.232
-     - +0.019
-     - -0.145
+     - -0.011
+     - -0.163
+     - +0.042
+     - -0.111
      - yes

@@ -151,7 +151,8 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 463,381 um2 of cells, 59,632 placed cells
-   * - Reset repair, clean checkout of e13c500 (slew ECO's antenna check of 8b4f7ce), sign-off at a44027a
+   * - Reset repair, clean checkout of e13c500 (slew ECO's antenna check of 8b4f7ce), sign-off at a44027a; its
+       record is runs/reset_repair.rst as of commit 081d4a9
      - GDS, full sign-off, all project checks; SIGNOFF FAIL
      - +0.404 (ss, extracted; registers +1.523)
      - 0
@@ -160,6 +161,23 @@ Runs
      - 0 router violations, DRC, LVS and antenna clean; slew 0.544 ns on 2 pins at ss; clock-pin slew 199.6 ps
        at tt on 15 pins
      - 464,716 um2 of cells, 59,833 placed cells
+   * - Reset repair with the east ECO stage, the run of record: make gds from an empty build at 081d4a9, then at
+       a64f1d2; sign-off --record at 2aaad33
+     - GDS, full sign-off, all project checks; SIGNOFF FAIL on the stale pending rows alone
+     - +0.304 (ss, extracted; registers +1.523)
+     - 0
+     - +0.136 at ff (func), +0.111 (shift); east outputs +0.098 at ss
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; worst slew 0.437 ns at ss; clock-pin slew 132.0 ps at tt
+     - 464,788 um2 of cells, 59,839 placed cells
+   * - Release run, --release at 8274ded on the run of record's build
+     - SIGNOFF PASS, 31 checks passed, nothing pending
+     - +0.304 (ss, extracted)
+     - 0
+     - +0.136 at ff (func), +0.111 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
+     - 464,788 um2 of cells, 59,839 placed cells
 
 Records: `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and

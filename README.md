@@ -22,29 +22,26 @@ channel), and the core logic in the middle band.
 
 ## Status
 
-The block is not signed off at present. Release 1.0 (tag v1.0, commit 0e44107) was signed off
+The block is signed off on the run of record, the layout of commit a64f1d2
+([runs/reset_repair.rst](runs/reset_repair.rst)). Release 1.0 (tag v1.0, commit 0e44107) was signed off
 ([runs/release_1.0.rst](runs/release_1.0.rst)), but its RTL left the first word after an rx reset without its
-first-word marker and let reset assertions reach flops that they do not clear. Commit e13c500 mends both, and the
-run of record is now a new layout of that RTL ([runs/reset_repair.rst](runs/reset_repair.rst)): `make gds` in a
-clean checkout of commit e13c500 with an empty build folder, whose slew ECO stopped on one antenna violation that
-the clock step after it repaired (commit 8b4f7ce leaves such violations to that step, which was run by hand).
-`signoff run signoff/iex.toml --record -j 7` ran on it in a clean worktree of commit a44027a (45 min), wrote
-runs/signoff.csv and printed SIGNOFF FAIL: 27 checks passed, and slack, clocks and electrical failed, all three in
-the forwarded clock and the east read pipeline. `make checks` on the same layout, with the parasitics of a sign-off
-extraction of its own, passes except lane-skew. The four misses stand in signoff/pending:
+first-word marker and let reset assertions reach flops that they do not clear. Commit e13c500 mends both. The run of
+record laid out that RTL by make alone from an empty build folder, in two invocations of `make gds` on this machine
+(NUM_CORES = 8): at commit 081d4a9 through the routing ECO stages of release 1.0 and finish, and at commit a64f1d2,
+from that build, through the east ECO stage (flow/eco_east.tcl) and finish again. The two commits differ only in
+that stage, so `make gds` at commit a64f1d2 from an empty build runs the same commands; that single invocation has
+not been run.
 
-- electrical: slew 0.544 ns at ss on the forwarded clock's net from u_tx/u_clk_out/u_buffer (clkbuf_1) to its
-  xor2_4, which placement left 54 um away and which the east stages keep from repair;
-- slack: output hold at ss on 16 east lanes, worst -0.158 ns (tx_data[2]), from the late tx_clk that this net
-  causes; tt and ff pass;
-- lane-skew: the same lanes switch up to 0.708 ns before tx_clk at ss against 0.6 ns;
-- clocks: clock-pin slew 199.6 ps at tt against 150 ps on 15 pins, the falling-edge read-slot flops of u_tx on one
-  split leaf of the rx_clk east tree, spread over 375 um.
+The east ECO stage mends the two faults that sign-off found on the layout before it: the forwarded clock's clkbuf_1,
+54 um from its xor, now a clkbuf_2 in place (slew at the xor 0.547 ns at ss before), which brings tx_clk forward so
+that the east lanes switch within 0.6 ns of it at ss, and one leaf of the rx_clk east tree, whose clock pins reached
+199.6 ps at tt, now cut into clusters with a buffer each.
 
-The causes are read from the reports, and no repaired layout has confirmed them yet. No ECO has been run on this
-layout for them. The next step is a scripted ECO stage on the routed database
-that puts the forwarded clock's xor beside its buffer and splits that leaf. Everything else of the sign-off passes on
-this layout, DRC, LVS, antenna, routing, equivalence, gate-level simulation, power and IR drop among them.
+`signoff run signoff/iex.toml --release -j 7` in a clean worktree of commit 8274ded (tag v1.1) printed SIGNOFF
+PASS with 31 checks passed and nothing pending (release run, 16:01 to 16:32 UTC on 2026-12-25). The figures of
+runs/signoff.csv come from `signoff run --record -j 7` at commit 2aaad33 on the same layout, which failed only
+because nothing failed any more under the pending rows of the layout before (electrical, slack and clocks); commit
+050b8f6 removed the pending list, whose fourth row was the lane skew of `make checks`. `make checks` passes on the same layout, with the parasitics of a sign-off extraction of its own.
 
 The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
 
@@ -54,20 +51,20 @@ file and the reset synchronizers (commit e13c500).
 
 | Target (the specification's) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.523 ns registers, +0.404 ns east outputs, at ss, extracted | sign-off, run of record | a44027a |
-| Hold at ss and ff, 50 ps uncertainty | registers +0.136 ns at ff (func), +0.111 ns at ff (shift); east outputs -0.158 ns at ss (func), missed | sign-off, run of record | a44027a |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.496 ns and 3.275 ns at ss | `make checks` (clock-report), run of record | e13c500 |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.273 ns at ss | `make checks` (clock-report), run of record | e13c500 |
-| Clock-pin slew 150 ps at tt | 199.6 ps on 15 pins of u_tx's read-slot flops, missed | sign-off, run of record | a44027a |
-| Slew 0.5 ns on every net | 0.544 ns on the forwarded clock's net at ss, missed; tt and ff pass (worst 0.281 ns at tt) | sign-off, run of record | a44027a |
-| West capture delays within 0.8 ns across lanes | 0.338 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | e13c500 |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.146 to -0.708 ns at ss, missed by 16 stages on the rising edge; +0.075 to -0.389 ns at tt, +0.039 to -0.250 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | e13c500 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | e13c500 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | a44027a |
-| Static IR drop 3% per rail, 8 mW per SRAM | 0.314% (5.65 mV) on the worse rail; 136.2 mW at tt | sign-off, run of record | a44027a |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | a44027a |
-| About 38,000 placed cells | 59,833 placed standard cells at 16 channels, above the figure (464,716 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | e13c500 |
-| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | a44027a |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.523 ns registers, +0.304 ns east outputs, at ss, extracted | sign-off, run of record | 8274ded |
+| Hold at ss and ff, 50 ps uncertainty | registers +0.136 ns at ff (func), +0.111 ns at ff (shift); east outputs +0.098 ns at ss (func) | sign-off, run of record | 8274ded |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.496 ns and 3.275 ns at ss | `make checks` (clock-report), run of record | a64f1d2 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.273 ns at ss | `make checks` (clock-report), run of record | a64f1d2 |
+| Clock-pin slew 150 ps at tt | 132.0 ps (u_tx/u_frame_out/rise_q), 0 of 4,718 pins over | sign-off, run of record | 8274ded |
+| Slew 0.5 ns on every net | 0.437 ns at ss (u_hold1 addr1[5]), 0 pins over; 0.281 ns at tt | sign-off, run of record | 8274ded |
+| West capture delays within 0.8 ns across lanes | 0.338 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | a64f1d2 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.246 to -0.452 ns at ss, +0.114 to -0.268 ns at tt, +0.062 to -0.181 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | a64f1d2 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | a64f1d2 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 8274ded |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.314% (5.65 mV) on the worse rail; 136.2 mW at tt | sign-off, run of record | 8274ded |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 8274ded |
+| About 38,000 placed cells | 59,839 placed standard cells at 16 channels, above the figure (464,788 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | 8274ded |
+| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 8274ded |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -88,14 +85,14 @@ The test command is
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
 lock,design,bench,coverage,mutants` (eleven bench runs; 99.9% of lines and 99.6% of branches; 28 of 30 mutants
-caught over all modules and 17 of 20 in control logic), the reset-domain check of the RTL (`make
+caught over all modules and 18 of 20 in control logic), the reset-domain check of the RTL (`make
 check-reset-crossings`, below, also run on the register file of release 1.0, where it must fail), the proof of the
 east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
 run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; a local run
-with an empty HOME on a clean clone of commit 0fa7007 took 41 minutes on this machine, beside a layout run, most of
-it in global placement.
+with an empty HOME on a clean clone of commit 050b8f6 took 33 minutes on this machine, beside sign-off runs, most
+of it in global placement.
 
 `make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value and that a
 reset pin's assertion reaches through logic, from flops that the pin clears, while the pin does not clear the flop
@@ -124,7 +121,10 @@ times both links from the timing model as a macro and compares them with the fla
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
 `check-run-tables-fault`, `check-handoff-sdc-fault`, `sram-margin-fault`). The results on the run of record's layout are in
-[runs/reset_repair.rst](runs/reset_repair.rst), section Project checks. Build results go to `build/`, which is not part of the
+[runs/reset_repair.rst](runs/reset_repair.rst), section Project checks. Every target that depends on `gds` (`make
+handoff`, `make picture-final`, `make signoff`) merges the GDS again, since the flow's merge step has a phony
+prerequisite, so none may run beside a sign-off run, which reads that file: a release run that met such a rewrite
+stopped in drc on a truncated GDS. Build results go to `build/`, which is not part of the
 repository.
 
 Between the clock tree and hold repair, flow/slew.tcl repairs slew at ss with a margin, splits far groups of clock
@@ -133,8 +133,12 @@ repairs slew on the global routes and then antennas (flow/antenna.tcl). Between 
 (`make eco`) rename nets that share a name with a cell (flow/eco.tcl) and repair slew at ss and hold at ff on the
 routed wires, routing only the changed nets, and then route the tree's non-default-rule clock nets again without
 the rule, since the ECO's routing left 36 of them in pieces that sign-off's extraction could not join
-(flow/eco_slew.tcl). A last stage cuts the nets still over 0.47 ns at ss along the paths that their wires take,
-around the macros, and routes the changed nets (flow/eco_split.tcl, runs/closure.rst).
+(flow/eco_slew.tcl). A further stage cuts the nets still over 0.47 ns at ss along the paths that their wires take,
+around the macros, and routes the changed nets (flow/eco_split.tcl, runs/closure.rst). The last stage makes the
+forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies over 10 um away, cuts each clock leaf whose register clock
+pins exceed 0.13 ns at tt into clusters of sinks with a buffer each, and routes the changed nets, with the clock
+step of flow/eco_slew.tcl after it if an antenna violation is left (flow/eco_east.tcl,
+runs/reset_repair.rst).
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
