@@ -157,8 +157,9 @@ stage's own extraction (OpenRCX, the kit's calibre rules) and flow/lane_skew.tcl
 - A cut of the slow leaf in two at the median x of its sinks, routed, left 167 ps at tt on the half whose sinks
   lay from x = 2,206 to 2,528 um. Clusters by single linkage at 60 um, routed, took the worst register clock pin of
   the design to 133 ps at tt.
-- The route step's routing in both trials left one antenna violation on a rerouted neighbour (the scan_clk branch
-  scan_clk_u_reg_clk_mux_u_mux_0_1, met4 side area 5,000 against 4,975) after two rounds of repair, so the stage
+- The route step's routing in both trials left one antenna violation on the same rerouted neighbour, the scan_clk
+  branch scan_clk_u_reg_clk_mux_u_mux_0_1 (met4 side area 5,000 against 4,975 in the first), after two rounds of
+  repair, so the stage
   runs the clock step after it when one is left. In the run of record none was left.
 
 Sign-off

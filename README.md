@@ -34,8 +34,8 @@ not been run.
 
 The east ECO stage mends the two faults that sign-off found on the layout before it: the forwarded clock's clkbuf_1,
 54 um from its xor, now a clkbuf_2 in place (slew at the xor 0.547 ns at ss before), which brings tx_clk forward so
-that the east lanes switch within 0.6 ns of it at ss, and one leaf of the rx_clk east tree, whose clock pins reached
-199.6 ps at tt, now cut into clusters with a buffer each.
+that the east lanes switch within 0.6 ns of it at ss, and the two leaves of the rx_clk east tree that drive u_tx's read-slot
+flops, whose clock pins reached 199.6 ps at tt, now cut into clusters with a buffer each.
 
 `signoff run signoff/iex.toml --release -j 7` in a clean worktree of commit 8274ded (tag v1.1) printed SIGNOFF
 PASS with 31 checks passed and nothing pending (release run, 16:01 to 16:32 UTC on 2026-12-25). The figures of
