@@ -96,9 +96,10 @@ set_output_delay {*}$scan_core_outside -min 0.0 [get_ports {scan_out[3] scan_out
 
 # resets
 # The resets are asynchronous. Each one asserts at once and is released through a synchronizer in every domain
-# that it clears, and reg_rst_n and core_rst_n also reach the register file and both sides of its handshakes as
-# levels through two-flop synchronizers (u_reg_level_sync, u_core_reg_level_sync). Their paths are therefore
-# bounded, not timed against a clock. The input delays only give them a launch.
+# that it clears. All three also reach the register file and the reg side of its handshakes as levels through
+# two-flop synchronizers (u_reg_level_sync), and reg_rst_n reaches the core side the same way
+# (u_core_reg_level_sync). Their paths are therefore bounded, not timed against a clock. The input delays only
+# give them a launch.
 set_input_delay 0.0 -clock rx_clk [get_ports rx_rst_n]
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]

@@ -3,10 +3,9 @@ module iex_regs #(
 ) (
   input  logic        reg_clk,
   input  logic        reg_port_rst_n,
-  input  logic        reg_core_rst_n,
-  input  logic        reg_status_rst_n,
   input  logic        reg_clear_n,
   input  logic        reg_core_clear_n,
+  input  logic        reg_rx_clear_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -71,7 +70,6 @@ module iex_regs #(
   logic                   cfg_ack;
   logic                   cfg_ack_sync;
   logic                   cfg_start;
-  logic                   status_read;
   logic                   config_pending;
   logic [CONFIG_BITS-1:0] snapshot;
 
@@ -79,17 +77,20 @@ module iex_regs #(
   logic        status_req_sync;
   logic        status_ack;
   logic        status_ack_sync;
+  logic        status_clear_n;
+  logic        status_take;
+  logic [1:0]  status_age;
   logic [26:0] status_capture;
+  logic [26:0] status_stage;
   logic [26:0] status_word;
   logic [31:0] rdata_word;
-  logic [26:0] rdata_status;
 
-  // The register file and the reg side of both handshakes take reg_rst_n and core_rst_n as levels through a
-  // two-flop synchronizer (reg_clear_n, reg_core_clear_n), and the core side takes reg_rst_n the same way
-  // (core_reg_clear_n), so that no reset assertion reaches an enable or a data input of a flop that it does not
-  // clear. Resets that act at once do so only on the flops that they clear (the STATUS fields, status_word and
-  // rdata_status, with the core state that they copy; the configuration registers with their acknowledge) and on
-  // the port's outputs (reg_port_rst_n, reg_core_rst_n).
+  // The register file, the register port and the reg side of both handshakes take reg_rst_n, core_rst_n and
+  // rx_rst_n as levels through two-flop synchronizers (reg_clear_n, reg_core_clear_n, reg_rx_clear_n), and the
+  // core side takes reg_rst_n the same way (core_reg_clear_n), so that no reset assertion reaches an enable or a
+  // data input of a flop that it does not clear. Resets that act at once do so only on the flops that they clear
+  // (the configuration registers with their acknowledge, the status capture with the core state that it copies)
+  // and, for reg_rst_n alone, on the port's outputs (reg_port_rst_n).
 
   // host port
   assign word = reg_addr[7:2];
@@ -107,44 +108,28 @@ module iex_regs #(
       WORD_TRACK_SLOPE: read_word = {16'd0, host_track_slope};
       WORD_TRACK_WIDTH: read_word = {16'd0, host_track_width};
       WORD_LOOP: read_word = {20'd0, host_lock_count, 5'd0, host_decay};
-      WORD_STATUS: read_word = {28'd0, config_pending, 3'd0};
+      WORD_STATUS: read_word = {status_word[26:11], status_word[10:3], 4'd0, config_pending, status_word[2:0]};
       default: read_word = 32'd0;
     endcase
   end
 
+  // A read's word is taken at the edge that takes the request and held until the edge after reg_req falls.
   always_ff @(posedge reg_clk) begin
     if (!reg_clear_n) begin
       busy <= 1'b0;
-      status_read <= 1'b0;
       rdata_word <= 32'd0;
     end else if (take) begin
       busy <= 1'b1;
-      status_read <= !reg_write && word == WORD_STATUS;
       rdata_word <= reg_write ? 32'd0 : read_word;
     end else if (!reg_req) begin
       busy <= 1'b0;
-      status_read <= 1'b0;
       rdata_word <= 32'd0;
     end
   end
 
-  // the STATUS fields of a read, cleared with status_word
-  always_ff @(posedge reg_clk or negedge reg_status_rst_n) begin
-    if (!reg_status_rst_n) begin
-      rdata_status <= 27'd0;
-    end else if (take) begin
-      rdata_status <= (!reg_write && word == WORD_STATUS) ? status_word : 27'd0;
-    end else if (!reg_req) begin
-      rdata_status <= 27'd0;
-    end
-  end
-
-  // reg_rst_n holds the port's outputs at 0 from its assertion, and core_rst_n shows config_pending at 1 in a
-  // STATUS read from its assertion, before the synchronized levels reach the register file.
+  // reg_rst_n, which resets the host side of the port too, holds the port's outputs at 0 from its assertion.
   assign reg_ack = busy && reg_port_rst_n;
-  assign reg_rdata = {32{reg_port_rst_n}}
-                   & (rdata_word
-                      | {rdata_status[26:11], rdata_status[10:3], 4'd0, status_read && !reg_core_rst_n, rdata_status[2:0]});
+  assign reg_rdata = {32{reg_port_rst_n}} & rdata_word;
 
   // register file
   always_ff @(posedge reg_clk) begin
@@ -204,20 +189,34 @@ module iex_regs #(
   end
 
   // status transfer, reg side
+  // rx_rst_n and core_rst_n clear the status capture at once, so a capture staged at an edge that meets either
+  // assertion can hold a mix of the capture and zeros. status_word takes the staged capture three edges later,
+  // and only if no reset level has fallen meanwhile: a level's second flop is low at the second edge after the
+  // one that staged, since every reset pin stays low for more than two reg_clk periods. STATUS therefore shows
+  // whole captures only, and the reset state from the synchronized levels.
+  assign status_clear_n = reg_clear_n && reg_core_clear_n && reg_rx_clear_n;
+  assign status_take = status_req && status_ack_sync && status_age == 2'd0;
+
   always_ff @(posedge reg_clk) begin
-    if (!reg_clear_n || !reg_core_clear_n)
+    if (!status_clear_n) begin
       status_req <= 1'b0;
-    else if (status_req && status_ack_sync)
-      status_req <= 1'b0;
-    else if (!status_req && !status_ack_sync)
-      status_req <= 1'b1;
+      status_age <= 2'd0;
+      status_word <= 27'd0;
+    end else begin
+      if (status_take)
+        status_req <= 1'b0;
+      else if (!status_req && !status_ack_sync && status_age == 2'd0)
+        status_req <= 1'b1;
+      if (status_take || status_age != 2'd0)
+        status_age <= status_age + 2'd1;
+      if (status_age == 2'd3)
+        status_word <= status_stage;
+    end
   end
 
-  always_ff @(posedge reg_clk or negedge reg_status_rst_n) begin
-    if (!reg_status_rst_n)
-      status_word <= 27'd0;
-    else if (status_req && status_ack_sync)
-      status_word <= status_capture;
+  always_ff @(posedge reg_clk) begin
+    if (status_take)
+      status_stage <= status_capture;
   end
 
   iex_sync #(

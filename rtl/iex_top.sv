@@ -39,10 +39,9 @@ module iex_top #(
   logic        core_config_rst_n;
   logic        core_reg_clear_n;
   logic        reg_port_rst_n;
-  logic        reg_core_rst_n;
-  logic        reg_status_rst_n;
   logic        reg_clear_n;
   logic        reg_core_clear_n;
+  logic        reg_rx_clear_n;
 
   logic        wr_valid;
   logic [35:0] wr_word;
@@ -200,8 +199,8 @@ module iex_top #(
   );
 
   // reg resets
-  // The register file and the reg side of both handshakes take reg_rst_n and core_rst_n as levels. The port's
-  // outputs and the STATUS fields are cleared at once.
+  // The register file, the register port and the reg side of both handshakes take the three resets as levels.
+  // reg_rst_n alone also clears the port's outputs at once.
   iex_reset_sync u_reg_rst_sync (
     .clk       (reg_clk_root),
     .arst_n    (reg_rst_n),
@@ -209,26 +208,12 @@ module iex_top #(
     .rst_n     (reg_port_rst_n)
   );
 
-  iex_reset_sync u_reg_core_rst_sync (
-    .clk       (reg_clk_root),
-    .arst_n    (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (reg_core_rst_n)
-  );
-
-  iex_reset_sync u_reg_status_rst_sync (
-    .clk       (reg_clk_root),
-    .arst_n    (reg_rst_n & core_rst_n & rx_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (reg_status_rst_n)
-  );
-
   iex_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_reg_level_sync (
     .clk (reg_clk_root),
-    .d   ({reg_rst_n, core_rst_n}),
-    .q   ({reg_clear_n, reg_core_clear_n})
+    .d   ({reg_rst_n, core_rst_n, rx_rst_n}),
+    .q   ({reg_clear_n, reg_core_clear_n, reg_rx_clear_n})
   );
 
   // receiver
@@ -463,10 +448,9 @@ module iex_top #(
   iex_regs #(.CHANNELS(CHANNELS)) u_regs (
     .reg_clk         (reg_clk_root),
     .reg_port_rst_n   (reg_port_rst_n),
-    .reg_core_rst_n   (reg_core_rst_n),
-    .reg_status_rst_n (reg_status_rst_n),
     .reg_clear_n      (reg_clear_n),
     .reg_core_clear_n (reg_core_clear_n),
+    .reg_rx_clear_n   (reg_rx_clear_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
