@@ -270,8 +270,10 @@ check-reset-crossings:
 	mkdir -p build/reset_crossings
 	python3 tests/reset_crossings.py --report build/reset_crossings/report.txt | tail -n 2
 
-# The fault restores the register file's reset structure of release 1.0, in which reg_rst_n set the core's
-# acknowledge at once and so reached the configuration registers' load enable.
+# The first fault restores the register file's reset structure of release 1.0, in which reg_rst_n set the core's
+# acknowledge at once and so reached the configuration registers' load enable. The second restores the port of
+# release 1.1, in which rx_rst_n and core_rst_n cleared a read's STATUS fields and set its config_pending at once,
+# between reg_clk edges.
 check-reset-crossings-fault:
 	rm -rf build/reset_crossings/fault && mkdir -p build/reset_crossings/fault
 	cp -r rtl design.json build/reset_crossings/fault/
@@ -281,6 +283,14 @@ check-reset-crossings-fault:
 	grep -q "FAIL: rx_rst_n reaches u_regs.status_capture" build/reset_crossings/fault/check.log
 	grep -q "FAIL: core_rst_n reaches reg_rdata" build/reset_crossings/fault/check.log
 	grep "crossings into holding flops" build/reset_crossings/fault/check.log
+	rm -rf build/reset_crossings/port_fault && mkdir -p build/reset_crossings/port_fault
+	cp -r rtl design.json build/reset_crossings/port_fault/
+	patch -s -p1 -d build/reset_crossings/port_fault < tests/cases/reset_crossings_port_fault.patch
+	! python3 tests/reset_crossings.py --rtl-dir build/reset_crossings/port_fault > build/reset_crossings/port_fault/check.log
+	grep -q "FAIL: rx_rst_n reaches reg_rdata\[8\] through u_regs.rdata_status" build/reset_crossings/port_fault/check.log
+	grep -q "FAIL: core_rst_n reaches reg_rdata\[3\] through core_rst_n, u_reg_core_rst_sync.release_n" \
+		build/reset_crossings/port_fault/check.log
+	grep "crossings into holding flops" build/reset_crossings/port_fault/check.log
 
 # placement view for the README
 picture: place

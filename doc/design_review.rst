@@ -240,9 +240,10 @@ run on the routed layout, and the run records in runs/ give their results.
        can load a mix of old and new values, so the core could run a configuration that no host wrote and STATUS
        could show two states at once.
      - high
-     - The register file and both sides of its handshakes take reg_rst_n and core_rst_n as synchronized levels.
-       Only flops that a reset clears see its assertion at once: the configuration registers with their
-       acknowledge, the status capture with the timing loop, and status_word and the STATUS fields of a read with
-       both. The port's outputs are gated at once.
-     - make check-reset-crossings, which lists every reset crossing into a holding flop of the elaborated RTL and
-       fails on the register file of release 1.0
+     - The register file, its port and the reg side of both handshakes take all three resets as synchronized
+       levels, and the core side takes reg_rst_n so. Only flops that a reset clears see its assertion at once: the
+       configuration registers with their acknowledge, and the status capture with the timing loop. A staged
+       capture reaches STATUS three reg_clk edges later, and only if no reset level has fallen meanwhile. Only
+       reg_rst_n, which resets the host side as well, gates the port's outputs at once.
+     - make check-reset-crossings, which lists every reset crossing into a holding flop or an output of the
+       elaborated RTL and fails on the register file of release 1.0 and on the register port of release 1.1

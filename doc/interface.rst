@@ -328,8 +328,8 @@ it and the handshake has completed. When config_pending reads 0, the core runs t
 shows.
 
 STATUS is refreshed by back-to-back transfers from the core. Each transfer captures locked, sweep_seen,
-excision_active, peak_bin and active_count in one core_clk cycle, and the register file loads them in one reg_clk
-cycle. STATUS therefore always shows one consistent state of the core. A sample reaches the timing loop's state
+excision_active, peak_bin and active_count in one core_clk cycle, and the register file takes them in one reg_clk
+cycle and shows them three cycles later. STATUS therefore always shows one consistent state of the core. A sample reaches the timing loop's state
 within 24 rx_clk periods of its entry, and locked, sweep_seen, peak_bin and active_count in STATUS reflect every
 sample that entered at least 1.5 us before the reg_clk edge that takes the read. At the sample that closes a fold, peak_bin and locked can change before
 active_count counts the decision made at that sample. config_pending is not part of the capture and is read as it
@@ -379,11 +379,15 @@ Requests that meet
        until the full transfer that follows the release. rx_rst_n alone does not touch the core's
        configuration, so no transfer is needed.
    * - STATUS read during or after reg_rst_n or core_rst_n
-     - Every STATUS field reads 0 and config_pending reads 1 from the assertion of either reset until the first
-       status transfer after both sides are out of reset. No read is taken during reg_rst_n itself.
+     - Every STATUS field reads 0 and config_pending reads 1 in reads taken from the fourth rising edge of
+       reg_clk after the assertion of either reset (the fifth when the assertion meets the first) until the
+       first status transfer after both sides are out of reset. A read taken earlier returns the last capture
+       and config_pending as it stood. No read is acknowledged during reg_rst_n itself.
    * - STATUS read during or after rx_rst_n
-     - Every STATUS field reads 0 from the assertion until the first status transfer after the release, since the
-       status capture is cleared with the timing loop. config_pending is not affected.
+     - Every STATUS field reads 0 in reads taken from the fourth rising edge of reg_clk after the assertion (the
+       fifth when the assertion meets the first) until the first status transfer after the release, since the
+       status capture is cleared with the timing loop. A read taken earlier returns the last capture.
+       config_pending is not affected.
    * - Read of an unmapped address
      - Acknowledged, reg_rdata = 0.
    * - Write to an RO or unmapped address

@@ -479,14 +479,6 @@ every flop in an arbitrary state.
      - reg_clk
      - reg_rst_n
      - reg_ack and reg_rdata, at the outputs
-   * - reg_core_rst_n
-     - reg_clk
-     - core_rst_n
-     - sets config_pending in a STATUS read, at the output
-   * - reg_status_rst_n
-     - reg_clk
-     - reg_rst_n, core_rst_n and rx_rst_n
-     - status_word and the STATUS fields of a read
    * - reg_clear_n (iex_sync, a level)
      - reg_clk
      - reg_rst_n
@@ -494,7 +486,11 @@ every flop in an arbitrary state.
    * - reg_core_clear_n (iex_sync, a level)
      - reg_clk
      - core_rst_n
-     - reg side of both handshakes, synchronously
+     - reg side of both handshakes, status_word among them, synchronously
+   * - reg_rx_clear_n (iex_sync, a level)
+     - reg_clk
+     - rx_rst_n
+     - reg side of the status handshake, status_word among them, synchronously
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +542,10 @@ first valid frame of the new stream arrives, 1,408 + 3C periods (1,456 at C = 16
 first of these words, slot 128 at the third rising edge after the release, comes from the read pipeline's reset
 state and carries its first-word marker from a flag that the east reset sets. The register file, the
 configuration in the core and both handshakes are not affected, so no configuration transfer is needed. The status
-capture and the STATUS fields are cleared with the timing loop, so STATUS reads 0 apart from config_pending from
-the assertion until the first status transfer after the release, and shows the restarted loop from then on.
+capture is cleared with the timing loop, and STATUS from the synchronized level, so STATUS reads 0 apart from
+config_pending in reads taken from the fourth rising edge of reg_clk after the assertion (the fifth when the
+assertion meets the first) until the first status transfer after the release, and shows the restarted loop from
+then on. Reads taken earlier return the last capture.
 
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
@@ -556,8 +554,10 @@ The core units, the FIFO and the sequencer are reset, and samples that arrive me
 counting. Within four rx_clk periods run and every valid bit are cleared, so every frame not yet read leaves as
 zero words with validity 0, and tx_clk keeps running. The latency is unchanged. The core's configuration returns
 to the reset values, the core side holds both acknowledges high, and the reg side ends both requests from the
-synchronized level. The register file keeps its RW registers, and STATUS reads 0, with config_pending at 1, from
-the assertion until the first status transfer after the release. After the release a
+synchronized level. The register file keeps its RW registers. STATUS reads 0, with config_pending at 1, in reads taken
+from the fourth rising edge of reg_clk after the assertion (the fifth when the assertion meets the first) until
+the first status transfer after the release. Reads taken earlier return the last capture and config_pending as it
+stood. After the release a
 full configuration transfer brings the register file's values to the core, and the stream restarts. Frames become
 valid again once four frames in a row have been accepted in full.
 
@@ -569,7 +569,8 @@ synchronized level, at the third or fourth rising edge of reg_clk. The register 
 both synchronizers have let go, at the second rising edge of reg_clk after the release. The core side holds both
 acknowledges high from its own synchronized level, within four core_clk cycles of the assertion, so the core loads
 a transfer in progress whole or not at all, and a write that the port takes after the assertion never reaches it.
-STATUS reads 0 apart from config_pending from the assertion until the first status transfer after the release. The
+No read is acknowledged while reg_rst_n is low, and STATUS reads 0 apart from config_pending until the first
+status transfer after the release. The
 core keeps its configuration until the transfer after the release brings it the reset values, so EXCISE_ENABLE is
 then 0 and frames that enter afterwards are not excised. The stream, the frame validity and the latency are not
 affected.

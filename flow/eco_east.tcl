@@ -1,20 +1,15 @@
 # east ECO on the routed database: the forwarded clock's driver and the slow clock leaves
-# Sign-off of the layout of commit e13c500 found two faults that the earlier stages leave:
-#   - placement put the forwarded clock's xor2_4 (u_tx/u_clk_out/u_out_xor) 54 um from the clkbuf_1 (u_buffer) that
-#     drives it, both kept from repair by the east stages, so that the xor's input reached 0.544 ns of slew at ss and
-#     tx_clk came late enough that 16 east lanes switched more than 0.6 ns before it;
-#   - one leaf of the rx_clk tree drove 15 falling-edge flops of u_tx spread over 375 um, whose clock pins reached
-#     199.6 ps of slew at tt against the 150 ps limit.
+# The east stages keep the forwarded clock's xor2_4 (u_tx/u_clk_out/u_out_xor) and the clkbuf_1 (u_buffer) that
+# drives it from repair, and placement can put them far apart, so that slew at the xor's input makes tx_clk late
+# against the lanes. The xor cannot come nearer, because the east corner is full of output buffers and antenna
+# diodes, and with the other cells locked legalization puts it back on its own site. A rx_clk leaf can also drive
+# flops spread over several hundred um, whose clock pins then exceed the 150 ps limit at tt.
 # This stage, on the extracted typical-corner parasitics of the routed wires (STEP=extract of flow/eco_slew.tcl):
-#   - makes the forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies more than XOR_REACH um away. The xor itself
-#     cannot come nearer: the east corner is full of output buffers and antenna diodes, and with the other cells
-#     locked, legalization put it back on its own site. On the routed database of that layout, with this stage's
-#     extraction, clkbuf_2 took the slew at the xor's input from 0.547 to 0.251 ns at ss and moved every lane's
-#     switching to between 0.451 ns before and 0.250 ns after tx_clk at ss (0.713 before to 0.142 after with
-#     clkbuf_1); clkbuf_4 does not fit in place;
+#   - makes the forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies more than XOR_REACH um away (clkbuf_4 does
+#     not fit in place);
 #   - cuts every clock leaf whose clock pins exceed CLOCK_SLEW_TARGET ns at tt into clusters of sinks within LEAF_GAP
-#     um of each other, each with a buffer of the leaf's cell at its centroid. Cut in two at the median x of its
-#     sinks, the leaf above kept 167 ps on the half whose sinks lay 320 um apart;
+#     um of each other, each with a buffer of the leaf's cell at its centroid, because a cut in two at the median x
+#     of the sinks can leave a half whose sinks still lie far apart;
 #   - legalizes the resized and new cells with every other cell locked, and leaves their nets without wires for the
 #     route step of flow/eco_slew.tcl.
 # The procedures that find the changed cells are the same as in flow/eco_slew.tcl and flow/eco_split.tcl, which stay

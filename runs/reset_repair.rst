@@ -1,8 +1,8 @@
 Reset repair
 ============
 
-Release 1.0 had two faults in its RTL, both mended at commit e13c500 and laid out in a new run from a clean
-checkout.
+Release 1.0 had two faults in its RTL, both mended at commit 7c2e798. The RTL as laid out is that of commit
+9d7eade, which changed only a comment after the mend.
 
 First-word marker after an rx reset
 -----------------------------------
@@ -50,7 +50,7 @@ cycles after the assertion, has fallen again. A transfer in progress is therefor
    * - release 1.0 (make check-reset-crossings-fault)
      - 2,078, check fails
      - 425 (configuration registers 104 on reg_rst_n, snapshot 208, status capture 81, reg_rdata 32)
-   * - commit e13c500
+   * - commit 9d7eade
      - 1,653, all listed with a reason
      - 0
 
@@ -63,7 +63,7 @@ cannot show a partial load, so no bench run shows the old fault.
 The run
 -------
 
-The run of record laid out the RTL of commit e13c500 by make alone from an empty build folder on this machine, on
+The run laid out the RTL of commit 9d7eade by make alone from an empty build folder on this machine, on
 2026-12-25, in two invocations of ``make gds`` (NUM_CORES = 8):
 
 - at commit 081d4a9, from 12:44 to 14:41 UTC: every stage of release 1.0 but the RTL, with the slew ECO's route step
@@ -160,7 +160,7 @@ stage's own extraction (OpenRCX, the kit's calibre rules) and flow/lane_skew.tcl
 - The route step's routing in both trials left one antenna violation on the same rerouted neighbour, the scan_clk
   branch scan_clk_u_reg_clk_mux_u_mux_0_1 (met4 side area 5,000 against 4,975 in the first), after two rounds of
   repair, so the stage
-  runs the clock step after it when one is left. In the run of record none was left.
+  runs the clock step after it when one is left. In this run none was left.
 
 Sign-off
 --------

@@ -151,8 +151,8 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 463,381 um2 of cells, 59,632 placed cells
-   * - Reset repair, clean checkout of e13c500 (slew ECO's antenna check of 8b4f7ce), sign-off at a44027a; its
-       record is runs/reset_repair.rst as of commit 081d4a9
+   * - Reset repair, the RTL of 9d7eade with the slew ECO's antenna check of 8b4f7ce from a clean checkout,
+       sign-off at a44027a; its record is runs/reset_repair.rst as of commit 081d4a9
      - GDS, full sign-off, all project checks; SIGNOFF FAIL
      - +0.404 (ss, extracted; registers +1.523)
      - 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reset assertions that reach holding flops which the reset does not clear, in the elaborated RTL."""
+"""Reset assertions that reach holding flops or outputs which the reset does not clear, in the elaborated RTL."""
 import argparse
 import fnmatch
 import json
@@ -236,6 +236,25 @@ def analyse(module):
                 judged.append((name, pin, sorted(names)))
         else:
             counted += 1
+
+    # An output feeds flops outside the block, which none of these resets clears, so every reset that reaches it
+    # at once, through a flop that it clears or straight from its pin, is judged.
+    for port, info in ports.items():
+        if info["direction"] != "output":
+            continue
+        for index, b in enumerate(info["bits"]):
+            if not isinstance(b, int):
+                continue
+            name = port if len(info["bits"]) == 1 else f"{port}[{index + info.get('offset', 0)}]"
+            sources, pins = cone([b])
+            reaching = defaultdict(set)
+            for other in sources:
+                for pin in cleared[other]:
+                    reaching[pin].add(label(other))
+            for pin in pins:
+                reaching[pin].add(pin)
+            for pin, names in sorted(reaching.items()):
+                judged.append((name, pin, sorted(names)))
     return judged, counted
 
 
@@ -289,7 +308,7 @@ def main():
     for pattern, pin, reason, number in accepted:
         if number not in used:
             failures.append(f"accepted entry at line {number} ({pattern} {pin}) matches no crossing")
-    summary = (f"reset-crossings: {len(judged)} crossings into holding flops, {len(judged) - len([l for l in lines if l.startswith('CROSSING')])} "
+    summary = (f"reset-crossings: {len(judged)} crossings into holding flops and outputs, {len(judged) - len([l for l in lines if l.startswith('CROSSING')])} "
                f"accepted; {counted} into flops that reload at every edge (not judged)")
     if args.report:
         args.report.write_text("\n".join(lines + [summary]) + "\n")
