@@ -86,7 +86,8 @@
       "+test=sweep_reset +seed=7",
       "+test=cases +case=threshold,sweeps,wideband,fullscale",
       "+test=restart +case=workload,silence +seed=8",
-      "+test=shift +seed=9"
+      "+test=shift +seed=9",
+      "+test=status_reset +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

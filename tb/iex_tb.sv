@@ -17,6 +17,12 @@ module iex_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam int SCAN_CHECKED_PERIODS = 96;
   localparam int SCAN_SHIFT_PERIODS = 64;
+  localparam real REG_SETUP_NS = 1.5;
+  localparam real MEET_OFFSET_NS = 31.5;
+  localparam int STATUS_RESET_EDGE = 4;
+  localparam int STATUS_SETTLED = 1300;
+  localparam real STATUS_HELD_PERIODS = 4.0;
+  localparam logic [31:0] STATUS_FIELDS = 32'hFFFF_FF07;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h04;
@@ -223,9 +229,14 @@ module iex_tb;
     end
   endtask
 
+  int  reg_edges = 0;
+  real reg_rise_time = -1.0;
+
   task automatic reg_clock(input real offset);
     #(offset);
     forever begin
+      reg_edges = reg_edges + 1;
+      reg_rise_time = $realtime;
       reg_clk = 1'b1;
       #(reg_period / 2.0);
       reg_clk = 1'b0;
@@ -257,6 +268,18 @@ module iex_tb;
     return {3'b000, 1'(random_below(2)), 12'(random_word()), 12'(random_word())};
   endfunction
 
+  // rx_rst_n release
+  function automatic void rx_release_now();
+    rx_rst_n = 1'b1;
+    rx_release_pending = 1'b0;
+    rx_in_reset = 1'b0;
+    rx_release_edge = rx_edge;
+    stream_edge0 = rx_edge + 3;
+    frame_open = 1'b0;
+    content_limit_slot = LINES;
+    content_skip_from = 1 << 30;
+  endfunction
+
   // The reset is released half way through the low phase, between a falling and a rising edge, where the
   // index rule expects it.
   function automatic void rx_drive_rise_half();
@@ -266,16 +289,7 @@ module iex_tb;
       rx_in_reset = 1'b1;
       rx_assert_edge = rx_edge;
     end
-    if (rx_release_pending) begin
-      rx_rst_n = 1'b1;
-      rx_release_pending = 1'b0;
-      rx_in_reset = 1'b0;
-      rx_release_edge = rx_edge;
-      stream_edge0 = rx_edge + 3;
-      frame_open = 1'b0;
-      content_limit_slot = LINES;
-      content_skip_from = 1 << 30;
-    end
+    if (rx_release_pending) rx_release_now();
     rx_sample = stream_sample(rx_edge + 1 - stream_edge0);
     sweep_halves = 2'b11;
     if (rx_sample[24]) sweep_halves = 2'(1 + random_below(3));
@@ -512,6 +526,8 @@ module iex_tb;
   real         reg_idle_time = -1.0;
   bit          reg_req_seen = 1'b0;
   bit          reg_ack_before = 1'b0;
+  int          reg_ack_edge = 0;
+  real         reg_ack_time = 0.0;
   logic [31:0] shadow [9];
 
   always @(posedge reg_clk) reg_req_seen = reg_req;
@@ -523,6 +539,50 @@ module iex_tb;
       if (reg_ack && !reg_rst_n) fail("reg_ack high during reg reset");
     end
     reg_ack_before = reg_ack;
+  end
+
+  // reg_ack and reg_rdata move only at a rising edge of reg_clk, apart from their fall at a reg_rst_n assertion
+  logic        port_ack_last = 1'b0;
+  logic [31:0] port_rdata_last = 32'h0;
+  real         port_moved_time = -1.0;
+  logic        port_ack_before = 1'b0;
+  logic [31:0] port_rdata_before = 32'h0;
+  bit          ack_held = 1'b0;
+  logic [31:0] ack_rdata = 32'h0;
+
+  // reported once per time step, with the values that the step settles to
+  task automatic report_port_move();
+    #0.001;
+    if (port_ack_before && reg_ack)
+      fail($sformatf("reg_rdata moved from %08h to %08h while reg_ack was high, between reg_clk edges (core_rst_n %0d, rx_rst_n %0d)",
+                     port_rdata_before, reg_rdata, core_rst_n, rx_rst_n));
+    else
+      fail($sformatf("reg_ack %0d and reg_rdata %08h moved to %0d and %08h between reg_clk edges",
+                     port_ack_before, port_rdata_before, reg_ack, reg_rdata));
+  endtask
+
+  always @(reg_ack, reg_rdata) begin
+    if (monitor_on && reg_rst_n && $realtime != reg_rise_time && $realtime != port_moved_time
+        && (reg_ack !== port_ack_last || reg_rdata !== port_rdata_last)) begin
+      port_moved_time = $realtime;
+      port_ack_before = port_ack_last;
+      port_rdata_before = port_rdata_last;
+      fork
+        report_port_move();
+      join_none
+    end
+    port_ack_last = reg_ack;
+    port_rdata_last = reg_rdata;
+  end
+
+  // while reg_ack is high, reg_rdata keeps the value that it took with reg_ack
+  always @(negedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_ack || !reg_rst_n) ack_held = 1'b0;
+    else if (!ack_held) begin
+      ack_held = 1'b1;
+      ack_rdata = reg_rdata;
+    end else if (monitor_on && reg_rdata !== ack_rdata)
+      fail($sformatf("reg_rdata moved from %08h to %08h while reg_ack was high", ack_rdata, reg_rdata));
   end
 
   function automatic logic [31:0] register_mask(input logic [7:0] address);
@@ -558,7 +618,11 @@ module iex_tb;
     rdata = 32'h0;
     forever begin
       @(negedge reg_clk);
-      if (reg_ack) break;
+      if (reg_ack) begin
+        reg_ack_edge = reg_edges;
+        reg_ack_time = reg_rise_time;
+        break;
+      end
       if (reg_rst_n) cycles = cycles + 1;
       if (cycles > REG_TIMEOUT) begin
         fail($sformatf("no reg_ack for address %02h", reg_addr));
@@ -1215,6 +1279,169 @@ module iex_tb;
     finish_run();
   endtask
 
+  // a STATUS read whose reg_ack is high when a core or rx reset falls between two reg_clk edges, with reg_req
+  // low or held, and then reads back to back until the reset has ended
+  task automatic status_meets_reset(input bit rx_kind, input bit hold, input int gap);
+    string       name;
+    string       host;
+    string       edges;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] reset_state;
+    real         assert_time;
+    real         release_time;
+    bit          released;
+    int          assert_edge;
+    int          reset_edge;
+    int          hold_edges;
+    int          read_edges [$];
+    real         read_times [$];
+    logic [31:0] read_values [$];
+    name = rx_kind ? "rx_rst_n" : "core_rst_n";
+    host = hold ? "reg_req held" : "reg_req low";
+    reset_state = rx_kind ? 32'h0 : 32'h8;
+
+    // taken at edge k
+    if ($realtime != reg_idle_time || reg_clk) @(negedge reg_clk);
+    reg_start(1'b0, ADDR_STATUS, 32'h0);
+    @(posedge reg_clk);
+    wait_ns(1.0);
+    if (!reg_ack) fail("STATUS read not acknowledged at the edge that samples reg_req");
+    status = reg_rdata;
+    check_status_word(status);
+    if ((status & STATUS_FIELDS) == 32'h0) fail($sformatf("STATUS reads %08h before the %s assertion, so the test shows nothing", status, name));
+    if (status[3]) fail($sformatf("config_pending set before the %s assertion", name));
+
+    // the reset falls between two edges
+    if (hold) begin
+      repeat (random_below(2)) @(posedge reg_clk);
+      wait_ns(reg_rise_time + random_real(2.0, reg_period - 2.0) - $realtime);
+    end else begin
+      @(posedge reg_clk);
+      wait_ns(random_real(1.0, 5.0));
+      reg_req = 1'b0;
+      wait_ns(reg_rise_time + MEET_OFFSET_NS - $realtime);
+    end
+    if (!reg_ack) fail($sformatf("reg_ack low before the %s assertion", name));
+    if (rx_kind) rx_reset_assert_now();
+    else core_reset_assert();
+    assert_time = $realtime;
+    assert_edge = reg_edges;
+    reset_edge = reg_rise_time + reg_period - assert_time < REG_SETUP_NS ? STATUS_RESET_EDGE + 1 : STATUS_RESET_EDGE;
+    note($sformatf("%s asserted %0.1f ns after a reg_clk edge, during a STATUS read of %08h (%s)",
+                   name, assert_time - reg_rise_time, status, host));
+    wait_ns(1.0);
+    if (reg_ack && reg_rdata !== status)
+      fail($sformatf("STATUS read gives %08h after the %s assertion and %08h when reg_ack rose", reg_rdata, name, status));
+
+    released = 1'b0;
+    fork
+      begin
+        // minimum length, released in a low phase
+        if (rx_kind) begin
+          wait_ns(RX_MIN_PERIODS * rx_period - 1.0);
+          if (rx_clk || $realtime > rx_fall_time + rx_period / 2.0 - 1.0) begin
+            @(negedge rx_clk);
+            wait_ns(1.0);
+          end
+          rx_release_now();
+        end else begin
+          wait_ns(RESET_MIN_NS - 1.0);
+          core_reset_release();
+        end
+        release_time = $realtime;
+        released = 1'b1;
+      end
+      begin
+        if (hold) begin
+          hold_edges = 3 + random_below(2);
+          while (reg_edges - assert_edge < hold_edges) begin
+            @(negedge reg_clk);
+            if (!reg_ack) fail("reg_ack dropped while reg_req was high");
+            else if (reg_rdata !== status)
+              fail($sformatf("STATUS read gives %08h at edge %0d after the %s assertion and %08h when reg_ack rose",
+                             reg_rdata, reg_edges - assert_edge, name, status));
+          end
+          reg_req = 1'b0;
+        end
+        while (reg_ack) @(negedge reg_clk);
+        reg_busy = 1'b0;
+        repeat (gap) @(negedge reg_clk);
+        do begin
+          reg_start(1'b0, ADDR_STATUS, 32'h0);
+          reg_finish(data);
+          read_edges.push_back(reg_ack_edge - assert_edge);
+          read_times.push_back(reg_ack_time);
+          read_values.push_back(data);
+        end while (!released || $realtime < release_time + STATUS_HELD_PERIODS * reg_period);
+      end
+    join
+
+    // whole earlier captures up to the third edge, the reset state from the fourth until the release is seen
+    foreach (read_edges[i]) begin
+      data = read_values[i];
+      check_status_word(data);
+      if (read_edges[i] < STATUS_RESET_EDGE) begin
+        if ((data & STATUS_FIELDS) !== (status & STATUS_FIELDS))
+          fail($sformatf("STATUS read at edge %0d after the %s assertion gives %08h, earlier capture %08h",
+                         read_edges[i], name, data, status));
+      end else if (read_edges[i] < reset_edge) begin
+        if ((data & STATUS_FIELDS) !== (status & STATUS_FIELDS) && (data & STATUS_FIELDS) !== 32'h0)
+          fail($sformatf("STATUS read at edge %0d after the %s assertion gives %08h, neither %08h nor the reset state",
+                         read_edges[i], name, data, status));
+      end else if (read_times[i] < release_time + STATUS_HELD_PERIODS * reg_period && data !== reset_state)
+        fail($sformatf("STATUS read at edge %0d after the %s assertion gives %08h, reset state %08h",
+                       read_edges[i], name, data, reset_state));
+    end
+    edges = "";
+    foreach (read_edges[i]) edges = {edges, $sformatf(" %0d", read_edges[i])};
+    note($sformatf("STATUS reads taken at edges%s after the %s assertion, released after %0.1f ns", edges, name,
+                   release_time - assert_time));
+  endtask
+
+  // STATUS reads that meet core and rx resets, in turn, over a stream that nothing excises
+  task automatic test_status_reset();
+    int loop_edge0;
+    bit rx_kind;
+    setup_case(case_name == "" ? "quiet" : case_name);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    wait_config_idle();
+    start_stream();
+    loop_edge0 = stream_edge0;
+    for (int round = 0; round < 6; round++) begin
+      rx_kind = round % 2 == 0;
+      wait_rx_edge(loop_edge0 + STATUS_SETTLED + random_below(200));
+      status_meets_reset(rx_kind, round >= 4, round / 2 == 1 ? 1 : 0);
+      wait_config_idle();
+      loop_edge0 = rx_kind ? stream_edge0 : zone_release[zone_count - 1] + 1;
+    end
+
+    // reg_rst_n between two edges of a read drops reg_ack and reg_rdata at once
+    if ($realtime != reg_idle_time || reg_clk) @(negedge reg_clk);
+    reg_start(1'b0, ADDR_ID, 32'h0);
+    @(posedge reg_clk);
+    wait_ns(random_real(2.0, reg_period - 2.0));
+    if (!reg_ack || reg_rdata !== expected_read(ADDR_ID)) fail($sformatf("ID read gives reg_ack %0d and %08h", reg_ack, reg_rdata));
+    reg_rst_n = 1'b0;
+    wait_ns(1.0);
+    if (reg_ack || reg_rdata !== 32'h0) fail($sformatf("reg_ack %0d and reg_rdata %08h after the reg_rst_n assertion", reg_ack, reg_rdata));
+    reg_req = 1'b0;
+    reg_busy = 1'b0;
+    wait_ns(RESET_MIN_NS - 1.0);
+    reg_rst_n = 1'b1;
+    shadow_reset();
+    wait_config_idle();
+
+    // the case again from a fresh stream
+    restore_reset_values();
+    apply_config();
+    wait_config_idle();
+    rx_reset_min();
+    latency_after_start();
+    finish_stream();
+    finish_run();
+  endtask
+
   // the named cases one after another, each from an rx reset
   task automatic test_cases();
     string names [$];
@@ -1375,6 +1602,7 @@ module iex_tb;
       "transfer": test_transfer();
       "resets": test_resets();
       "sweep_reset": test_sweep_reset();
+      "status_reset": test_status_reset();
       "cases": test_cases();
       "shift": test_shift();
       default: begin
