@@ -1214,7 +1214,11 @@ module iex_tb;
       random_traffic(64 + random_below(LATENCY));
     end
 
-    // the case again from a fresh stream
+    rerun_fresh_stream();
+  endtask
+
+  // the case again from a fresh stream
+  task automatic rerun_fresh_stream();
     restore_reset_values();
     apply_config();
     wait_config_idle();
@@ -1432,14 +1436,7 @@ module iex_tb;
     shadow_reset();
     wait_config_idle();
 
-    // the case again from a fresh stream
-    restore_reset_values();
-    apply_config();
-    wait_config_idle();
-    rx_reset_min();
-    latency_after_start();
-    finish_stream();
-    finish_run();
+    rerun_fresh_stream();
   endtask
 
   // the named cases one after another, each from an rx reset
