@@ -17,7 +17,7 @@ ECO_HOLD_MARGIN ?= 0.03
 # The clock step of the second closure run ran at 12 threads, and detailed routing's result can follow the count.
 ECO_CLOCK_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 
-$(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_repair.tcl flow/padding.tcl \
+$(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/eco_route.sh flow/slew_repair.tcl flow/padding.tcl \
 		constraints/iex_func.sdc constraints/iex_flow.sdc constraints/iex_shift.sdc $(VIEWS)
 	STEP=extract CORNER=ss DATABASE=$< SPEF=$(RESULTS)/5_5_eco_slew.spef RCX_RULES=$(ECO_RCX_RULES) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_extract.log
@@ -34,11 +34,12 @@ $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_
 		SPEF=$(RESULTS)/5_5_eco_slew_fast.spef OUTPUT=$(RESULTS)/5_5_eco_slew_shift.odb SDC=constraints/iex_shift.sdc \
 		$(HOLD_SETUP) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_hold_shift.log
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_hold_shift.log
-	STEP=route ANTENNAS_LEFT=1 DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$(RESULTS)/5_5_eco_slew_routed.odb \
-		REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_route.log
+	flow/eco_route.sh $(LOGS)/5_5_eco_slew_route.log env STEP=route ANTENNAS_LEFT=1 \
+		DATABASE=$(RESULTS)/5_5_eco_slew_shift.odb OUTPUT=$(RESULTS)/5_5_eco_slew_routed.odb REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco_slew.tcl
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_route.log
-	STEP=clock DATABASE=$(RESULTS)/5_5_eco_slew_routed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
-		$(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_5_eco_slew_clock.log
+	flow/eco_route.sh $(LOGS)/5_5_eco_slew_clock.log env STEP=clock DATABASE=$(RESULTS)/5_5_eco_slew_routed.odb \
+		OUTPUT=$@ REPORTS_DIR=$(REPORTS) $(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl
 	grep "^eco slew:" $(LOGS)/5_5_eco_slew_clock.log
 	rm -f $(RESULTS)/5_5_eco_slew*.spef $(RESULTS)/5_5_eco_slew_repair.odb $(RESULTS)/5_5_eco_slew_func.odb \
 		$(RESULTS)/5_5_eco_slew_shift.odb $(RESULTS)/5_5_eco_slew_routed.odb
@@ -47,15 +48,15 @@ $(RESULTS)/5_5_eco_slew.odb: $(RESULTS)/5_4_eco.odb flow/eco_slew.tcl flow/slew_
 ECO_SLEW_TARGET ?= 0.47
 ECO_SPLIT := SLEW_TARGET=$(ECO_SLEW_TARGET) SPLIT_LENGTH=400 SPLIT_MIN=300 CLUSTER=60
 
-$(RESULTS)/5_6_eco_split.odb: $(RESULTS)/5_5_eco_slew.odb flow/eco_split.tcl flow/eco_slew.tcl flow/slew_repair.tcl \
+$(RESULTS)/5_6_eco_split.odb: $(RESULTS)/5_5_eco_slew.odb flow/eco_split.tcl flow/eco_slew.tcl flow/eco_route.sh flow/slew_repair.tcl \
 		flow/padding.tcl constraints/iex_func.sdc constraints/iex_flow.sdc $(VIEWS)
 	STEP=extract CORNER=ss DATABASE=$< SPEF=$(RESULTS)/5_6_eco_split.spef RCX_RULES=$(ECO_RCX_RULES) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_6_eco_split_extract.log
 	DATABASE=$< SPEF=$(RESULTS)/5_6_eco_split.spef OUTPUT=$(RESULTS)/5_6_eco_split_placed.odb \
 		SDC=constraints/iex_flow.sdc $(ECO_SPLIT) $(HOLD_SETUP) $(OPENROAD) flow/eco_split.tcl > $(LOGS)/5_6_eco_split.log
 	grep "^eco split:" $(LOGS)/5_6_eco_split.log
-	STEP=route DATABASE=$(RESULTS)/5_6_eco_split_placed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
-		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_6_eco_split_route.log
+	flow/eco_route.sh $(LOGS)/5_6_eco_split_route.log env STEP=route DATABASE=$(RESULTS)/5_6_eco_split_placed.odb \
+		OUTPUT=$@ REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl
 	grep "^eco slew:" $(LOGS)/5_6_eco_split_route.log
 	rm -f $(RESULTS)/5_6_eco_split.spef $(RESULTS)/5_6_eco_split_placed.odb
 
@@ -66,21 +67,22 @@ ECO_RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sk
 # repair); the clock step of flow/eco_slew.tcl, whose global route and two rounds of repair follow, then takes it.
 ECO_EAST := CLOCK_SLEW_TARGET=0.13 XOR_REACH=10 LEAF_GAP=60
 
-$(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow/eco_slew.tcl flow/padding.tcl \
+$(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow/eco_slew.tcl flow/eco_route.sh flow/padding.tcl \
 		constraints/iex_func.sdc $(VIEWS)
 	STEP=extract CORNER=tt DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef RCX_RULES=$(ECO_RCX_RULES_TYPICAL) \
 		$(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_extract.log
 	DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef OUTPUT=$(RESULTS)/5_7_eco_east_placed.odb \
 		SDC=constraints/iex_func.sdc $(ECO_EAST) $(HOLD_SETUP) $(OPENROAD) flow/eco_east.tcl > $(LOGS)/5_7_eco_east.log
 	grep "^eco east:" $(LOGS)/5_7_eco_east.log
-	STEP=route ANTENNAS_LEFT=1 DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$(RESULTS)/5_7_eco_east_routed.odb \
-		REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_route.log
+	flow/eco_route.sh $(LOGS)/5_7_eco_east_route.log env STEP=route ANTENNAS_LEFT=1 \
+		DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$(RESULTS)/5_7_eco_east_routed.odb REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco_slew.tcl
 	grep "^eco slew:" $(LOGS)/5_7_eco_east_route.log
 	if grep -q "^eco slew: 0 routing violations, 0 antenna violations" $(LOGS)/5_7_eco_east_route.log; then \
 		cp $(RESULTS)/5_7_eco_east_routed.odb $@; \
 	else \
-		STEP=clock DATABASE=$(RESULTS)/5_7_eco_east_routed.odb OUTPUT=$@ REPORTS_DIR=$(REPORTS) \
-			$(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl > $(LOGS)/5_7_eco_east_clock.log; \
+		flow/eco_route.sh $(LOGS)/5_7_eco_east_clock.log env STEP=clock DATABASE=$(RESULTS)/5_7_eco_east_routed.odb \
+			OUTPUT=$@ REPORTS_DIR=$(REPORTS) $(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl; \
 		grep "^eco slew:" $(LOGS)/5_7_eco_east_clock.log; \
 	fi
 	rm -f $(RESULTS)/5_7_eco_east.spef $(RESULTS)/5_7_eco_east_placed.odb $(RESULTS)/5_7_eco_east_routed.odb

@@ -20,6 +20,28 @@ proc filler_count {block} {
   return $count
 }
 
+# nets of the pins that stopped an earlier attempt on DRT-1231 (flow/eco_route.sh), routed afresh
+proc unroute_pins {block} {
+  if {![info exists ::env(UNROUTE_PINS)] || ![file exists $::env(UNROUTE_PINS)]} {
+    return
+  }
+  set file [open $::env(UNROUTE_PINS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco slew: no instance for pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco slew: [$net getName] of $name routed afresh"
+  }
+}
+
 if {$::env(STEP) eq "extract"} {
   read_db $::env(DATABASE)
   define_process_corner -ext_model_index 0 $::env(CORNER)
@@ -55,6 +77,7 @@ if {$::env(STEP) eq "clock"} {
   }
   puts "eco slew: $count nets lose their rule and wires"
   remove_fillers
+  unroute_pins $block
   global_route -congestion_iterations 30
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_clock_drc.rpt -verbose 1
   set rounds 0
@@ -105,6 +128,7 @@ if {$::env(STEP) eq "route"} {
   # Detailed routing keeps every existing wire and routes the nets without wires. Antenna repair gets two rounds,
   # each of which routes again.
   set start [clock seconds]
+  unroute_pins $block
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_slew_drc.rpt -verbose 1
   set rounds 0
   while {[check_antennas] && $rounds < 2} {
