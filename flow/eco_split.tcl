@@ -322,13 +322,22 @@ dict for {name net} $nets {
   set loads {}
   set sx 0
   set sy 0
+  set kept_load 0
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && [$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] - x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
       lappend loads $iterm
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set kept_load 1
+      }
     }
+  }
+  # A kept load, such as the delay cell at the scan_clk input of the east root mux, cannot be moved to a piece.
+  if {$kept_load} {
+    puts "eco split: $name left to the driver step (kept load)"
+    continue
   }
   set cx [expr {round($sx / double([llength $loads]))}]
   set cy [expr {round($sy / double([llength $loads]))}]
