@@ -323,6 +323,7 @@ dict for {name net} $nets {
   set sx 0
   set sy 0
   set kept_load 0
+  set diodes 0
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && [$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] - x y
@@ -331,6 +332,9 @@ dict for {name net} $nets {
       lappend loads $iterm
       if {[[$iterm getInst] isDoNotTouch]} {
         set kept_load 1
+      }
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
       }
     }
   }
@@ -359,7 +363,9 @@ dict for {name net} $nets {
     puts [format "eco split: %s left to the driver step, routed path %.0f um" $name [expr {$length / double($micron)}]]
     continue
   }
-  set pieces [expr {int(ceil($length / double($split_length)))}]
+  # Antenna diodes sit by the loads and weigh on the last piece: u_hold1/u_macro/din0[14] reached 0.547 ns at ss
+  # behind 375 um and 55 diodes, so a net with diodes gets one more piece.
+  set pieces [expr {int(ceil($length / double($split_length))) + ($diodes ? 1 : 0)}]
   set points {}
   for {set k 1} {$k < $pieces} {incr k} {
     set point [free_point $path [expr {$length * $k / double($pieces)}] $length]
@@ -390,8 +396,8 @@ dict for {name net} $nets {
     $iterm connect $previous
   }
   odb::dbWire_destroy $wire
-  puts [format "eco split: %s, routed path %.0f um to %d loads, cut into %d pieces at %s" $name \
-    [expr {$length / double($micron)}] [llength $loads] $pieces \
+  puts [format "eco split: %s, routed path %.0f um to %d loads (%d diodes), cut into %d pieces at %s" $name \
+    [expr {$length / double($micron)}] [llength $loads] $diodes $pieces \
     [join [lmap point $points {format "(%.1f, %.1f)" [expr {[lindex $point 0] / double($micron)}] \
       [expr {[lindex $point 1] / double($micron)}]}] " "]]
   incr cut
