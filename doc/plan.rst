@@ -751,6 +751,9 @@ cells that make it, and common-path pessimism removal cancels the tree down to t
 east branch runs, through every reset, and no reset can cut a pulse. With 6 fF of load the two cells take 0.66 ns
 at the slow corner, 0.37 ns at the typical one and 0.25 ns at the fast one. The lane flops' clock-to-output
 averages 0.68, 0.36 and 0.24 ns over both flops and both transitions, so the stand-in matches within 20 ps.
+Where placement puts the forwarded clock's XOR more than 10 um from the clkbuf_1, the slew at the XOR's input makes
+tx_clk late against the lanes, and the east ECO stage (flow/eco_east.tcl) then makes the clkbuf_1 a clkbuf_2 in
+place. In the layout of record the XOR lies 9.7 um from it, so the clkbuf_1 stays.
 
 All 18 stages, the forwarded clock's delay cell included, hang on one east leaf net and sit in one cluster beside
 the tx pins. The stages are kit cells in the RTL, and before routing the flow gives every stage the same XOR and

@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit a64f1d2
+.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 468af24
 
 Gate-level latency
 ==================
@@ -37,15 +37,15 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.032
+     - 0.267
      - 144
      - 1,408 (all 144)
      - 96
+     - 6
      - 3
-     - 1
      - pass
    * - 1
-     - 1.602
+     - 1.667
      - 144
      - 1,408 (all 144)
      - 96
@@ -53,52 +53,52 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.371
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 1
-     - pass
-   * - 3
-     - 4.890
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 1
-     - pass
-   * - 4
-     - 6.445
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 1
-     - pass
-   * - 5
-     - 7.836
+     - 3.366
      - 144
      - 1,408 (all 144)
      - 96
      - 6
+     - 3
+     - pass
+   * - 3
+     - 4.795
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 3
+     - 2
+     - pass
+   * - 4
+     - 6.523
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 3
+     - 2
+     - pass
+   * - 5
+     - 7.919
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 3
      - 2
      - pass
    * - 6
-     - 9.623
+     - 9.427
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 6
+     - 3
+     - pass
+   * - 7
+     - 11.043
      - 144
      - 1,408 (all 144)
      - 96
      - 3
      - 1
-     - pass
-   * - 7
-     - 11.138
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 2
      - pass
 
 .. list-table:: Latency at the fast corner
@@ -113,7 +113,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.047
+     - 0.154
      - 144
      - 1,408 (all 144)
      - 96
@@ -121,7 +121,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.610
+     - 1.705
      - 144
      - 1,408 (all 144)
      - 96
@@ -129,15 +129,15 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.417
+     - 3.211
      - 144
      - 1,408 (all 144)
      - 96
-     - 3
+     - 2
      - 1
      - pass
    * - 3
-     - 4.775
+     - 5.056
      - 144
      - 1,408 (all 144)
      - 96
@@ -145,7 +145,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 4
-     - 6.299
+     - 6.406
      - 144
      - 1,408 (all 144)
      - 96
@@ -153,7 +153,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 5
-     - 8.040
+     - 7.882
      - 144
      - 1,408 (all 144)
      - 96
@@ -161,15 +161,15 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 6
-     - 9.669
+     - 9.463
      - 144
      - 1,408 (all 144)
      - 96
-     - 3
+     - 2
      - 1
      - pass
    * - 7
-     - 11.096
+     - 11.003
      - 144
      - 1,408 (all 144)
      - 96
@@ -191,253 +191,307 @@ pointer that crosses in the same core cycle as a read.
      - Word taken at the edge
    * - slow
      - 0
+     - 14
+     - 0, fall
+     - 0.3740
+     - 0.2830 to 0.4975
+     - 74
+     - no
+     - yes
+   * - slow
+     - 0
      - 19
      - 2, rise
-     - 0.2500
-     - 0.2161 to 0.2996
+     - 0.2210
+     - 0.1884 to 0.2695
      - 87
+     - no
+     - no
+   * - slow
+     - 0
+     - 62
+     - 0, fall
+     - 0.3780
+     - 0.2830 to 0.4975
+     - 199
      - no
      - no
    * - slow
      - 0
      - 67
      - 2, rise
-     - 0.2540
-     - 0.2161 to 0.2996
+     - 0.2250
+     - 0.1884 to 0.2695
      - 212
+     - no
+     - yes
+   * - slow
+     - 0
+     - 110
+     - 0, fall
+     - 0.3820
+     - 0.2830 to 0.4975
+     - 324
      - no
      - yes
    * - slow
      - 0
      - 115 (placed)
      - 2, rise
-     - 0.2580
-     - 0.2161 to 0.2996
+     - 0.2290
+     - 0.1884 to 0.2695
      - 337
      - no
      - no
    * - slow
      - 1
-     - 1
-     - 1, rise
-     - 0.2520
-     - 0.2178 to 0.3014
-     - 40
+     - 44
+     - 0, rise
+     - 0.2490
+     - 0.2157 to 0.2991
+     - 152
      - no
      - yes
    * - slow
      - 1
-     - 49
-     - 1, rise
-     - 0.2560
-     - 0.2178 to 0.3014
-     - 165
+     - 92
+     - 0, rise
+     - 0.2530
+     - 0.2157 to 0.2991
+     - 277
      - no
      - no
    * - slow
      - 1
-     - 97 (placed)
-     - 1, rise
-     - 0.2600
-     - 0.2178 to 0.3014
-     - 290
+     - 140 (placed)
+     - 0, rise
+     - 0.2570
+     - 0.2157 to 0.2991
+     - 402
      - no
      - yes
    * - slow
      - 2
-     - 36
-     - 0, rise
-     - 0.2380
-     - 0.2044 to 0.2869
-     - 131
+     - 26
+     - 0, fall
+     - 0.3490
+     - 0.2830 to 0.4975
+     - 105
      - no
      - no
    * - slow
      - 2
-     - 84
-     - 0, rise
-     - 0.2420
-     - 0.2044 to 0.2869
-     - 256
+     - 31
+     - 3, fall
+     - 0.3460
+     - 0.2481 to 0.4598
+     - 118
      - no
      - yes
    * - slow
      - 2
-     - 132 (placed)
-     - 0, rise
-     - 0.2460
-     - 0.2044 to 0.2869
-     - 381
+     - 74
+     - 0, fall
+     - 0.3530
+     - 0.2830 to 0.4975
+     - 230
+     - no
+     - yes
+   * - slow
+     - 2
+     - 79
+     - 3, fall
+     - 0.3500
+     - 0.2481 to 0.4598
+     - 243
      - no
      - no
    * - slow
-     - 3
-     - 13
-     - 1, fall
-     - 0.3840
-     - 0.2849 to 0.4995
-     - 71
+     - 2
+     - 122
+     - 0, fall
+     - 0.3570
+     - 0.2830 to 0.4975
+     - 355
      - no
      - no
    * - slow
-     - 3
-     - 61
-     - 1, fall
-     - 0.3880
-     - 0.2849 to 0.4995
-     - 196
+     - 2
+     - 127 (placed)
+     - 3, fall
+     - 0.3540
+     - 0.2481 to 0.4598
+     - 368
      - no
      - yes
    * - slow
      - 3
-     - 109 (placed)
-     - 1, fall
-     - 0.3920
-     - 0.2849 to 0.4995
-     - 321
+     - 8
+     - 0, rise
+     - 0.2490
+     - 0.2157 to 0.2991
+     - 58
+     - no
+     - yes
+   * - slow
+     - 3
+     - 56
+     - 0, rise
+     - 0.2530
+     - 0.2157 to 0.2991
+     - 183
      - no
      - no
+   * - slow
+     - 3
+     - 104 (placed)
+     - 0, rise
+     - 0.2570
+     - 0.2157 to 0.2991
+     - 308
+     - no
+     - yes
    * - slow
      - 4
-     - 43
-     - 2, fall
+     - 38
+     - 0, fall
      - 0.3820
-     - 0.2830 to 0.4974
-     - 149
+     - 0.2830 to 0.4975
+     - 136
      - no
-     - no
+     - yes
    * - slow
      - 4
-     - 91
-     - 2, fall
+     - 86
+     - 0, fall
      - 0.3860
-     - 0.2830 to 0.4974
-     - 274
+     - 0.2830 to 0.4975
+     - 261
      - no
-     - yes
+     - no
    * - slow
      - 4
-     - 139 (placed)
-     - 2, fall
+     - 134 (placed)
+     - 0, fall
      - 0.3900
-     - 0.2830 to 0.4974
-     - 399
-     - no
-     - no
-   * - slow
-     - 5
-     - 15
-     - 3, fall
-     - 0.3470
-     - 0.2490 to 0.4602
-     - 76
-     - no
-     - no
-   * - slow
-     - 5
-     - 25
-     - 1, rise
-     - 0.2380
-     - 0.2178 to 0.3014
-     - 102
-     - no
-     - no
-   * - slow
-     - 5
-     - 63
-     - 3, fall
-     - 0.3510
-     - 0.2490 to 0.4602
-     - 201
+     - 0.2830 to 0.4975
+     - 386
      - no
      - yes
    * - slow
      - 5
-     - 73
-     - 1, rise
-     - 0.2420
-     - 0.2178 to 0.3014
-     - 227
-     - no
-     - yes
-   * - slow
-     - 5
-     - 111 (placed)
-     - 3, fall
-     - 0.3550
-     - 0.2490 to 0.4602
-     - 326
-     - no
-     - no
-   * - slow
-     - 5
-     - 121
-     - 1, rise
-     - 0.2460
-     - 0.2178 to 0.3014
-     - 352
-     - no
-     - no
-   * - slow
-     - 6
-     - 12
+     - 20
      - 0, rise
-     - 0.2380
-     - 0.2044 to 0.2869
+     - 0.2490
+     - 0.2157 to 0.2991
+     - 89
+     - no
+     - yes
+   * - slow
+     - 5
      - 68
+     - 0, rise
+     - 0.2530
+     - 0.2157 to 0.2991
+     - 214
+     - no
+     - no
+   * - slow
+     - 5
+     - 116 (placed)
+     - 0, rise
+     - 0.2570
+     - 0.2157 to 0.2991
+     - 339
+     - no
+     - yes
+   * - slow
+     - 6
+     - 7
+     - 3, rise
+     - 0.2100
+     - 0.1780 to 0.2582
+     - 55
+     - no
+     - yes
+   * - slow
+     - 6
+     - 45
+     - 1, fall
+     - 0.4580
+     - 0.2680 to 0.4813
+     - 154
      - no
      - no
    * - slow
      - 6
-     - 60
-     - 0, rise
-     - 0.2420
-     - 0.2044 to 0.2869
-     - 193
+     - 55
+     - 3, rise
+     - 0.2140
+     - 0.1780 to 0.2582
+     - 180
+     - no
+     - no
+   * - slow
+     - 6
+     - 93
+     - 1, fall
+     - 0.4620
+     - 0.2680 to 0.4813
+     - 279
      - no
      - yes
    * - slow
      - 6
-     - 108 (placed)
+     - 103 (placed)
+     - 3, rise
+     - 0.2180
+     - 0.1780 to 0.2582
+     - 305
+     - no
+     - yes
+   * - slow
+     - 6
+     - 141
+     - 1, fall
+     - 0.4660
+     - 0.2680 to 0.4813
+     - 404
+     - no
+     - no
+   * - slow
+     - 7
+     - 32
      - 0, rise
-     - 0.2460
-     - 0.2044 to 0.2869
-     - 318
+     - 0.2490
+     - 0.2157 to 0.2991
+     - 120
      - no
      - no
    * - slow
      - 7
-     - 37
-     - 1, fall
-     - 0.3840
-     - 0.2849 to 0.4995
-     - 133
+     - 80
+     - 0, rise
+     - 0.2530
+     - 0.2157 to 0.2991
+     - 245
      - no
      - yes
    * - slow
      - 7
-     - 85
-     - 1, fall
-     - 0.3880
-     - 0.2849 to 0.4995
-     - 258
+     - 128 (placed)
+     - 0, rise
+     - 0.2570
+     - 0.2157 to 0.2991
+     - 370
      - no
      - no
-   * - slow
-     - 7
-     - 133 (placed)
-     - 1, fall
-     - 0.3920
-     - 0.2849 to 0.4995
-     - 383
-     - no
-     - yes
    * - fast
      - 0
      - 29
      - 1, fall
-     - 0.1130
-     - 0.1032 to 0.1383
+     - 0.1080
+     - 0.0982 to 0.1332
      - 113
      - no
      - no
@@ -445,8 +499,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 77
      - 1, fall
-     - 0.1170
-     - 0.1032 to 0.1383
+     - 0.1120
+     - 0.0982 to 0.1332
      - 238
      - no
      - yes
@@ -454,8 +508,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 125 (placed)
      - 1, fall
-     - 0.1210
-     - 0.1032 to 0.1383
+     - 0.1160
+     - 0.0982 to 0.1332
      - 363
      - no
      - no
@@ -463,8 +517,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 11
      - 2, fall
-     - 0.1130
-     - 0.1030 to 0.1381
+     - 0.1000
+     - 0.0909 to 0.1257
      - 66
      - no
      - yes
@@ -472,8 +526,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 59
      - 2, fall
-     - 0.1170
-     - 0.1030 to 0.1381
+     - 0.1040
+     - 0.0909 to 0.1257
      - 191
      - no
      - no
@@ -481,62 +535,53 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 107 (placed)
      - 2, fall
-     - 0.1210
-     - 0.1030 to 0.1381
+     - 0.1080
+     - 0.0909 to 0.1257
      - 316
      - no
      - yes
    * - fast
      - 2
-     - 46
-     - 0, fall
-     - 0.1090
-     - 0.0995 to 0.1346
-     - 157
-     - no
-     - no
-   * - fast
-     - 2
-     - 94
-     - 0, fall
-     - 0.1130
-     - 0.0995 to 0.1346
-     - 282
-     - no
-     - yes
-   * - fast
-     - 2
-     - 142 (placed)
-     - 0, fall
-     - 0.1170
-     - 0.0995 to 0.1346
-     - 407
-     - no
-     - no
-   * - fast
-     - 3
-     - 71
-     - 3, rise
-     - 0.0450
-     - 0.0421 to 0.0562
-     - 222
-     - no
-     - yes
-   * - fast
-     - 3
-     - 119 (placed)
-     - 3, rise
+     - 89
+     - 1, rise
      - 0.0490
-     - 0.0421 to 0.0562
-     - 347
+     - 0.0456 to 0.0605
+     - 269
      - no
      - no
+   * - fast
+     - 2
+     - 137 (placed)
+     - 1, rise
+     - 0.0530
+     - 0.0456 to 0.0605
+     - 394
+     - no
+     - yes
+   * - fast
+     - 3
+     - 76
+     - 0, rise
+     - 0.0520
+     - 0.0481 to 0.0634
+     - 235
+     - no
+     - no
+   * - fast
+     - 3
+     - 124 (placed)
+     - 0, rise
+     - 0.0560
+     - 0.0481 to 0.0634
+     - 360
+     - no
+     - yes
    * - fast
      - 4
      - 5
      - 1, fall
-     - 0.1130
-     - 0.1032 to 0.1383
+     - 0.1080
+     - 0.0982 to 0.1332
      - 50
      - no
      - no
@@ -544,8 +589,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 53
      - 1, fall
-     - 0.1170
-     - 0.1032 to 0.1383
+     - 0.1120
+     - 0.0982 to 0.1332
      - 175
      - no
      - yes
@@ -553,62 +598,53 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 101 (placed)
      - 1, fall
-     - 0.1210
-     - 0.1032 to 0.1383
+     - 0.1160
+     - 0.0982 to 0.1332
      - 300
      - no
      - no
    * - fast
      - 5
-     - 88
-     - 0, rise
-     - 0.0500
-     - 0.0465 to 0.0614
-     - 266
+     - 83
+     - 2, rise
+     - 0.0470
+     - 0.0434 to 0.0579
+     - 253
      - no
-     - no
+     - yes
    * - fast
      - 5
-     - 136 (placed)
-     - 0, rise
-     - 0.0540
-     - 0.0465 to 0.0614
-     - 391
+     - 131 (placed)
+     - 2, rise
+     - 0.0510
+     - 0.0434 to 0.0579
+     - 378
+     - no
+     - no
+   * - fast
+     - 6
+     - 65
+     - 1, rise
+     - 0.0490
+     - 0.0456 to 0.0605
+     - 206
+     - no
+     - no
+   * - fast
+     - 6
+     - 113 (placed)
+     - 1, rise
+     - 0.0530
+     - 0.0456 to 0.0605
+     - 331
      - no
      - yes
-   * - fast
-     - 6
-     - 22
-     - 0, fall
-     - 0.1090
-     - 0.0995 to 0.1346
-     - 94
-     - no
-     - no
-   * - fast
-     - 6
-     - 70
-     - 0, fall
-     - 0.1130
-     - 0.0995 to 0.1346
-     - 219
-     - no
-     - yes
-   * - fast
-     - 6
-     - 118 (placed)
-     - 0, fall
-     - 0.1170
-     - 0.0995 to 0.1346
-     - 344
-     - no
-     - no
    * - fast
      - 7
      - 47
      - 3, fall
      - 0.1010
-     - 0.0921 to 0.1269
+     - 0.0912 to 0.1261
      - 159
      - no
      - yes
@@ -617,7 +653,7 @@ pointer that crosses in the same core cycle as a read.
      - 95
      - 3, fall
      - 0.1050
-     - 0.0921 to 0.1269
+     - 0.0912 to 0.1261
      - 284
      - no
      - no
@@ -626,7 +662,7 @@ pointer that crosses in the same core cycle as a read.
      - 143 (placed)
      - 3, fall
      - 0.1090
-     - 0.0921 to 0.1269
+     - 0.0912 to 0.1261
      - 409
      - no
      - yes
@@ -634,7 +670,7 @@ pointer that crosses in the same core cycle as a read.
 Not checked
 -----------
 
-Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,941 TIMINGCHECK
+Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,943 TIMINGCHECK
 entries of the SDF, so a setup, hold or pulse width violation neither is reported nor makes a flop unknown. A flop
 whose D changes inside its window takes the new value at the clock edge, so the simulation shows one outcome of a
 marginal capture and never a metastable one. The kit's synchronizer flop has a negative hold time, so a change between

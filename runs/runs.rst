@@ -178,7 +178,33 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 464,788 um2 of cells, 59,839 placed cells
+   * - Register port repair, make rebuilt from the route stage at 52be15d; sign-off --record at c42ae0c on that
+       build
+     - GDS, full sign-off; SIGNOFF FAIL on electrical
+     - +0.295 (ss, extracted; registers +1.080)
+     - 0
+     - +0.132 at ff (func), +0.067 (shift); east outputs +0.130 at ss
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; slew 0.547 ns on u_hold1/u_macro/din0[14] at ss
+     - 467,150 um2 of cells
+   * - Register port repair, the run of record: make gds in one invocation from an empty build, flow of 468af24;
+       sign-off --record at 6c6c6d2
+     - GDS, full sign-off, all project checks; SIGNOFF PASS
+     - +0.295 (ss, extracted; registers +1.080)
+     - 0
+     - +0.132 at ff (func), +0.067 (shift); east outputs +0.130 at ss
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; worst slew 0.455 ns at ss; clock-pin slew 123.7 ps at tt
+     - 467,230 um2 of cells, 60,267 placed cells
+   * - Release run, --release at 1c49394 on the run of record's build
+     - SIGNOFF PASS, 31 checks passed, nothing pending
+     - +0.295 (ss, extracted)
+     - 0
+     - +0.132 at ff (func), +0.067 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
+     - 467,230 um2 of cells, 60,267 placed cells
 
-Records: `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+Records: `Register port repair <port_repair.rst>`_ and `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

@@ -15,56 +15,43 @@ in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst); the 
 
 ![Routed block](runs/layout_final.png)
 
-The picture shows the routed block of the run of record (`make picture-final`): the lag line in the north row, the
+The picture shows the routed block of the run of record (flow/picture.tcl, as `make picture-final` runs it): the lag line in the north row, the
 polyphase history, moving-sum window and timing histogram in the south row of the west half, the hold buffer in the
 east (u_hold2 and u_hold0 side by side over the south edge channel, u_hold1 over u_hold0 across the 138 um read
 channel), and the core logic in the middle band.
 
 ## Status
 
-The block is signed off on the run of record, the layout of commit a64f1d2
-([runs/reset_repair.rst](runs/reset_repair.rst)). Release 1.0 (tag v1.0, commit 0e44107) was signed off
-([runs/release_1.0.rst](runs/release_1.0.rst)), but its RTL left the first word after an rx reset without its
-first-word marker and let reset assertions reach flops that they do not clear. Commit e13c500 mends both. The run of
-record laid out that RTL by make alone from an empty build folder, in two invocations of `make gds` on this machine
-(NUM_CORES = 8): at commit 081d4a9 through the routing ECO stages of release 1.0 and finish, and at commit a64f1d2,
-from that build, through the east ECO stage (flow/eco_east.tcl) and finish again. The two commits differ only in
-that stage, so `make gds` at commit a64f1d2 from an empty build runs the same commands; that single invocation has
-not been run.
+The delivered block is the layout of the run of record: one invocation of `make gds` from an empty build folder on
+this machine (NUM_CORES = 8), ECO stages included, on the RTL of commit b86f05a and the flow of commit 468af24
+([runs/port_repair.rst](runs/port_repair.rst)). `signoff run signoff/iex.toml --release -j 7` in a clean worktree of
+commit 1c49394 on that build printed SIGNOFF PASS with 31 checks passed and nothing pending (23:09 to 23:33 UTC on 2026-12-25).
+runs/signoff.csv comes from `signoff run --record -j 7` at commit 6c6c6d2 on the same build, and `make checks`
+passes on it, with the parasitics of a sign-off extraction of its own. The table, runs/signoff.csv,
+runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
 
-The east ECO stage mends the two faults that sign-off found on the layout before it: the forwarded clock's clkbuf_1,
-54 um from its xor, now a clkbuf_2 in place (slew at the xor 0.547 ns at ss before), which brings tx_clk forward so
-that the east lanes switch within 0.6 ns of it at ss, and the two leaves of the rx_clk east tree that drive u_tx's read-slot
-flops, whose clock pins reached 199.6 ps at tt, now cut into clusters with a buffer each.
-
-`signoff run signoff/iex.toml --release -j 7` in a clean worktree of commit 8274ded (tag v1.1) printed SIGNOFF
-PASS with 31 checks passed and nothing pending (release run, 16:01 to 16:32 UTC on 2026-12-25). The figures of
-runs/signoff.csv come from `signoff run --record -j 7` at commit 2aaad33 on the same layout, which failed only
-because nothing failed any more under the pending rows of the layout before (electrical, slack and clocks); commit
-050b8f6 removed the pending list, whose fourth row was the lane skew of `make checks`. `make checks` passes on the same layout, with the parasitics of a sign-off extraction of its own.
-
-The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
-
-The RTL changed after the freeze at 5149cf7, in the east output stage (commit eb63fcd), because sign-off's report
-traced tx_clk through the old stage's falling flop, and after release 1.0 in the east read pipeline, the register
-file and the reset synchronizers (commit e13c500).
+The RTL changed after the freeze at 5149cf7 in the east output stage (commit eb63fcd), after release 1.0 (tag v1.0,
+[runs/release_1.0.rst](runs/release_1.0.rst)) in the east read pipeline, the register file and the reset
+synchronizers (commits 7c2e798 and 9d7eade, [runs/reset_repair.rst](runs/reset_repair.rst)), and after release 1.1
+(tag v1.1, commit 8274ded) in the register port (commit b86f05a). The east ECO stage (flow/eco_east.tcl), which
+changed the layout of commit a64f1d2, runs in every build and changes no cell of this one.
 
 | Target (the specification's) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.523 ns registers, +0.304 ns east outputs, at ss, extracted | sign-off, run of record | 8274ded |
-| Hold at ss and ff, 50 ps uncertainty | registers +0.136 ns at ff (func), +0.111 ns at ff (shift); east outputs +0.098 ns at ss (func) | sign-off, run of record | 8274ded |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.496 ns and 3.275 ns at ss | `make checks` (clock-report), run of record | a64f1d2 |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.273 ns at ss | `make checks` (clock-report), run of record | a64f1d2 |
-| Clock-pin slew 150 ps at tt | 132.0 ps (u_tx/u_frame_out/rise_q), 0 of 4,718 pins over | sign-off, run of record | 8274ded |
-| Slew 0.5 ns on every net | 0.437 ns at ss (u_hold1 addr1[5]), 0 pins over; 0.281 ns at tt | sign-off, run of record | 8274ded |
-| West capture delays within 0.8 ns across lanes | 0.338 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | a64f1d2 |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.246 to -0.452 ns at ss, +0.114 to -0.268 ns at tt, +0.062 to -0.181 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | a64f1d2 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | a64f1d2 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 8274ded |
-| Static IR drop 3% per rail, 8 mW per SRAM | 0.314% (5.65 mV) on the worse rail; 136.2 mW at tt | sign-off, run of record | 8274ded |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 8274ded |
-| About 38,000 placed cells | 59,839 placed standard cells at 16 channels, above the figure (464,788 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | 8274ded |
-| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 8274ded |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.080 ns registers, +0.295 ns east outputs (tx_data[13]), at ss, extracted | sign-off, run of record | 6c6c6d2 |
+| Hold at ss and ff, 50 ps uncertainty | registers +0.132 ns at ff (func), +0.067 ns at ff (shift); east outputs +0.130 ns at ss (func) | sign-off, run of record | 6c6c6d2 |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.436 ns and 3.262 ns at ss | `make checks` (clock-report), run of record | 6c6c6d2 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.321 ns and 1.275 ns at ss | `make checks` (clock-report), run of record | 6c6c6d2 |
+| Clock-pin slew 150 ps at tt | 123.7 ps (u_tx/u_frame_out/u_fall_flop), 0 of 4,717 pins over | sign-off, run of record | 6c6c6d2 |
+| Slew 0.5 ns on every net | 0.455 ns at ss (u_hold2 addr1[5]), 0 pins over; 0.291 ns at tt | sign-off, run of record | 6c6c6d2 |
+| West capture delays within 0.8 ns across lanes | 0.375 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 6c6c6d2 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.255 to -0.420 ns at ss, +0.131 to -0.241 ns at tt, +0.077 to -0.162 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 6c6c6d2 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 6c6c6d2 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 6c6c6d2 |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.316% (5.68 mV) on the worse rail; 137.1 mW at tt | sign-off, run of record | 6c6c6d2 |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 6c6c6d2 |
+| About 38,000 placed cells | 60,267 placed standard cells at 16 channels, above the figure (467,230 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | 6c6c6d2 |
+| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 6c6c6d2 |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -84,26 +71,30 @@ The test command is
     make ci
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
-lock,design,bench,coverage,mutants` (eleven bench runs; 99.9% of lines and 99.6% of branches; 28 of 30 mutants
+lock,design,bench,coverage,mutants` (twelve bench runs; 99.9% of lines and 99.6% of branches; 28 of 30 mutants
 caught over all modules and 18 of 20 in control logic), the reset-domain check of the RTL (`make
-check-reset-crossings`, below, also run on the register file of release 1.0, where it must fail), the proof of the
+check-reset-crossings`, below, also run on the register files of releases 1.0 and 1.1, where it must fail), the proof of the
 east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
 run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; a local run
-with an empty HOME on a clean clone of commit 050b8f6 took 33 minutes on this machine, beside sign-off runs, most
+with an empty HOME on a clean clone of commit 6c6c6d2 took 30 minutes on this machine, beside sign-off runs, most
 of it in global placement.
 
-`make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value and that a
-reset pin's assertion reaches through logic, from flops that the pin clears, while the pin does not clear the flop
-itself. Each such crossing must stand in tests/reset_crossings.txt with its reason; flops without an enable reload
-at every edge and are counted, not judged. At present 1,653 crossings are listed, all into words of the core stream
-and the east read registers, none in the register file.
+`make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value, and every
+output, that a reset pin's assertion reaches through logic, from flops that the pin clears or from the pin itself,
+while the pin does not clear the flop (an output is cleared by no pin). Each such crossing must stand in
+tests/reset_crossings.txt with its reason; flops without an enable reload at every edge and are counted, not
+judged. At present 1,740 crossings are listed: 1,653 into words of the core stream and the east read registers, 54
+into the staged status capture, which reaches STATUS only if no reset level falls within three reg_clk edges, and
+33 from reg_rst_n into reg_ack and reg_rdata, since reg_rst_n resets the host side of the port as well.
 
-`make check-mutant-proofs` proves that four of the five surviving mutants (16, 25, 100, 108) change no output, and
-that the fifth (98) only makes the status bit sweep_seen rise one core_clk cycle early, which the specification
-leaves open (11.5 minutes at commit 57107d5, nearly all in the detector's induction, outside CI; runs/closure.rst,
-section Mutant miters). `make check-mutant-proofs-fault` shows each of those miters failing on a planted change.
+The mutants that survive the bench are 16, 25, 98 and 102. `make check-mutant-proofs` proves that 16, 25 and 102
+change no output, that 98 only makes the status bit sweep_seen rise one core_clk cycle early, which the
+specification leaves open, and that mutant 100 of an earlier draw (the frame run counter) changes no output
+either (about 9 minutes at commit c38f9ba, nearly all in the detector's induction, outside CI; runs/closure.rst,
+section Mutant miters, which gives the numbers of earlier draws). `make check-mutant-proofs-fault` shows each of
+those miters failing on a planted change.
 
 `make signoff` builds everything to GDS, then the hand-off views (`make handoff`, below), runs `signoff run
 signoff/iex.toml`, and then the project's own checks (`make checks`): the clock skew and insertion report, the
@@ -121,7 +112,7 @@ times both links from the timing model as a macro and compares them with the fla
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
 `check-run-tables-fault`, `check-handoff-sdc-fault`, `sram-margin-fault`). The results on the run of record's layout are in
-[runs/reset_repair.rst](runs/reset_repair.rst), section Project checks. Every target that depends on `gds` (`make
+[runs/port_repair.rst](runs/port_repair.rst), section Figures. Every target that depends on `gds` (`make
 handoff`, `make picture-final`, `make signoff`) merges the GDS again, since the flow's merge step has a phony
 prerequisite, so none may run beside a sign-off run, which reads that file: a release run that met such a rewrite
 stopped in drc on a truncated GDS. Build results go to `build/`, which is not part of the
@@ -134,11 +125,14 @@ repairs slew on the global routes and then antennas (flow/antenna.tcl). Between 
 routed wires, routing only the changed nets, and then route the tree's non-default-rule clock nets again without
 the rule, since the ECO's routing left 36 of them in pieces that sign-off's extraction could not join
 (flow/eco_slew.tcl). A further stage cuts the nets still over 0.47 ns at ss along the paths that their wires take,
-around the macros, and routes the changed nets (flow/eco_split.tcl, runs/closure.rst). The last stage makes the
+around the macros, with one more piece on a net that carries antenna diodes, and routes the changed nets
+(flow/eco_split.tcl, runs/closure.rst, runs/port_repair.rst). The last stage makes the
 forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies over 10 um away, cuts each clock leaf whose register clock
 pins exceed 0.13 ns at tt into clusters of sinks with a buffer each, and routes the changed nets, with the clock
-step of flow/eco_slew.tcl after it if an antenna violation is left (flow/eco_east.tcl,
-runs/reset_repair.rst).
+step of flow/eco_slew.tcl after it if the route step does not report a clean routing (flow/eco_east.tcl,
+runs/reset_repair.rst). Every routing step of these stages runs through flow/eco_route.sh, which runs the step
+again from its input database, with the nets of the pins on which detailed routing stopped with DRT-1231 routed
+afresh.
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
