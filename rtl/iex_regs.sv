@@ -80,6 +80,7 @@ module iex_regs #(
   logic        status_clear_n;
   logic        status_take;
   logic [1:0]  status_age;
+  logic        status_loaded;
   logic [26:0] status_capture;
   logic [26:0] status_stage;
   logic [26:0] status_word;
@@ -168,7 +169,10 @@ module iex_regs #(
   // at all. A write that the port takes after the assertion starts its transfer a reg_clk period later, when
   // the core already holds its acknowledge.
   assign cfg_start = dirty && !cfg_req && !cfg_ack_sync && reg_clear_n && reg_core_clear_n;
-  assign config_pending = dirty || cfg_req || cfg_ack_sync;
+  // config_pending also reads 1 from reg_rst_n or core_rst_n until STATUS has loaded the first capture after it,
+  // since the configuration handshake can end before that load. While the rx_rst_n level holds STATUS at 0 it
+  // follows the handshake alone, so that the host can configure the block before releasing rx_rst_n.
+  assign config_pending = dirty || cfg_req || cfg_ack_sync || !status_loaded;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_clear_n || !reg_core_clear_n) begin
@@ -217,6 +221,13 @@ module iex_regs #(
   always_ff @(posedge reg_clk) begin
     if (status_take)
       status_stage <= status_capture;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n || !reg_core_clear_n)
+      status_loaded <= 1'b0;
+    else if (!reg_rx_clear_n || status_age == 2'd3)
+      status_loaded <= 1'b1;
   end
 
   iex_sync #(
