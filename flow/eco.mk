@@ -74,16 +74,20 @@ $(RESULTS)/5_7_eco_east.odb: $(RESULTS)/5_6_eco_split.odb flow/eco_east.tcl flow
 	DATABASE=$< SPEF=$(RESULTS)/5_7_eco_east.spef OUTPUT=$(RESULTS)/5_7_eco_east_placed.odb \
 		SDC=constraints/iex_func.sdc $(ECO_EAST) $(HOLD_SETUP) $(OPENROAD) flow/eco_east.tcl > $(LOGS)/5_7_eco_east.log
 	grep "^eco east:" $(LOGS)/5_7_eco_east.log
-	flow/eco_route.sh $(LOGS)/5_7_eco_east_route.log env STEP=route ANTENNAS_LEFT=1 \
-		DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$(RESULTS)/5_7_eco_east_routed.odb REPORTS_DIR=$(REPORTS) \
-		$(OPENROAD) flow/eco_slew.tcl
-	grep "^eco slew:" $(LOGS)/5_7_eco_east_route.log
-	if grep -q "^eco slew: 0 routing violations, 0 antenna violations" $(LOGS)/5_7_eco_east_route.log; then \
-		cp $(RESULTS)/5_7_eco_east_routed.odb $@; \
+	if grep -q "^eco east: nothing to change" $(LOGS)/5_7_eco_east.log; then \
+		cp $< $@; \
 	else \
-		flow/eco_route.sh $(LOGS)/5_7_eco_east_clock.log env STEP=clock DATABASE=$(RESULTS)/5_7_eco_east_routed.odb \
-			OUTPUT=$@ REPORTS_DIR=$(REPORTS) $(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl; \
-		grep "^eco slew:" $(LOGS)/5_7_eco_east_clock.log; \
+		flow/eco_route.sh $(LOGS)/5_7_eco_east_route.log env STEP=route ANTENNAS_LEFT=1 \
+			DATABASE=$(RESULTS)/5_7_eco_east_placed.odb OUTPUT=$(RESULTS)/5_7_eco_east_routed.odb \
+			REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco_slew.tcl && \
+		grep "^eco slew:" $(LOGS)/5_7_eco_east_route.log && \
+		if grep -q "^eco slew: 0 routing violations, 0 antenna violations" $(LOGS)/5_7_eco_east_route.log; then \
+			cp $(RESULTS)/5_7_eco_east_routed.odb $@; \
+		else \
+			flow/eco_route.sh $(LOGS)/5_7_eco_east_clock.log env STEP=clock DATABASE=$(RESULTS)/5_7_eco_east_routed.odb \
+				OUTPUT=$@ REPORTS_DIR=$(REPORTS) $(ECO_CLOCK_OPENROAD) flow/eco_slew.tcl && \
+			grep "^eco slew:" $(LOGS)/5_7_eco_east_clock.log; \
+		fi; \
 	fi
 	rm -f $(RESULTS)/5_7_eco_east.spef $(RESULTS)/5_7_eco_east_placed.odb $(RESULTS)/5_7_eco_east_routed.odb
 
