@@ -381,8 +381,10 @@ Requests that meet
    * - STATUS read during or after reg_rst_n or core_rst_n
      - Every STATUS field reads 0 and config_pending reads 1 in reads taken from the fourth rising edge of
        reg_clk after the assertion of either reset (the fifth when the assertion meets the first) until the
-       first status transfer after both sides are out of reset. A read taken earlier returns the last capture
-       and config_pending as it stood. No read is acknowledged during reg_rst_n itself.
+       first status transfer after both sides are out of reset. If rx_rst_n holds STATUS at 0 meanwhile,
+       config_pending falls instead once the configuration transfer after the release has completed. A read
+       taken earlier returns the last capture and config_pending as it stood. No read is acknowledged during
+       reg_rst_n itself.
    * - STATUS read during or after rx_rst_n
      - Every STATUS field reads 0 in reads taken from the fourth rising edge of reg_clk after the assertion (the
        fifth when the assertion meets the first) until the first status transfer after the release, since the

@@ -429,9 +429,9 @@ Resets and stream restart
 -------------------------
 
 Each reset pin asserts asynchronously and is released in every domain that it clears through an iex_reset_sync
-(two flops with asynchronous clear). The register file and both sides of its handshakes take reg_rst_n and
-core_rst_n as levels through an iex_sync instead, so that a reset assertion never reaches the enable or the data
-of a flop that it does not clear (make check-reset-crossings). In test_mode each iex_reset_sync passes its pin
+(two flops with asynchronous clear). The register file and its port take reg_rst_n, core_rst_n and rx_rst_n as
+levels through an iex_sync instead, as does the core side of both handshakes for reg_rst_n, so that a reset
+assertion never reaches the enable or the data of a flop that it does not clear (make check-reset-crossings). In test_mode each iex_reset_sync passes its pin
 through, so the tester controls the resets. The block leaves shift mode only through a reset of every domain, because shifting leaves
 every flop in an arbitrary state.
 
