@@ -23,6 +23,9 @@ module iex_tb;
   localparam int STATUS_SETTLED = 1300;
   localparam real STATUS_HELD_PERIODS = 4.0;
   localparam logic [31:0] STATUS_FIELDS = 32'hFFFF_FF07;
+  localparam int RELEASE_FIRST_READ = 7;
+  localparam int RELEASE_LAST_READ = 11;
+  localparam int RELEASE_PHASES = 4;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h04;
@@ -1029,6 +1032,55 @@ module iex_tb;
     finish_run();
   endtask
 
+  // STATUS reads from the seventh to the eleventh reg_clk edge after a minimum-length reg_rst_n, one per reset,
+  // with the release in each quarter of the period. config_pending reads 1 until the first capture after the
+  // release has reached STATUS, so a read with config_pending at 0 must show the locked loop.
+  task automatic status_after_reg_release();
+    logic [31:0] prior;
+    logic [31:0] data;
+    logic [31:0] settled;
+    real         slice;
+    real         lead;
+    int          release_edge;
+    int          taken_edge;
+    wait_config_idle();
+    slice = (reg_period - 2.0) / RELEASE_PHASES;
+    for (int phase = 0; phase < RELEASE_PHASES; phase++)
+      for (int read_edge = RELEASE_FIRST_READ; read_edge <= RELEASE_LAST_READ; read_edge++) begin
+        read_status(prior);
+        if (!prior[0] || prior[3])
+          fail($sformatf("STATUS reads %08h before the reg_rst_n, not a locked loop with the configuration loaded", prior));
+
+        // asserted and released at the same phase, four reg_clk periods apart
+        @(posedge reg_clk);
+        wait_ns(1.0 + slice * phase + random_real(0.0, slice));
+        reg_reset_pulse(RESET_MIN_NS);
+        release_edge = reg_edges;
+        lead = reg_rise_time + reg_period - $realtime;
+
+        while (reg_edges < release_edge + read_edge - 1) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_start(1'b0, ADDR_STATUS, 32'h0);
+        reg_finish(data);
+        taken_edge = reg_ack_edge - release_edge;
+        check_status_word(data);
+        wait_config_idle();
+        read_status(settled);
+        note($sformatf("reg_rst_n released %0.1f ns before the first edge, STATUS %08h at edge %0d", lead, data, taken_edge));
+
+        if (taken_edge != read_edge)
+          fail($sformatf("STATUS read meant for edge %0d after the reg_rst_n release taken at edge %0d", read_edge, taken_edge));
+        else if ((data & STATUS_FIELDS) == 32'h0) begin
+          if (!data[3])
+            fail($sformatf("STATUS read at edge %0d after a reg_rst_n release %0.1f ns before the first edge gives %08h, the reset state with config_pending 0",
+                           taken_edge, lead, data));
+        end else if ((data & STATUS_FIELDS) !== (prior & STATUS_FIELDS) && (data & STATUS_FIELDS) !== (settled & STATUS_FIELDS))
+          fail($sformatf("STATUS read at edge %0d after the reg_rst_n release gives %08h, the loop shows %08h before and %08h after",
+                         taken_edge, data, prior, settled));
+      end
+    check_all_registers();
+  endtask
+
   // reg reset alone in mid-traffic, with the stream running on
   task automatic test_reg_reset();
     bit          reached;
@@ -1058,6 +1110,7 @@ module iex_tb;
     if (reached) fail("locked dropped after a reg reset");
     poll_status_until(2, 1'b0, 2 * RING, reached);
     if (!reached) fail("excision stays active after a reg reset cleared EXCISE_ENABLE");
+    status_after_reg_release();
 
     // the configuration again, then a fresh stream
     apply_config();
