@@ -34,11 +34,31 @@ proc unroute_pins {block} {
     if {$inst eq "NULL"} {
       error "eco slew: no instance for pin $name"
     }
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set nets [list [$iterm getNet]]
+
+    # On an SRAM the error moved from pin to pin along the edge, one attempt each, so the nets of the macro's
+    # signal pins within 60 um of the named one are routed afresh with it.
+    if {[[$inst getMaster] isBlock]} {
+      set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+      set box [$iterm getBBox]
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [lsearch -exact $nets $net] >= 0} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {abs([$other_box xMin] - [$box xMin]) <= $reach && abs([$other_box yMin] - [$box yMin]) <= $reach} {
+          lappend nets $net
+        }
+      }
     }
-    puts "eco slew: [$net getName] of $name routed afresh"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco slew: [$net getName] of $name routed afresh"
+    }
   }
 }
 
