@@ -15,10 +15,11 @@ ac012bb, ECO and finish of commit 4551ae4), which left slew open on 582 pins and
 names its commit. Where a figure is missing, the text says so. No figure of the first full pass, which routed an
 earlier layout, is kept.
 
-The RTL has changed since release 1.0 (the first-word marker after an rx reset, the register file's resets and
-the register port's outputs). The present run of record is a new layout of it (``make gds`` at commit 468af24),
-signed off by the release run at commit 1c49394. Its figures are in the Cochem-IEX register port repair
-record (runs/port_repair.rst), and the hand-off views that ``make handoff`` builds come from it. The timing model,
+The RTL has changed since release 1.0 (the first-word marker after an rx reset, the register file's resets, the
+register port's outputs and config_pending after a register or core reset). The present run of record is a new
+layout of it (``make gds`` at commit 6ef374e), signed off by sign-off's record run at commit 57b98d8. Its figures are
+in the Cochem-IEX config_pending repair record (runs/status_pending_repair.rst), and the hand-off views that ``make
+handoff`` builds come from it. The timing model,
 the link timing table, the tx_clk offsets under Clocks and the sign-off timing under Timing model are this
 layout's; every other figure below that names a commit of release 1.0 was taken on that layout and not again on
 this one.
@@ -329,21 +330,21 @@ with the constraints' derates, and the largest distance of a port register from 
      - Rising edge
      - Falling edge
    * - ss
-     - 4.697 to 5.210 ns
-     - 4.851 to 5.385 ns
+     - 4.664 to 5.173 ns
+     - 4.880 to 5.410 ns
    * - tt
-     - 2.575 to 2.854 ns
-     - 2.688 to 2.986 ns
+     - 2.563 to 2.842 ns
+     - 2.711 to 3.006 ns
    * - ff
-     - 1.692 to 1.872 ns
-     - 1.757 to 1.957 ns
+     - 1.684 to 1.864 ns
+     - 1.773 to 1.970 ns
 
 These offsets come from the lane skew report of the run of record, early to late. In the same report every east lane
-switches within 0.6 ns of its tx_clk edge at every corner, from +0.255 to -0.420 ns at ss, +0.131 to -0.241 ns at tt
-and +0.077 to -0.162 ns at ff, and the west capture delays differ by at most 0.375 ns (ss, both edges).
+switches within 0.6 ns of its tx_clk edge at every corner, from +0.374 to -0.286 ns at ss, +0.167 to -0.183 ns at tt
+and +0.090 to -0.128 ns at ff, and the west capture delays differ by at most 0.337 ns (ss, both edges, early).
 
-tx_clk is the east leaf of rx_clk forwarded through a clkdlybuf4s25_1 and a clkbuf_1 (in the run of record, where the
-east ECO stage left it as placed), which stand in for a lane flop's clock-to-output, and then through the lanes' own xor (one input tied low) and output buffer. Every arc of that path is
+tx_clk is the east leaf of rx_clk forwarded through a clkdlybuf4s25_1 and a clkbuf_1 (a clkbuf_2 in the run of
+record, where the east ECO stage resized it), which stand in for a lane flop's clock-to-output, and then through the lanes' own xor (one input tied low) and output buffer. Every arc of that path is
 positive unate, so each tx_clk edge follows the same rx_clk edge. With 6 fF of load, the closure pass measured the
 stand-in within 0.03 ns of the rising lane flop's clock-to-output and within 0.08 ns of the falling lane flop's at ss,
 tt and ff. tx_clk contains no flop and no reset. It runs whenever rx_clk runs, through every reset, and carries scan_clk
@@ -504,20 +505,20 @@ inside them. Each arc is measured from an ideal edge at its pin, without the con
 adds the delay of its own driver. scan_clk carries only its insertion, taken from a shift-mode session. Ports and
 their budgets are specified in the Cochem-IEX interface, section Ports, and derived in the Cochem-IEX specification,
 section Timing budgets. ``make timing-model`` wrote the committed models under views/ from the present run of
-record (``make gds`` at commit 468af24); sign-off compares them with the ones that ``make handoff`` builds.
+record (``make gds`` at commit 6ef374e); sign-off compares them with the ones that ``make handoff`` builds.
 
 Link timing
 ~~~~~~~~~~~
 
 The link timing table gives each link's slacks, spreads and tx_clk offsets at every corner. ``make link-timing``
-generated it on the layout of the present run of record (commit 468af24), after ``make check-link-model`` had
+generated it on the layout of the present run of record (commit 6ef374e), after ``make check-link-model`` had
 matched the model to the flat netlist within 0.01 ns at ss, tt and ff.
 
 .. include:: link_timing.rst
 
-Sign-off's timing of the present run of record (release run at commit 1c49394) passes at every corner in both
-modes, the ports included. The east outputs have +0.295 ns of setup slack (tx_data[13]) and +0.130 ns of hold
-slack (tx_data[0]), both at ss.
+Sign-off's timing of the present run of record (record run at commit 57b98d8) passes at every corner in both
+modes, the ports included. The east outputs have +0.176 ns of setup slack (tx_data[8]) and +0.264 ns of hold
+slack (tx_data[2]), both at ss in functional mode, and +0.067 ns of hold slack at ff in shift mode (tx_data[1]).
 
 The model is written at the three corners at which the block is checked.
 
@@ -688,7 +689,7 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/handoff/ from the routed database, the timing models and
 sign-off's parasitics, and then checks the abstract LEF against the database. It ran in full on release 1.0's
-layout (commit 2fc4aeb) and on the present run of record (commit 468af24), and the LEF check passed on both.
+layout (commit 2fc4aeb) and on the present run of record (commit 6ef374e), and the LEF check passed on both.
 
 .. list-table::
    :header-rows: 1
@@ -720,5 +721,5 @@ layout (commit 2fc4aeb) and on the present run of record (commit 468af24), and t
 Open items
 ----------
 
-None. Release 1.0 (tag v1.0, commit 0e44107) and the present run of record (release run at commit
-1c49394) each printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst, runs/port_repair.rst).
+None. Release 1.0 (tag v1.0, commit 0e44107) and the present run of record (record run at commit 57b98d8) each
+printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst, runs/status_pending_repair.rst).

@@ -753,7 +753,7 @@ at the slow corner, 0.37 ns at the typical one and 0.25 ns at the fast one. The 
 averages 0.68, 0.36 and 0.24 ns over both flops and both transitions, so the stand-in matches within 20 ps.
 Where placement puts the forwarded clock's XOR more than 10 um from the clkbuf_1, the slew at the XOR's input makes
 tx_clk late against the lanes, and the east ECO stage (flow/eco_east.tcl) then makes the clkbuf_1 a clkbuf_2 in
-place. In the layout of record the XOR lies 9.7 um from it, so the clkbuf_1 stays.
+place. In the layout of record the XOR lies 14.8 um from it, so the stage made it a clkbuf_2.
 
 All 18 stages, the forwarded clock's delay cell included, hang on one east leaf net and sit in one cluster beside
 the tx pins. The stages are kit cells in the RTL, and before routing the flow gives every stage the same XOR and

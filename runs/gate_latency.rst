@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 468af24
+.. written by tests/run_tables.py gate-latency from build/flow/results/sky130hd/iex/base/6_final.v (build/flow/results/sky130hd/iex/base/6_final.odb) at commit 6ef374e
 
 Gate-level latency
 ==================
@@ -37,7 +37,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.267
+     - 0.031
      - 144
      - 1,408 (all 144)
      - 96
@@ -45,7 +45,7 @@ pointer that crosses in the same core cycle as a read.
      - 3
      - pass
    * - 1
-     - 1.667
+     - 1.728
      - 144
      - 1,408 (all 144)
      - 96
@@ -53,52 +53,52 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.366
+     - 3.206
      - 144
      - 1,408 (all 144)
      - 96
-     - 6
      - 3
+     - 2
      - pass
    * - 3
-     - 4.795
+     - 5.105
      - 144
      - 1,408 (all 144)
      - 96
-     - 3
-     - 2
+     - 9
+     - 4
      - pass
    * - 4
-     - 6.523
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 2
-     - pass
-   * - 5
-     - 7.919
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 3
-     - 2
-     - pass
-   * - 6
-     - 9.427
-     - 144
-     - 1,408 (all 144)
-     - 96
-     - 6
-     - 3
-     - pass
-   * - 7
-     - 11.043
+     - 6.466
      - 144
      - 1,408 (all 144)
      - 96
      - 3
      - 1
+     - pass
+   * - 5
+     - 7.976
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 3
+     - 1
+     - pass
+   * - 6
+     - 9.669
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 3
+     - 1
+     - pass
+   * - 7
+     - 11.363
+     - 144
+     - 1,408 (all 144)
+     - 96
+     - 6
+     - 3
      - pass
 
 .. list-table:: Latency at the fast corner
@@ -113,7 +113,7 @@ pointer that crosses in the same core cycle as a read.
      - In a read cycle
      - Result
    * - 0
-     - 0.154
+     - 0.103
      - 144
      - 1,408 (all 144)
      - 96
@@ -121,7 +121,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 1
-     - 1.705
+     - 1.609
      - 144
      - 1,408 (all 144)
      - 96
@@ -129,7 +129,7 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - pass
    * - 2
-     - 3.211
+     - 3.131
      - 144
      - 1,408 (all 144)
      - 96
@@ -137,15 +137,15 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 3
-     - 5.056
+     - 4.930
      - 144
      - 1,408 (all 144)
      - 96
+     - 3
      - 2
-     - 1
      - pass
    * - 4
-     - 6.406
+     - 6.355
      - 144
      - 1,408 (all 144)
      - 96
@@ -153,15 +153,15 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 5
-     - 7.882
+     - 8.054
      - 144
      - 1,408 (all 144)
      - 96
+     - 3
      - 2
-     - 1
      - pass
    * - 6
-     - 9.463
+     - 9.383
      - 144
      - 1,408 (all 144)
      - 96
@@ -169,7 +169,7 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - pass
    * - 7
-     - 11.003
+     - 10.939
      - 144
      - 1,408 (all 144)
      - 96
@@ -193,8 +193,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 14
      - 0, fall
-     - 0.3740
-     - 0.2830 to 0.4975
+     - 0.4780
+     - 0.2515 to 0.4935
      - 74
      - no
      - yes
@@ -202,8 +202,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 19
      - 2, rise
-     - 0.2210
-     - 0.1884 to 0.2695
+     - 0.2300
+     - 0.1975 to 0.2792
      - 87
      - no
      - no
@@ -211,8 +211,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 62
      - 0, fall
-     - 0.3780
-     - 0.2830 to 0.4975
+     - 0.4820
+     - 0.2515 to 0.4935
      - 199
      - no
      - no
@@ -220,8 +220,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 67
      - 2, rise
-     - 0.2250
-     - 0.1884 to 0.2695
+     - 0.2340
+     - 0.1975 to 0.2792
      - 212
      - no
      - yes
@@ -229,8 +229,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 110
      - 0, fall
-     - 0.3820
-     - 0.2830 to 0.4975
+     - 0.4860
+     - 0.2515 to 0.4935
      - 324
      - no
      - yes
@@ -238,260 +238,287 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 115 (placed)
      - 2, rise
-     - 0.2290
-     - 0.1884 to 0.2695
+     - 0.2380
+     - 0.1975 to 0.2792
      - 337
      - no
      - no
    * - slow
      - 1
-     - 44
-     - 0, rise
-     - 0.2490
-     - 0.2157 to 0.2991
-     - 152
+     - 1
+     - 1, rise
+     - 0.2210
+     - 0.1881 to 0.2690
+     - 40
      - no
      - yes
    * - slow
      - 1
-     - 92
-     - 0, rise
-     - 0.2530
-     - 0.2157 to 0.2991
-     - 277
+     - 49
+     - 1, rise
+     - 0.2250
+     - 0.1881 to 0.2690
+     - 165
      - no
      - no
    * - slow
      - 1
-     - 140 (placed)
-     - 0, rise
-     - 0.2570
-     - 0.2157 to 0.2991
-     - 402
+     - 97 (placed)
+     - 1, rise
+     - 0.2290
+     - 0.1881 to 0.2690
+     - 290
      - no
      - yes
-   * - slow
-     - 2
-     - 26
-     - 0, fall
-     - 0.3490
-     - 0.2830 to 0.4975
-     - 105
-     - no
-     - no
    * - slow
      - 2
      - 31
      - 3, fall
-     - 0.3460
-     - 0.2481 to 0.4598
+     - 0.3470
+     - 0.2491 to 0.4600
      - 118
-     - no
-     - yes
-   * - slow
-     - 2
-     - 74
-     - 0, fall
-     - 0.3530
-     - 0.2830 to 0.4975
-     - 230
      - no
      - yes
    * - slow
      - 2
      - 79
      - 3, fall
-     - 0.3500
-     - 0.2481 to 0.4598
+     - 0.3510
+     - 0.2491 to 0.4600
      - 243
-     - no
-     - no
-   * - slow
-     - 2
-     - 122
-     - 0, fall
-     - 0.3570
-     - 0.2830 to 0.4975
-     - 355
      - no
      - no
    * - slow
      - 2
      - 127 (placed)
      - 3, fall
-     - 0.3540
-     - 0.2481 to 0.4598
+     - 0.3550
+     - 0.2491 to 0.4600
      - 368
      - no
      - yes
    * - slow
      - 3
-     - 8
-     - 0, rise
-     - 0.2490
-     - 0.2157 to 0.2991
-     - 58
-     - no
-     - yes
-   * - slow
-     - 3
-     - 56
-     - 0, rise
-     - 0.2530
-     - 0.2157 to 0.2991
-     - 183
-     - no
-     - no
-   * - slow
-     - 3
-     - 104 (placed)
-     - 0, rise
-     - 0.2570
-     - 0.2157 to 0.2991
-     - 308
-     - no
-     - yes
-   * - slow
-     - 4
-     - 38
-     - 0, fall
-     - 0.3820
-     - 0.2830 to 0.4975
-     - 136
-     - no
-     - yes
-   * - slow
-     - 4
-     - 86
-     - 0, fall
-     - 0.3860
-     - 0.2830 to 0.4975
-     - 261
-     - no
-     - no
-   * - slow
-     - 4
-     - 134 (placed)
-     - 0, fall
-     - 0.3900
-     - 0.2830 to 0.4975
-     - 386
-     - no
-     - yes
-   * - slow
-     - 5
-     - 20
-     - 0, rise
-     - 0.2490
-     - 0.2157 to 0.2991
-     - 89
-     - no
-     - yes
-   * - slow
-     - 5
-     - 68
-     - 0, rise
-     - 0.2530
-     - 0.2157 to 0.2991
-     - 214
-     - no
-     - no
-   * - slow
-     - 5
-     - 116 (placed)
-     - 0, rise
-     - 0.2570
-     - 0.2157 to 0.2991
-     - 339
-     - no
-     - yes
-   * - slow
-     - 6
-     - 7
-     - 3, rise
-     - 0.2100
-     - 0.1780 to 0.2582
-     - 55
-     - no
-     - yes
-   * - slow
-     - 6
-     - 45
+     - 13
      - 1, fall
-     - 0.4580
-     - 0.2680 to 0.4813
-     - 154
+     - 0.3480
+     - 0.2599 to 0.4716
+     - 71
      - no
      - no
    * - slow
-     - 6
-     - 55
+     - 3
+     - 18
+     - 0, fall
+     - 0.3440
+     - 0.2515 to 0.4935
+     - 84
+     - no
+     - yes
+   * - slow
+     - 3
+     - 23
      - 3, rise
      - 0.2140
-     - 0.1780 to 0.2582
-     - 180
+     - 0.1814 to 0.2618
+     - 97
      - no
      - no
    * - slow
-     - 6
-     - 93
+     - 3
+     - 61
      - 1, fall
-     - 0.4620
-     - 0.2680 to 0.4813
-     - 279
+     - 0.3520
+     - 0.2599 to 0.4716
+     - 196
      - no
      - yes
    * - slow
-     - 6
-     - 103 (placed)
+     - 3
+     - 66
+     - 0, fall
+     - 0.3480
+     - 0.2515 to 0.4935
+     - 209
+     - no
+     - no
+   * - slow
+     - 3
+     - 71
      - 3, rise
      - 0.2180
-     - 0.1780 to 0.2582
-     - 305
+     - 0.1814 to 0.2618
+     - 222
+     - no
+     - yes
+   * - slow
+     - 3
+     - 109
+     - 1, fall
+     - 0.3560
+     - 0.2599 to 0.4716
+     - 321
+     - no
+     - no
+   * - slow
+     - 3
+     - 114
+     - 0, fall
+     - 0.3520
+     - 0.2515 to 0.4935
+     - 334
+     - no
+     - yes
+   * - slow
+     - 3
+     - 119 (placed)
+     - 3, rise
+     - 0.2220
+     - 0.1814 to 0.2618
+     - 347
+     - no
+     - no
+   * - slow
+     - 4
+     - 43
+     - 2, fall
+     - 0.3590
+     - 0.2615 to 0.4733
+     - 149
+     - no
+     - no
+   * - slow
+     - 4
+     - 91
+     - 2, fall
+     - 0.3630
+     - 0.2615 to 0.4733
+     - 274
+     - no
+     - yes
+   * - slow
+     - 4
+     - 139 (placed)
+     - 2, fall
+     - 0.3670
+     - 0.2615 to 0.4733
+     - 399
+     - no
+     - no
+   * - slow
+     - 5
+     - 25
+     - 1, rise
+     - 0.2210
+     - 0.1881 to 0.2690
+     - 102
+     - no
+     - no
+   * - slow
+     - 5
+     - 73
+     - 1, rise
+     - 0.2250
+     - 0.1881 to 0.2690
+     - 227
+     - no
+     - yes
+   * - slow
+     - 5
+     - 121 (placed)
+     - 1, rise
+     - 0.2290
+     - 0.1881 to 0.2690
+     - 352
+     - no
+     - no
+   * - slow
+     - 6
+     - 12
+     - 0, rise
+     - 0.2530
+     - 0.2105 to 0.3115
+     - 68
+     - no
+     - no
+   * - slow
+     - 6
+     - 60
+     - 0, rise
+     - 0.2570
+     - 0.2105 to 0.3115
+     - 193
      - no
      - yes
    * - slow
      - 6
-     - 141
+     - 108 (placed)
+     - 0, rise
+     - 0.2610
+     - 0.2105 to 0.3115
+     - 318
+     - no
+     - no
+   * - slow
+     - 7
+     - 37
      - 1, fall
-     - 0.4660
-     - 0.2680 to 0.4813
-     - 404
-     - no
-     - no
-   * - slow
-     - 7
-     - 32
-     - 0, rise
-     - 0.2490
-     - 0.2157 to 0.2991
-     - 120
-     - no
-     - no
-   * - slow
-     - 7
-     - 80
-     - 0, rise
-     - 0.2530
-     - 0.2157 to 0.2991
-     - 245
+     - 0.3580
+     - 0.2599 to 0.4716
+     - 133
      - no
      - yes
    * - slow
      - 7
-     - 128 (placed)
-     - 0, rise
-     - 0.2570
-     - 0.2157 to 0.2991
-     - 370
+     - 42
+     - 0, fall
+     - 0.3540
+     - 0.2515 to 0.4935
+     - 146
+     - no
+     - no
+   * - slow
+     - 7
+     - 85
+     - 1, fall
+     - 0.3620
+     - 0.2599 to 0.4716
+     - 258
+     - no
+     - no
+   * - slow
+     - 7
+     - 90
+     - 0, fall
+     - 0.3580
+     - 0.2515 to 0.4935
+     - 271
+     - no
+     - yes
+   * - slow
+     - 7
+     - 133 (placed)
+     - 1, fall
+     - 0.3660
+     - 0.2599 to 0.4716
+     - 383
+     - no
+     - yes
+   * - slow
+     - 7
+     - 138
+     - 0, fall
+     - 0.3620
+     - 0.2515 to 0.4935
+     - 396
      - no
      - no
    * - fast
      - 0
      - 29
      - 1, fall
-     - 0.1080
-     - 0.0982 to 0.1332
+     - 0.1070
+     - 0.0975 to 0.1325
      - 113
      - no
      - no
@@ -499,8 +526,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 77
      - 1, fall
-     - 0.1120
-     - 0.0982 to 0.1332
+     - 0.1110
+     - 0.0975 to 0.1325
      - 238
      - no
      - yes
@@ -508,8 +535,8 @@ pointer that crosses in the same core cycle as a read.
      - 0
      - 125 (placed)
      - 1, fall
-     - 0.1160
-     - 0.0982 to 0.1332
+     - 0.1150
+     - 0.0975 to 0.1325
      - 363
      - no
      - no
@@ -517,8 +544,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 11
      - 2, fall
-     - 0.1000
-     - 0.0909 to 0.1257
+     - 0.1070
+     - 0.0975 to 0.1325
      - 66
      - no
      - yes
@@ -526,8 +553,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 59
      - 2, fall
-     - 0.1040
-     - 0.0909 to 0.1257
+     - 0.1110
+     - 0.0975 to 0.1325
      - 191
      - no
      - no
@@ -535,8 +562,8 @@ pointer that crosses in the same core cycle as a read.
      - 1
      - 107 (placed)
      - 2, fall
-     - 0.1080
-     - 0.0909 to 0.1257
+     - 0.1150
+     - 0.0975 to 0.1325
      - 316
      - no
      - yes
@@ -544,8 +571,8 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - 89
      - 1, rise
-     - 0.0490
-     - 0.0456 to 0.0605
+     - 0.0460
+     - 0.0429 to 0.0572
      - 269
      - no
      - no
@@ -553,17 +580,26 @@ pointer that crosses in the same core cycle as a read.
      - 2
      - 137 (placed)
      - 1, rise
-     - 0.0530
-     - 0.0456 to 0.0605
+     - 0.0500
+     - 0.0429 to 0.0572
      - 394
+     - no
+     - yes
+   * - fast
+     - 3
+     - 28
+     - 0, rise
+     - 0.0500
+     - 0.0481 to 0.0677
+     - 110
      - no
      - yes
    * - fast
      - 3
      - 76
      - 0, rise
-     - 0.0520
-     - 0.0481 to 0.0634
+     - 0.0540
+     - 0.0481 to 0.0677
      - 235
      - no
      - no
@@ -571,8 +607,8 @@ pointer that crosses in the same core cycle as a read.
      - 3
      - 124 (placed)
      - 0, rise
-     - 0.0560
-     - 0.0481 to 0.0634
+     - 0.0580
+     - 0.0481 to 0.0677
      - 360
      - no
      - yes
@@ -580,8 +616,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 5
      - 1, fall
-     - 0.1080
-     - 0.0982 to 0.1332
+     - 0.1070
+     - 0.0975 to 0.1325
      - 50
      - no
      - no
@@ -589,8 +625,8 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 53
      - 1, fall
-     - 0.1120
-     - 0.0982 to 0.1332
+     - 0.1110
+     - 0.0975 to 0.1325
      - 175
      - no
      - yes
@@ -598,35 +634,44 @@ pointer that crosses in the same core cycle as a read.
      - 4
      - 101 (placed)
      - 1, fall
-     - 0.1160
-     - 0.0982 to 0.1332
+     - 0.1150
+     - 0.0975 to 0.1325
      - 300
      - no
      - no
    * - fast
      - 5
-     - 83
-     - 2, rise
-     - 0.0470
-     - 0.0434 to 0.0579
-     - 253
+     - 40
+     - 0, rise
+     - 0.0500
+     - 0.0481 to 0.0677
+     - 141
      - no
      - yes
    * - fast
      - 5
-     - 131 (placed)
-     - 2, rise
-     - 0.0510
-     - 0.0434 to 0.0579
-     - 378
+     - 88
+     - 0, rise
+     - 0.0540
+     - 0.0481 to 0.0677
+     - 266
      - no
      - no
+   * - fast
+     - 5
+     - 136 (placed)
+     - 0, rise
+     - 0.0580
+     - 0.0481 to 0.0677
+     - 391
+     - no
+     - yes
    * - fast
      - 6
      - 65
      - 1, rise
-     - 0.0490
-     - 0.0456 to 0.0605
+     - 0.0460
+     - 0.0429 to 0.0572
      - 206
      - no
      - no
@@ -634,8 +679,8 @@ pointer that crosses in the same core cycle as a read.
      - 6
      - 113 (placed)
      - 1, rise
-     - 0.0530
-     - 0.0456 to 0.0605
+     - 0.0500
+     - 0.0429 to 0.0572
      - 331
      - no
      - yes
@@ -643,8 +688,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 47
      - 3, fall
-     - 0.1010
-     - 0.0912 to 0.1261
+     - 0.1020
+     - 0.0929 to 0.1278
      - 159
      - no
      - yes
@@ -652,8 +697,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 95
      - 3, fall
-     - 0.1050
-     - 0.0912 to 0.1261
+     - 0.1060
+     - 0.0929 to 0.1278
      - 284
      - no
      - no
@@ -661,8 +706,8 @@ pointer that crosses in the same core cycle as a read.
      - 7
      - 143 (placed)
      - 3, fall
-     - 0.1090
-     - 0.0912 to 0.1261
+     - 0.1100
+     - 0.0929 to 0.1278
      - 409
      - no
      - yes
@@ -670,7 +715,7 @@ pointer that crosses in the same core cycle as a read.
 Not checked
 -----------
 
-Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,943 TIMINGCHECK
+Icarus Verilog runs no timing check. It leaves out the 479 checks in the kit's cell models and the 4,941 TIMINGCHECK
 entries of the SDF, so a setup, hold or pulse width violation neither is reported nor makes a flop unknown. A flop
 whose D changes inside its window takes the new value at the clock edge, so the simulation shows one outcome of a
 marginal capture and never a metastable one. The kit's synchronizer flop has a negative hold time, so a change between

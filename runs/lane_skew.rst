@@ -1,4 +1,4 @@
-.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 468af24
+.. written by tests/run_tables.py lane-skew from build/flow/results/sky130hd/iex/base/6_final.odb at commit 6ef374e
 
 Lane skew
 =========
@@ -25,34 +25,34 @@ Every lane is within the limits at every corner and on both edges.
      - East earliest
      - Within limits
    * - ss_100C_1v60
-     - 0.026
-     - 0.043
-     - 0.026
-     - 0.043
-     - 0.328
-     - 0.376
-     - +0.255
-     - -0.420
+     - 0.006
+     - 0.006
+     - 0.010
+     - 0.012
+     - 0.306
+     - 0.337
+     - +0.374
+     - -0.286
      - yes
    * - tt_025C_1v80
-     - 0.015
-     - 0.023
-     - 0.016
-     - 0.023
-     - 0.201
-     - 0.229
-     - +0.131
-     - -0.241
+     - 0.004
+     - 0.005
+     - 0.006
+     - 0.007
+     - 0.188
+     - 0.209
+     - +0.167
+     - -0.183
      - yes
    * - ff_n40C_1v95
-     - 0.011
-     - 0.015
-     - 0.011
-     - 0.014
-     - 0.116
-     - 0.132
-     - +0.077
-     - -0.162
+     - 0.003
+     - 0.003
+     - 0.005
+     - 0.005
+     - 0.108
+     - 0.120
+     - +0.090
+     - -0.128
      - yes
 
 Method
@@ -71,7 +71,7 @@ common clock path credited. Each value is the worse of the lane's rise and fall 
 Corner ss_100C_1v60
 -------------------
 
-tx_clk rises 4.697 to 5.210 ns and falls 4.851 to 5.385 ns after rx_clk at its pin.
+tx_clk rises 4.664 to 5.173 ns and falls 4.880 to 5.410 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ss_100C_1v60 (ns)
    :header-rows: 1
@@ -84,73 +84,73 @@ tx_clk rises 4.697 to 5.210 ns and falls 4.851 to 5.385 ns after rx_clk at its p
    * - rx_data[0]
      - -0.463
      - -0.686
-     - -0.765
-     - -1.018
+     - -0.763
+     - -1.017
    * - rx_data[1]
-     - -0.463
-     - -0.687
-     - -0.767
-     - -1.021
-   * - rx_data[2]
-     - -0.462
-     - -0.685
+     - -0.460
+     - -0.683
      - -0.762
-     - -1.015
+     - -1.016
+   * - rx_data[2]
+     - -0.459
+     - -0.682
+     - -0.759
+     - -1.012
    * - rx_data[3]
-     - -0.461
-     - -0.684
+     - -0.458
+     - -0.681
      - -0.758
      - -1.011
    * - rx_data[4]
-     - -0.440
-     - -0.646
-     - -0.742
-     - -0.979
-   * - rx_data[5]
      - -0.459
-     - -0.681
-     - -0.756
-     - -1.009
+     - -0.682
+     - -0.760
+     - -1.013
+   * - rx_data[5]
+     - -0.457
+     - -0.680
+     - -0.753
+     - -1.005
    * - rx_data[6]
+     - -0.458
+     - -0.681
+     - -0.755
+     - -1.008
+   * - rx_data[7]
      - -0.460
      - -0.683
-     - -0.757
-     - -1.010
-   * - rx_data[7]
-     - -0.463
-     - -0.686
-     - -0.766
-     - -1.019
+     - -0.759
+     - -1.012
    * - rx_data[8]
-     - -0.465
-     - -0.688
-     - -0.761
-     - -1.015
+     - -0.460
+     - -0.683
+     - -0.760
+     - -1.013
    * - rx_data[9]
-     - -0.465
-     - -0.688
-     - -0.765
-     - -1.019
+     - -0.461
+     - -0.685
+     - -0.762
+     - -1.015
    * - rx_data[10]
-     - -0.466
-     - -0.689
-     - -0.768
-     - -1.022
+     - -0.462
+     - -0.685
+     - -0.758
+     - -1.011
    * - rx_data[11]
      - -0.462
-     - -0.684
-     - -0.764
-     - -1.017
+     - -0.686
+     - -0.762
+     - -1.016
    * - rx_sweep
-     - -0.464
-     - -0.687
-     - -0.761
-     - -1.014
+     - -0.462
+     - -0.685
+     - -0.758
+     - -1.011
    * - Spread
-     - 0.026
-     - 0.043
-     - 0.026
-     - 0.043
+     - 0.006
+     - 0.006
+     - 0.010
+     - 0.012
    * - Within 0.8 ns
      - yes
      - yes
@@ -167,112 +167,112 @@ tx_clk rises 4.697 to 5.210 ns and falls 4.851 to 5.385 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - +0.007
-     - -0.420
-     - +0.161
-     - -0.227
+     - +0.131
+     - -0.237
+     - +0.212
+     - -0.208
      - yes
    * - tx_data[1]
-     - +0.011
-     - -0.415
-     - +0.178
-     - -0.215
+     - +0.124
+     - -0.284
+     - +0.217
+     - -0.168
      - yes
    * - tx_data[2]
-     - +0.016
-     - -0.415
-     - +0.169
-     - -0.220
+     - +0.130
+     - -0.286
+     - +0.204
+     - -0.175
      - yes
    * - tx_data[3]
-     - +0.060
-     - -0.343
-     - +0.232
-     - -0.206
+     - +0.150
+     - -0.268
+     - +0.235
+     - -0.156
      - yes
    * - tx_data[4]
-     - +0.061
-     - -0.337
-     - +0.195
-     - -0.237
-     - yes
-   * - tx_data[5]
-     - +0.024
-     - -0.408
-     - +0.178
-     - -0.216
-     - yes
-   * - tx_data[6]
-     - +0.104
-     - -0.306
-     - +0.245
+     - +0.166
+     - -0.213
+     - +0.227
      - -0.195
      - yes
+   * - tx_data[5]
+     - +0.161
+     - -0.214
+     - +0.228
+     - -0.195
+     - yes
+   * - tx_data[6]
+     - +0.236
+     - -0.181
+     - +0.279
+     - -0.163
+     - yes
    * - tx_data[7]
-     - +0.018
-     - -0.408
-     - +0.202
-     - -0.198
+     - +0.136
+     - -0.282
+     - +0.221
+     - -0.160
      - yes
    * - tx_data[8]
-     - +0.062
-     - -0.381
-     - +0.238
-     - -0.171
+     - +0.374
+     - -0.136
+     - +0.243
+     - -0.160
      - yes
    * - tx_data[9]
-     - +0.052
-     - -0.345
-     - +0.175
-     - -0.255
+     - +0.202
+     - -0.195
+     - +0.231
+     - -0.193
      - yes
    * - tx_data[10]
-     - +0.053
-     - -0.343
-     - +0.196
-     - -0.238
-     - yes
-   * - tx_data[11]
-     - +0.076
-     - -0.327
-     - +0.253
-     - -0.190
-     - yes
-   * - tx_data[12]
-     - +0.058
-     - -0.336
-     - +0.226
-     - -0.212
-     - yes
-   * - tx_data[13]
-     - +0.158
-     - -0.309
-     - +0.255
+     - +0.143
+     - -0.227
+     - +0.251
      - -0.177
      - yes
+   * - tx_data[11]
+     - +0.217
+     - -0.181
+     - +0.304
+     - -0.131
+     - yes
+   * - tx_data[12]
+     - +0.141
+     - -0.275
+     - +0.221
+     - -0.164
+     - yes
+   * - tx_data[13]
+     - +0.198
+     - -0.192
+     - +0.267
+     - -0.163
+     - yes
    * - tx_data[14]
-     - +0.066
-     - -0.338
-     - +0.197
-     - -0.238
+     - +0.178
+     - -0.206
+     - +0.284
+     - -0.149
      - yes
    * - tx_data[15]
-     - +0.121
-     - -0.300
-     - +0.205
-     - -0.228
+     - +0.221
+     - -0.184
+     - +0.253
+     - -0.176
      - yes
    * - tx_frame
-     - +0.037
-     - -0.397
-     - +0.226
-     - -0.178
+     - +0.185
+     - -0.205
+     - +0.270
+     - -0.158
      - yes
 
 Corner tt_025C_1v80
 -------------------
 
-tx_clk rises 2.575 to 2.854 ns and falls 2.688 to 2.986 ns after rx_clk at its pin.
+tx_clk rises 2.563 to 2.842 ns and falls 2.711 to 3.006 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, tt_025C_1v80 (ns)
    :header-rows: 1
@@ -285,73 +285,73 @@ tx_clk rises 2.575 to 2.854 ns and falls 2.688 to 2.986 ns after rx_clk at its p
    * - rx_data[0]
      - -0.246
      - -0.366
-     - -0.431
-     - -0.571
+     - -0.430
+     - -0.570
    * - rx_data[1]
-     - -0.246
-     - -0.366
-     - -0.432
-     - -0.572
-   * - rx_data[2]
-     - -0.245
-     - -0.365
+     - -0.244
+     - -0.364
      - -0.430
      - -0.569
-   * - rx_data[3]
-     - -0.245
-     - -0.364
+   * - rx_data[2]
+     - -0.243
+     - -0.363
      - -0.427
-     - -0.566
-   * - rx_data[4]
-     - -0.232
-     - -0.344
-     - -0.417
-     - -0.550
-   * - rx_data[5]
+     - -0.567
+   * - rx_data[3]
      - -0.243
      - -0.362
-     - -0.426
-     - -0.565
-   * - rx_data[6]
-     - -0.244
+     - -0.427
+     - -0.567
+   * - rx_data[4]
+     - -0.243
      - -0.363
-     - -0.426
-     - -0.565
+     - -0.428
+     - -0.567
+   * - rx_data[5]
+     - -0.242
+     - -0.361
+     - -0.424
+     - -0.563
+   * - rx_data[6]
+     - -0.243
+     - -0.362
+     - -0.425
+     - -0.564
    * - rx_data[7]
-     - -0.246
-     - -0.365
-     - -0.431
-     - -0.571
+     - -0.244
+     - -0.364
+     - -0.427
+     - -0.567
    * - rx_data[8]
-     - -0.247
-     - -0.367
-     - -0.429
+     - -0.244
+     - -0.364
+     - -0.428
      - -0.568
    * - rx_data[9]
-     - -0.247
-     - -0.367
-     - -0.431
-     - -0.571
-   * - rx_data[10]
-     - -0.247
-     - -0.367
-     - -0.433
-     - -0.573
-   * - rx_data[11]
      - -0.245
-     - -0.364
+     - -0.365
+     - -0.429
+     - -0.569
+   * - rx_data[10]
+     - -0.245
+     - -0.365
+     - -0.427
+     - -0.567
+   * - rx_data[11]
+     - -0.246
+     - -0.366
      - -0.430
      - -0.570
    * - rx_sweep
-     - -0.246
-     - -0.366
-     - -0.429
-     - -0.568
+     - -0.245
+     - -0.365
+     - -0.427
+     - -0.566
    * - Spread
-     - 0.015
-     - 0.023
-     - 0.016
-     - 0.023
+     - 0.004
+     - 0.005
+     - 0.006
+     - 0.007
    * - Within 0.8 ns
      - yes
      - yes
@@ -368,112 +368,112 @@ tx_clk rises 2.575 to 2.854 ns and falls 2.688 to 2.986 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.019
-     - -0.240
-     - +0.084
-     - -0.131
+     - +0.053
+     - -0.165
+     - +0.105
+     - -0.128
      - yes
    * - tx_data[1]
-     - -0.017
-     - -0.241
-     - +0.093
-     - -0.124
+     - +0.037
+     - -0.183
+     - +0.107
+     - -0.105
      - yes
    * - tx_data[2]
-     - -0.015
-     - -0.236
-     - +0.088
-     - -0.127
+     - +0.038
+     - -0.177
+     - +0.099
+     - -0.109
      - yes
    * - tx_data[3]
-     - +0.009
-     - -0.214
-     - +0.121
-     - -0.121
+     - +0.049
+     - -0.172
+     - +0.115
+     - -0.099
      - yes
    * - tx_data[4]
-     - +0.009
-     - -0.209
-     - +0.101
-     - -0.139
+     - +0.063
+     - -0.151
+     - +0.111
+     - -0.123
      - yes
    * - tx_data[5]
-     - -0.011
-     - -0.235
-     - +0.093
-     - -0.125
+     - +0.063
+     - -0.153
+     - +0.112
+     - -0.121
      - yes
    * - tx_data[6]
-     - +0.026
-     - -0.197
-     - +0.125
-     - -0.118
+     - +0.089
+     - -0.137
+     - +0.136
+     - -0.105
      - yes
    * - tx_data[7]
-     - -0.015
-     - -0.241
-     - +0.104
-     - -0.117
+     - +0.041
+     - -0.175
+     - +0.107
+     - -0.102
      - yes
    * - tx_data[8]
-     - +0.006
-     - -0.223
-     - +0.122
-     - -0.103
+     - +0.167
+     - -0.085
+     - +0.121
+     - -0.101
      - yes
    * - tx_data[9]
-     - +0.006
-     - -0.212
-     - +0.091
-     - -0.148
+     - +0.073
+     - -0.137
+     - +0.112
+     - -0.122
      - yes
    * - tx_data[10]
-     - +0.008
-     - -0.211
-     - +0.101
-     - -0.139
+     - +0.058
+     - -0.160
+     - +0.123
+     - -0.113
      - yes
    * - tx_data[11]
-     - +0.014
-     - -0.207
-     - +0.129
-     - -0.115
+     - +0.080
+     - -0.138
+     - +0.150
+     - -0.089
      - yes
    * - tx_data[12]
-     - +0.011
-     - -0.210
-     - +0.118
-     - -0.125
-     - yes
-   * - tx_data[13]
-     - +0.054
-     - -0.187
-     - +0.131
+     - +0.044
+     - -0.174
+     - +0.108
      - -0.104
      - yes
+   * - tx_data[13]
+     - +0.073
+     - -0.141
+     - +0.131
+     - -0.105
+     - yes
    * - tx_data[14]
-     - +0.015
-     - -0.202
-     - +0.102
-     - -0.139
+     - +0.068
+     - -0.149
+     - +0.139
+     - -0.099
      - yes
    * - tx_data[15]
-     - +0.034
-     - -0.185
-     - +0.106
-     - -0.134
+     - +0.084
+     - -0.125
+     - +0.124
+     - -0.112
      - yes
    * - tx_frame
-     - -0.004
-     - -0.231
-     - +0.117
-     - -0.105
+     - +0.068
+     - -0.149
+     - +0.132
+     - -0.104
      - yes
 
 Corner ff_n40C_1v95
 -------------------
 
-tx_clk rises 1.692 to 1.872 ns and falls 1.757 to 1.957 ns after rx_clk at its pin.
+tx_clk rises 1.684 to 1.864 ns and falls 1.773 to 1.970 ns after rx_clk at its pin.
 
 .. list-table:: West capture delays, ff_n40C_1v95 (ns)
    :header-rows: 1
@@ -489,70 +489,70 @@ tx_clk rises 1.692 to 1.872 ns and falls 1.757 to 1.957 ns after rx_clk at its p
      - -0.274
      - -0.363
    * - rx_data[1]
-     - -0.169
-     - -0.246
-     - -0.275
-     - -0.364
-   * - rx_data[2]
-     - -0.169
-     - -0.245
-     - -0.273
-     - -0.362
-   * - rx_data[3]
      - -0.168
      - -0.245
-     - -0.271
-     - -0.360
+     - -0.273
+     - -0.363
+   * - rx_data[2]
+     - -0.167
+     - -0.244
+     - -0.272
+     - -0.361
+   * - rx_data[3]
+     - -0.167
+     - -0.244
+     - -0.272
+     - -0.361
    * - rx_data[4]
-     - -0.159
-     - -0.232
-     - -0.264
-     - -0.350
+     - -0.167
+     - -0.244
+     - -0.272
+     - -0.361
    * - rx_data[5]
+     - -0.166
+     - -0.243
+     - -0.269
+     - -0.358
+   * - rx_data[6]
      - -0.167
      - -0.243
      - -0.270
      - -0.359
-   * - rx_data[6]
-     - -0.168
-     - -0.244
-     - -0.271
-     - -0.360
    * - rx_data[7]
-     - -0.169
-     - -0.246
-     - -0.274
-     - -0.363
+     - -0.168
+     - -0.245
+     - -0.272
+     - -0.361
    * - rx_data[8]
-     - -0.170
-     - -0.246
+     - -0.168
+     - -0.245
      - -0.273
      - -0.362
    * - rx_data[9]
-     - -0.170
-     - -0.246
-     - -0.274
-     - -0.363
-   * - rx_data[10]
-     - -0.170
-     - -0.247
-     - -0.275
-     - -0.364
-   * - rx_data[11]
      - -0.169
      - -0.245
      - -0.273
      - -0.363
-   * - rx_sweep
+   * - rx_data[10]
      - -0.169
      - -0.246
-     - -0.273
-     - -0.362
+     - -0.272
+     - -0.361
+   * - rx_data[11]
+     - -0.169
+     - -0.246
+     - -0.274
+     - -0.363
+   * - rx_sweep
+     - -0.169
+     - -0.245
+     - -0.272
+     - -0.361
    * - Spread
-     - 0.011
-     - 0.015
-     - 0.011
-     - 0.014
+     - 0.003
+     - 0.003
+     - 0.005
+     - 0.005
    * - Within 0.8 ns
      - yes
      - yes
@@ -569,104 +569,104 @@ tx_clk rises 1.692 to 1.872 ns and falls 1.757 to 1.957 ns after rx_clk at its p
      - Falling, early
      - Within ±0.6 ns
    * - tx_data[0]
-     - -0.020
-     - -0.161
-     - +0.050
-     - -0.090
+     - +0.032
+     - -0.115
+     - +0.059
+     - -0.086
      - yes
    * - tx_data[1]
-     - -0.019
-     - -0.161
-     - +0.055
-     - -0.086
+     - +0.013
+     - -0.128
+     - +0.062
+     - -0.075
      - yes
    * - tx_data[2]
-     - -0.018
-     - -0.159
-     - +0.052
-     - -0.088
+     - +0.013
+     - -0.125
+     - +0.058
+     - -0.077
      - yes
    * - tx_data[3]
-     - +0.006
-     - -0.143
-     - +0.068
-     - -0.086
+     - +0.019
+     - -0.122
+     - +0.066
+     - -0.072
      - yes
    * - tx_data[4]
-     - +0.007
-     - -0.140
-     - +0.058
-     - -0.093
+     - +0.038
+     - -0.106
+     - +0.063
+     - -0.083
      - yes
    * - tx_data[5]
-     - -0.016
-     - -0.158
-     - +0.054
-     - -0.087
+     - +0.038
+     - -0.108
+     - +0.064
+     - -0.083
      - yes
    * - tx_data[6]
-     - +0.014
-     - -0.132
-     - +0.071
-     - -0.084
+     - +0.048
+     - -0.098
+     - +0.077
+     - -0.077
      - yes
    * - tx_data[7]
-     - -0.018
-     - -0.162
-     - +0.061
-     - -0.082
-     - yes
-   * - tx_data[8]
-     - -0.006
-     - -0.152
-     - +0.071
+     - +0.014
+     - -0.124
+     - +0.062
      - -0.074
      - yes
+   * - tx_data[8]
+     - +0.090
+     - -0.054
+     - +0.069
+     - -0.072
+     - yes
    * - tx_data[9]
-     - +0.005
-     - -0.142
-     - +0.052
+     - +0.044
      - -0.098
+     - +0.063
+     - -0.083
      - yes
    * - tx_data[10]
-     - +0.006
-     - -0.141
-     - +0.058
-     - -0.093
+     - +0.035
+     - -0.112
+     - +0.069
+     - -0.077
      - yes
    * - tx_data[11]
-     - +0.010
-     - -0.138
-     - +0.074
-     - -0.080
+     - +0.047
+     - -0.098
+     - +0.084
+     - -0.067
      - yes
    * - tx_data[12]
-     - +0.008
-     - -0.141
-     - +0.068
-     - -0.085
+     - +0.017
+     - -0.123
+     - +0.062
+     - -0.075
      - yes
    * - tx_data[13]
-     - +0.021
-     - -0.129
-     - +0.077
+     - +0.044
+     - -0.100
+     - +0.074
      - -0.074
      - yes
    * - tx_data[14]
-     - +0.010
-     - -0.136
-     - +0.060
-     - -0.090
+     - +0.041
+     - -0.105
+     - +0.079
+     - -0.070
      - yes
    * - tx_data[15]
-     - +0.018
-     - -0.125
-     - +0.061
-     - -0.092
+     - +0.050
+     - -0.090
+     - +0.071
+     - -0.075
      - yes
    * - tx_frame
-     - -0.011
-     - -0.156
-     - +0.068
+     - +0.041
+     - -0.105
+     - +0.074
      - -0.075
      - yes

@@ -205,6 +205,32 @@ Runs
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 467,230 um2 of cells, 60,267 placed cells
 
-Records: `Register port repair <port_repair.rst>`_ and `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
+   * - config_pending repair, first build: make gds at b2e72e2 from an empty build folder
+     - stopped in the split stage's routing on DRT-1231 (u_hold1/u_macro/dout0[1] to [3])
+     - not timed
+     - not timed
+     - +0.142 at ff (func), +0.037 (shift), slew ECO's own figures
+     - 0
+     - 47 violations left when routing stopped
+     - not measured
+   * - config_pending repair, the first build continued by make at 6ef374e from the split stage; sign-off --record
+       at 57b98d8
+     - GDS, full sign-off, all project checks; SIGNOFF PASS
+     - +0.176 (ss, extracted; registers +1.414)
+     - 0
+     - +0.144 at ff (func), +0.053 (shift); east outputs +0.264 at ss
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; worst slew 0.449 ns at ss; clock-pin slew 128.3 ps at tt
+     - 465,692 um2 of cells, 60,236 placed cells
+   * - config_pending repair, the run of record: make gds at 6ef374e in one invocation from an empty build folder
+     - GDS; 6_final.odb equal to the continued build's (SHA-1 8ddfd8f8)
+     - as the continued build
+     - 0
+     - as the continued build
+     - 0
+     - as the continued build
+     - as the continued build
+
+Records: `config_pending repair <status_pending_repair.rst>`_ and `Register port repair <port_repair.rst>`_ and `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and
 `Clock tree trial with the stock tree builder <cts_trial.rst>`_.

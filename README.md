@@ -23,35 +23,36 @@ channel), and the core logic in the middle band.
 ## Status
 
 The delivered block is the layout of the run of record: one invocation of `make gds` from an empty build folder on
-this machine (NUM_CORES = 8), ECO stages included, on the RTL of commit b86f05a and the flow of commit 468af24
-([runs/port_repair.rst](runs/port_repair.rst)). `signoff run signoff/iex.toml --release -j 7` in a clean worktree of
-commit 1c49394 on that build printed SIGNOFF PASS with 31 checks passed and nothing pending (23:09 to 23:33 UTC on 2026-12-25).
-runs/signoff.csv comes from `signoff run --record -j 7` at commit 6c6c6d2 on the same build, and `make checks`
-passes on it, with the parasitics of a sign-off extraction of its own. The table, runs/signoff.csv,
-runs/lane_skew.rst and runs/gate_latency.rst come from the run of record.
+this machine (NUM_CORES = 8), ECO stages included, at commit 6ef374e, on the RTL of commit d96077c
+([runs/status_pending_repair.rst](runs/status_pending_repair.rst)).
+runs/signoff.csv comes from `signoff run --record -j 7` at commit 57b98d8, and `make checks` passed, with the
+parasitics of a sign-off extraction of its own, both on a first build of the same layout (make gds at commit
+b2e72e2, continued by make at commit 6ef374e from the split stage) whose 6_final.odb has the same SHA-1 as the
+run of record's. The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from that layout.
 
 The RTL changed after the freeze at 5149cf7 in the east output stage (commit eb63fcd), after release 1.0 (tag v1.0,
 [runs/release_1.0.rst](runs/release_1.0.rst)) in the east read pipeline, the register file and the reset
 synchronizers (commits 7c2e798 and 9d7eade, [runs/reset_repair.rst](runs/reset_repair.rst)), and after release 1.1
-(tag v1.1, commit 8274ded) in the register port (commit b86f05a). The east ECO stage (flow/eco_east.tcl), which
-changed the layout of commit a64f1d2, runs in every build and changes no cell of this one.
+(tag v1.1, commit 8274ded) in the register port (commit b86f05a), and after release 1.2 (commit 1c49394) in
+config_pending after a register or core reset (commit d96077c). The east ECO stage (flow/eco_east.tcl) made the
+forwarded clock's clkbuf_1 a clkbuf_2 in this layout.
 
 | Target (the specification's) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.080 ns registers, +0.295 ns east outputs (tx_data[13]), at ss, extracted | sign-off, run of record | 6c6c6d2 |
-| Hold at ss and ff, 50 ps uncertainty | registers +0.132 ns at ff (func), +0.067 ns at ff (shift); east outputs +0.130 ns at ss (func) | sign-off, run of record | 6c6c6d2 |
-| core_clk skew 0.6 ns, insertion 3.5 ns | 0.436 ns and 3.262 ns at ss | `make checks` (clock-report), run of record | 6c6c6d2 |
-| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.321 ns and 1.275 ns at ss | `make checks` (clock-report), run of record | 6c6c6d2 |
-| Clock-pin slew 150 ps at tt | 123.7 ps (u_tx/u_frame_out/u_fall_flop), 0 of 4,717 pins over | sign-off, run of record | 6c6c6d2 |
-| Slew 0.5 ns on every net | 0.455 ns at ss (u_hold2 addr1[5]), 0 pins over; 0.291 ns at tt | sign-off, run of record | 6c6c6d2 |
-| West capture delays within 0.8 ns across lanes | 0.375 ns at ss over both edges | [runs/lane_skew.rst](runs/lane_skew.rst) | 6c6c6d2 |
-| East lanes within 0.6 ns of tx_clk at every corner | +0.255 to -0.420 ns at ss, +0.131 to -0.241 ns at tt, +0.077 to -0.162 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 6c6c6d2 |
-| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 6c6c6d2 |
-| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 6c6c6d2 |
-| Static IR drop 3% per rail, 8 mW per SRAM | 0.316% (5.68 mV) on the worse rail; 137.1 mW at tt | sign-off, run of record | 6c6c6d2 |
-| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 6c6c6d2 |
-| About 38,000 placed cells | 60,267 placed standard cells at 16 channels, above the figure (467,230 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | 6c6c6d2 |
-| Outline about 2.5:1 at 46% starting utilization | core 3,524.98 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 6c6c6d2 |
+| core_clk 12.5 ns, setup at ss 1.60 V 100 C | +1.414 ns registers, +0.176 ns east outputs (tx_data[8]), at ss, extracted | sign-off, run of record | 57b98d8 |
+| Hold at ss and ff, 50 ps uncertainty | registers +0.144 ns at ff (func), +0.053 ns at ff (shift); east outputs +0.264 ns at ss (func), +0.067 ns at ff (shift) | sign-off, run of record | 57b98d8 |
+| core_clk skew 0.6 ns, insertion 3.5 ns | 0.474 ns and 3.403 ns at ss | `make checks` (clock-report), run of record | 45237c0 |
+| rx_clk at the capture flops, skew 0.5 ns, insertion 3.0 ns | 0.320 ns and 1.271 ns at ss | `make checks` (clock-report), run of record | 45237c0 |
+| Clock-pin slew 150 ps at tt | 128.3 ps (u_tx/g_lane[14].u_data_out/rise_q), 0 of 4,718 pins over | sign-off, run of record | 57b98d8 |
+| Slew 0.5 ns on every net | 0.449 ns at ss (u_hold1 addr1[4]), 0 pins over; 0.280 ns at tt | sign-off, run of record | 57b98d8 |
+| West capture delays within 0.8 ns across lanes | 0.337 ns at ss over both edges (early) | [runs/lane_skew.rst](runs/lane_skew.rst) | 45237c0 |
+| East lanes within 0.6 ns of tx_clk at every corner | +0.374 to -0.286 ns at ss, +0.167 to -0.183 ns at tt, +0.090 to -0.128 ns at ff | [runs/lane_skew.rst](runs/lane_skew.rst) | 45237c0 |
+| Latency 1,408 rx_clk periods at eight core_clk phases, gate level | 1,408 for every word at all eight phases at ss and ff | [runs/gate_latency.rst](runs/gate_latency.rst) | 45237c0 |
+| Throughput, core_clk cycles per sample, at most 2.0 | 2.000 | sign-off bench, `+test=workload` | 57b98d8 |
+| Static IR drop 3% per rail, 8 mW per SRAM | 0.315% (5.67 mV) on the worse rail; 137.1 mW at tt | sign-off, run of record | 57b98d8 |
+| Signals on met1 to met4, grid on met4 and met5 | no overflow in global routing, 0 router violations, DRC, LVS and antenna clean | sign-off, run of record | 57b98d8 |
+| About 38,000 placed cells | 60,236 placed standard cells at 16 channels, above the figure (465,692 um2); 16 is the fewest channels the specification allows | `make checks` (utilization) and sign-off, run of record | 45237c0 |
+| Outline about 2.5:1 at 46% starting utilization | core 3,524.52 x 1,425.28 um, 2.47 to 1, at 46.0% (49.0% final); die 5.115 mm2, goal at most 5.15 | sign-off and `make checks` (utilization), run of record | 45237c0 |
 
 The channel count is 16. The plan's 32 channels gave 56,750 cells at synthesis against the planned 38,000, and
 the specification lets the count move to the value whose placed count lies nearest that figure; see
@@ -78,7 +79,7 @@ east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted f
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
 run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; a local run
-with an empty HOME on a clean clone of commit 6c6c6d2 took 30 minutes on this machine, beside sign-off runs, most
+with an empty HOME on a clean clone of commit 45237c0 took 32 minutes on this machine, beside layout runs, most
 of it in global placement.
 
 `make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value, and every
@@ -92,7 +93,8 @@ into the staged status capture, which reaches STATUS only if no reset level fall
 The mutants that survive the bench are 16, 25, 98 and 102. `make check-mutant-proofs` proves that 16, 25 and 102
 change no output, that 98 only makes the status bit sweep_seen rise one core_clk cycle early, which the
 specification leaves open, and that mutant 100 of an earlier draw (the frame run counter) changes no output
-either (about 9 minutes at commit c38f9ba, nearly all in the detector's induction, outside CI; runs/closure.rst,
+either (about 12 minutes together with `make check-mutant-proofs-fault` at commit 25a8c56, nearly all in the
+detector's induction, outside CI; runs/closure.rst,
 section Mutant miters, which gives the numbers of earlier draws). `make check-mutant-proofs-fault` shows each of
 those miters failing on a planted change.
 
@@ -112,7 +114,7 @@ times both links from the timing model as a macro and compares them with the fla
 `make run-tables` writes runs/lane_skew.rst and runs/gate_latency.rst from the checks' output. Each of these
 checks has a target that runs it on a planted fault (`check-lef-fault`, `check-link-model-fault`,
 `check-run-tables-fault`, `check-handoff-sdc-fault`, `sram-margin-fault`). The results on the run of record's layout are in
-[runs/port_repair.rst](runs/port_repair.rst), section Figures. Every target that depends on `gds` (`make
+[runs/status_pending_repair.rst](runs/status_pending_repair.rst), section Figures. Every target that depends on `gds` (`make
 handoff`, `make picture-final`, `make signoff`) merges the GDS again, since the flow's merge step has a phony
 prerequisite, so none may run beside a sign-off run, which reads that file: a release run that met such a rewrite
 stopped in drc on a truncated GDS. Build results go to `build/`, which is not part of the
@@ -130,9 +132,10 @@ around the macros, with one more piece on a net that carries antenna diodes, and
 forwarded clock's clkbuf_1 a clkbuf_2 where its xor lies over 10 um away, cuts each clock leaf whose register clock
 pins exceed 0.13 ns at tt into clusters of sinks with a buffer each, and routes the changed nets, with the clock
 step of flow/eco_slew.tcl after it if the route step does not report a clean routing (flow/eco_east.tcl,
-runs/reset_repair.rst). Every routing step of these stages runs through flow/eco_route.sh, which runs the step
-again from its input database, with the nets of the pins on which detailed routing stopped with DRT-1231 routed
-afresh.
+runs/reset_repair.rst). Where it finds nothing to change, the stage passes its input on as it is. Every routing
+step of these stages runs through flow/eco_route.sh, which runs the step again from its input database, with the
+nets of the pins on which detailed routing stopped with DRT-1231 routed afresh, and on an SRAM those of the
+macro's pins within 60 um as well.
 
 The reference model regenerates the test vectors with `python3 model/make_cases.py`, and its own unit tests run
 with `python3 -m unittest discover -s model/tests`.
