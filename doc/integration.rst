@@ -17,7 +17,7 @@ earlier layout, is kept.
 
 The RTL has changed since release 1.0 (the first-word marker after an rx reset, the register file's resets, the
 register port's outputs and config_pending after a register or core reset). The present run of record is a new
-layout of it (``make gds`` at commit 6ef374e), signed off by sign-off's record run at commit 57b98d8. Its figures are
+layout of it (``make gds`` at commit 6ef374e), signed off by the release run at commit b0ec096. Its figures are
 in the Cochem-IEX config_pending repair record (runs/status_pending_repair.rst), and the hand-off views that ``make
 handoff`` builds come from it. The timing model,
 the link timing table, the tx_clk offsets under Clocks and the sign-off timing under Timing model are this
@@ -516,7 +516,7 @@ matched the model to the flat netlist within 0.01 ns at ss, tt and ff.
 
 .. include:: link_timing.rst
 
-Sign-off's timing of the present run of record (record run at commit 57b98d8) passes at every corner in both
+Sign-off's timing of the present run of record (release run at commit b0ec096) passes at every corner in both
 modes, the ports included. The east outputs have +0.176 ns of setup slack (tx_data[8]) and +0.264 ns of hold
 slack (tx_data[2]), both at ss in functional mode, and +0.067 ns of hold slack at ff in shift mode (tx_data[1]).
 
@@ -721,5 +721,5 @@ layout (commit 2fc4aeb) and on the present run of record (commit 6ef374e), and t
 Open items
 ----------
 
-None. Release 1.0 (tag v1.0, commit 0e44107) and the present run of record (record run at commit 57b98d8) each
+None. Release 1.0 (tag v1.0, commit 0e44107) and the present run of record (release run at commit b0ec096) each
 printed SIGNOFF PASS with nothing pending (runs/release_1.0.rst, runs/status_pending_repair.rst).

@@ -230,6 +230,14 @@ Runs
      - 0
      - as the continued build
      - as the continued build
+   * - Release run, --release at b0ec096 on the run of record's build
+     - SIGNOFF PASS, 31 checks passed, nothing pending
+     - +0.176 (ss, extracted)
+     - 0
+     - +0.144 at ff (func), +0.053 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
+     - 465,692 um2 of cells, 60,236 placed cells
 
 Records: `config_pending repair <status_pending_repair.rst>`_ and `Register port repair <port_repair.rst>`_ and `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and

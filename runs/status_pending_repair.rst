@@ -112,6 +112,9 @@ Figures
 
 ``signoff run signoff/iex.toml --record -j 7`` at commit 57b98d8 on the continued first build (03:07 to 03:33
 UTC) printed SIGNOFF PASS with 30 checks passed (record was written, not compared) and wrote runs/signoff.csv.
+``signoff run signoff/iex.toml --release -j 7`` in a clean worktree of commit b0ec096 on the run of record's own build
+(04:52 to 05:21 UTC) printed SIGNOFF PASS with 31 checks passed and nothing pending, with the same figures, after
+``make handoff`` on that build had written timing models equal to the committed ones.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,9 @@ channel), and the core logic in the middle band.
 
 The delivered block is the layout of the run of record: one invocation of `make gds` from an empty build folder on
 this machine (NUM_CORES = 8), ECO stages included, at commit 6ef374e, on the RTL of commit d96077c
-([runs/status_pending_repair.rst](runs/status_pending_repair.rst)).
-runs/signoff.csv comes from `signoff run --record -j 7` at commit 57b98d8, and `make checks` passed, with the
+([runs/status_pending_repair.rst](runs/status_pending_repair.rst)). `signoff run signoff/iex.toml --release -j 7` in a
+clean worktree of commit b0ec096 on that build printed SIGNOFF PASS with 31 checks passed and nothing pending
+(04:52 to 05:21 UTC on 2026-12-26). runs/signoff.csv comes from `signoff run --record -j 7` at commit 57b98d8, and `make checks` passed, with the
 parasitics of a sign-off extraction of its own, both on a first build of the same layout (make gds at commit
 b2e72e2, continued by make at commit 6ef374e from the split stage) whose 6_final.odb has the same SHA-1 as the
 run of record's. The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from that layout.
