@@ -84,7 +84,7 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=sweep_reset +seed=7",
-      "+test=cases +case=threshold,sweeps,wideband,fullscale",
+      "+test=cases +case=threshold,threshold_idle,sweeps,wideband,fullscale",
       "+test=restart +case=workload,silence +seed=8",
       "+test=shift +seed=9",
       "+test=status_reset +seed=10"

@@ -196,7 +196,8 @@ def sweeps(seed=4, channels=CHANNELS):
 THRESHOLD_TONE_STEP = 0x4E9B
 
 
-def threshold(seed=5, channels=CHANNELS):
+def trimmed_decisions(seed, channels):
+    """The threshold cases' input: decisions trimmed to lie alternately a little above and below a common bin sum."""
     length = 8600
     sweep_starts = [613]
     symbols = symbol_plan(-400, 10, 9, lambda k: True)
@@ -213,9 +214,7 @@ def threshold(seed=5, channels=CHANNELS):
         return scenario, iex_model.run(config, scenario.samples_i, scenario.samples_q, scenario.sweep,
                                        channels).decisions
 
-    # Each symbol's level is trimmed until its bin sum lies a little above or below a common value, alternately,
-    # and THRESHOLD is then set to the smallest sum above it. A metric that is wrong by a fraction of a
-    # percent changes a decision.
+    # Each symbol's level is trimmed until its bin sum lies a little above or below a common value, alternately.
     scenario, decisions = attempt()
     target = sorted(d.accumulator for d in decisions)[len(decisions) // 2]
     for _ in range(5):
@@ -224,7 +223,24 @@ def threshold(seed=5, channels=CHANNELS):
             goal = target * (1.0015 if number % 2 == 0 else 0.9985)
             symbol.scale *= math.sqrt(goal / decision.accumulator)
         scenario, decisions = attempt()
-    config.threshold = min(d.accumulator for d in decisions if d.accumulator >= target)
+    return scenario, decisions, target
+
+
+def threshold(seed=5, channels=CHANNELS):
+    # THRESHOLD is the smallest bin sum above the common value, so a metric that is one lower in that bin
+    # changes its decision.
+    scenario, decisions, target = trimmed_decisions(seed, channels)
+    scenario.config.threshold = min(d.accumulator for d in decisions if d.accumulator >= target)
+    return scenario
+
+
+def threshold_idle(seed=5, channels=CHANNELS):
+    # The threshold case's input, with THRESHOLD one above the largest bin sum below the common value: the same
+    # decisions, but a metric that is one higher in that bin changes its decision.
+    scenario, decisions, target = trimmed_decisions(seed, channels)
+    scenario.name = "threshold_idle"
+    scenario.description = "the threshold case's decisions, THRESHOLD one above the largest idle bin sum"
+    scenario.config.threshold = max(d.accumulator for d in decisions if d.accumulator < target) + 1
     return scenario
 
 
@@ -283,4 +299,4 @@ def wideband(seed=8, channels=CHANNELS):
 
 
 SCENARIOS = {"workload": workload, "quiet": quiet, "bursts": bursts, "sweeps": sweeps, "threshold": threshold,
-             "silence": silence, "fullscale": fullscale, "wideband": wideband}
+             "threshold_idle": threshold_idle, "silence": silence, "fullscale": fullscale, "wideband": wideband}

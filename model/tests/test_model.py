@@ -465,6 +465,41 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(sorted(set(d.active for d in result.decisions)), [False, True])
         self.assertLess(max(abs(s - threshold) for s in sums), threshold // 200)
 
+    def test_threshold_cases_bracket_the_gap_between_idle_and_active_sums(self):
+        # The threshold case catches a metric that is one lower in its smallest active bin, the threshold_idle
+        # case one that is one higher in its largest idle bin: both cases have the same input and decisions.
+        below = scenarios.threshold()
+        above = scenarios.threshold_idle()
+        self.assertTrue(np.array_equal(below.samples_i, above.samples_i))
+        self.assertTrue(np.array_equal(below.samples_q, above.samples_q))
+        low = model.run(below.config, below.samples_i, below.samples_q, below.sweep)
+        high = model.run(above.config, above.samples_i, above.samples_q, above.sweep)
+        self.assertEqual([(d.accumulator, d.active) for d in low.decisions],
+                         [(d.accumulator, d.active) for d in high.decisions])
+        self.assertEqual(low.words, high.words)
+        idle = [d.accumulator for d in high.decisions if not d.active]
+        active = [d.accumulator for d in high.decisions if d.active]
+        self.assertTrue(idle and active)
+        self.assertEqual(max(idle) + 1, above.config.threshold)
+        self.assertEqual(min(active), below.config.threshold)
+
+        # a metric one higher at a single sample of the largest idle bin changes a decision of threshold_idle
+        detector = model.detector
+        peak = max((d for d in high.decisions if not d.active), key=lambda d: d.accumulator)
+
+        def raised(samples_i, samples_q, tone_step):
+            metric = detector(samples_i, samples_q, tone_step)
+            metric[peak.sample] += 1
+            return metric
+
+        model.detector = raised
+        try:
+            changed = model.run(above.config, above.samples_i, above.samples_q, above.sweep)
+        finally:
+            model.detector = detector
+        self.assertNotEqual([d.active for d in changed.decisions], [d.active for d in high.decisions])
+        self.assertNotEqual(changed.status_word, high.status_word)
+
     def test_silence_leaves_one_lag_product(self):
         scenario = scenarios.silence()
         result = model.run(scenario.config, scenario.samples_i, scenario.samples_q, scenario.sweep)
