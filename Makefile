@@ -20,6 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 .PHONY: all ci ci-function picture picture-final bench views synth floorplan place cts hold route gds sources timing early check-place check-floorplan \
 	check-faults check-scan check-formal check-formal-fault check-tree-faults signoff handoff checks clock-report lane-skew \
 	utilization scan-shift reset-fourstate gate-latency clean-flow mutant-rtl check-mutant-proofs check-mutant-proofs-fault \
+	check-bench-fault \
 	sram-margin sram-margin-fault check-reset-crossings check-reset-crossings-fault
 
 all: place
@@ -262,8 +263,15 @@ ci-function:
 	python3 model/make_cases.py --check
 	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: ci-function check-reset-crossings check-reset-crossings-fault check-formal check-formal-fault check-place early \
-	check-floorplan check-scan check-faults
+ci: ci-function check-bench-fault check-reset-crossings check-reset-crossings-fault check-formal check-formal-fault \
+	check-place early check-floorplan check-scan check-faults
+
+# The bench's threshold_idle case on a planted fault in the detector's metric (two too high on every sample), which
+# only that case's largest idle bin shows: the bench, built with Verilator on a copy of the RTL with the fault, must
+# fail the case with an output word that differs from the model's, and the same build of the RTL as it is must pass.
+check-bench-fault:
+	python3 tests/bench_fault.py --patch tests/cases/metric_carry_fault.patch --case threshold_idle \
+		--expect 'slot [0-9]+: port [0-9a-fx]+, model' --out build/bench_fault/metric_carry
 
 # reset assertions into holding flops that the reset does not clear, on the elaborated RTL
 check-reset-crossings:
