@@ -74,7 +74,8 @@ The test command is
 
 It runs the reference model's unit tests and its vector check, `signoff run signoff/iex.toml --only
 lock,design,bench,coverage,mutants` (twelve bench runs; 99.9% of lines and 99.6% of branches; 28 of 30 mutants
-caught over all modules and 18 of 20 in control logic), the reset-domain check of the RTL (`make
+caught over all modules and 17 of 20 in control logic, `make ci-function` at commit fcf9b82), the bench's threshold_idle case on a
+planted fault in the detector's metric (`make check-bench-fault`, below), the reset-domain check of the RTL (`make
 check-reset-crossings`, below, also run on the register files of releases 1.0 and 1.1, where it must fail), the proof of the
 east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted fault), the flow through placement
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
@@ -91,10 +92,20 @@ judged. At present 1,740 crossings are listed: 1,653 into words of the core stre
 into the staged status capture, which reaches STATUS only if no reset level falls within three reg_clk edges, and
 33 from reg_rst_n into reg_ack and reg_rdata, since reg_rst_n resets the host side of the port as well.
 
-The mutants that survive the bench are 16, 25, 98 and 102. `make check-mutant-proofs` proves that 16, 25 and 102
-change no output, that 98 only makes the status bit sweep_seen rise one core_clk cycle early, which the
-specification leaves open, and that mutant 100 of an earlier draw (the frame run counter) changes no output
-either (about 12 minutes together with `make check-mutant-proofs-fault` at commit 25a8c56, nearly all in the
+The bench's cases come from the reference model (tests/cases/, `python3 model/make_cases.py`). The threshold and
+threshold_idle cases share one input, whose decisions lie alternately about 0.15% above and below a common bin sum.
+THRESHOLD is the smallest sum above that value in the first and one more than the largest sum below it in the
+second, so a detector metric that is one too low in the one bin, or one too high in the other, changes a decision;
+the fullscale case sets THRESHOLD to the bin sum of its only decision. `make check-bench-fault` builds the bench
+with Verilator on a copy of the RTL with a planted fault (tests/cases/metric_carry_fault.patch, the metric two too
+high on every sample), where the threshold_idle case must fail with an output word that differs from the model's,
+and on the RTL as it is, where the case must pass. On that fault the threshold, sweeps, wideband and fullscale
+cases pass (one run of the same check with those cases, which failed as it must).
+
+The mutants that survive the bench are 16, 25, 98, 100 and 102 (`make ci-function` at commit fcf9b82; `signoff run
+--only mutants` at commit 2663f30 gives the same on this machine). `make check-mutant-proofs` proves that 16, 25, 100 (the frame run counter) and 102 change
+no output, and that 98 only makes the status bit sweep_seen rise one core_clk cycle early, which the specification
+leaves open (about 12 minutes together with `make check-mutant-proofs-fault` at commit 25a8c56, nearly all in the
 detector's induction, outside CI; runs/closure.rst,
 section Mutant miters, which gives the numbers of earlier draws). `make check-mutant-proofs-fault` shows each of
 those miters failing on a planted change.
