@@ -81,7 +81,7 @@ east lanes' edge pairing (tests/formal/east_pairing.sby, also run on a planted f
 with scan (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan, scan and utilization checks, each also
 run on planted faults (tests/cases/) where it must fail. CI runs it through `.ci/run` on a clean checkout; a local run
-with an empty HOME on a clean clone of commit 45237c0 took 32 minutes on this machine, beside layout runs, most
+with an empty HOME on a clean clone of commit c5d2ca3 took 46 minutes on this machine, beside a layout run, most
 of it in global placement.
 
 `make check-reset-crossings` elaborates the RTL with Yosys and lists every flop that holds its value, and every
