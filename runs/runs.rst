@@ -238,6 +238,24 @@ Runs
      - 0
      - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
      - 465,692 um2 of cells, 60,236 placed cells
+   * - Rebuild on a new machine: make gds at 2663f30 in one invocation from an empty build folder (RTL, constraints
+       and flow as at 6ef374e), 21:21 to 00:54 UTC beside a CI run
+     - GDS; 6_final.odb equal to the run of record's (SHA-1 8ddfd8f8); the split stage's routing stopped once on
+       DRT-1231 at u_hold1/u_macro/dout0[1] and its second attempt completed; make handoff gave timing models equal to views/
+     - as the run of record
+     - 0
+     - as the run of record
+     - 0
+     - as the run of record
+     - as the run of record
+   * - Release run, --release at 37147b6 (bench with the threshold_idle case) on the rebuild
+     - SIGNOFF PASS, 31 checks passed, nothing pending; mutants 28 of 30, 17 of 20 in control logic
+     - +0.176 (ss, extracted)
+     - 0
+     - +0.144 at ff (func), +0.053 (shift)
+     - 0
+     - 0 router violations, DRC, LVS and antenna clean; no pin over the slew limit
+     - 465,692 um2 of cells, 60,236 placed cells
 
 Records: `config_pending repair <status_pending_repair.rst>`_ and `Register port repair <port_repair.rst>`_ and `Reset repair <reset_repair.rst>`_ and `Release 1.0 <release_1.0.rst>`_ and `Closure pass <closure.rst>`_ and `First full pass <first_pass.rst>`_ and `Trial synthesis and the channel count <trial_synthesis.rst>`_ and
 `Placement of the trial netlist <placement.rst>`_ and

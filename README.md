@@ -29,7 +29,11 @@ clean worktree of commit b0ec096 on that build printed SIGNOFF PASS with 31 chec
 (04:52 to 05:21 UTC on 2026-12-26). runs/signoff.csv comes from `signoff run --record -j 7` at commit 57b98d8, and `make checks` passed, with the
 parasitics of a sign-off extraction of its own, both on a first build of the same layout (make gds at commit
 b2e72e2, continued by make at commit 6ef374e from the split stage) whose 6_final.odb has the same SHA-1 as the
-run of record's. The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from that layout.
+run of record's. The table, runs/signoff.csv, runs/lane_skew.rst and runs/gate_latency.rst come from that layout. On
+a new machine, `make gds` at commit 2663f30 (RTL, constraints and flow as at 6ef374e) from an empty build folder
+gave a 6_final.odb with the run of record's SHA-1 (8ddfd8f8), and `signoff run signoff/iex.toml --release -j 7` in a
+clean worktree of commit 37147b6, whose bench adds the threshold_idle case, printed SIGNOFF PASS on that build
+with 31 checks passed, nothing pending and the same figures (01:07 to 01:43 UTC on 2026-12-27; runs/runs.rst).
 
 The RTL changed after the freeze at 5149cf7 in the east output stage (commit eb63fcd), after release 1.0 (tag v1.0,
 [runs/release_1.0.rst](runs/release_1.0.rst)) in the east read pipeline, the register file and the reset
